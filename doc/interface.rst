@@ -1,0 +1,419 @@
+Interface
+=========
+
+The vertex cache has one clock, ``clk``, and one chip reset, ``rst_n``.
+Every link is valid/ready: a word is transferred at a rising edge of ``clk``
+at which both valid and ready are high.
+A sender holds valid and its data until the transfer, and ready may depend on valid.
+Bit 0 is the least significant bit of every bus.
+
+Ports of ``vcache``
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.4 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - chip reset, active low, asynchronous
+   * - ``engK_idx_valid``, ``engK_idx_ready``
+     - in, out
+     - 1
+     - triangle lookup from geometry engine K (K = 0 to 3)
+   * - ``engK_idx_data``
+     - in
+     - 96
+     - the triangle's three vertex indices, corner c in bits 32c+31 to 32c
+   * - ``engK_req_valid``, ``engK_req_ready``
+     - out, in
+     - 1
+     - shade request to engine K
+   * - ``engK_req_index``
+     - out
+     - 32
+     - vertex index to shade
+   * - ``engK_req_slot``
+     - out
+     - 8
+     - slot that will hold the shaded vertex
+   * - ``engK_vtx_valid``, ``engK_vtx_ready``
+     - in, out
+     - 1
+     - shaded vertex from engine K
+   * - ``engK_vtx_slot``
+     - in
+     - 8
+     - the slot of the shade request that this vertex answers
+   * - ``engK_vtx_data``
+     - in
+     - 1152
+     - position XYZW in bits 127 to 0, attribute i (i = 0 to 7) in bits 128i+255 to 128i+128
+   * - ``tri_valid``, ``tri_ready``
+     - out, in
+     - 1
+     - triangle to setup, in API order
+   * - ``tri_vertex``
+     - out
+     - 26
+     - engine in bits 25 to 24, slot of corner c in bits 8c+7 to 8c
+   * - ``tri_position``
+     - out
+     - 384
+     - position of corner c in bits 128c+127 to 128c
+   * - ``ret_valid``, ``ret_ready``
+     - in, out
+     - 1
+     - retire of one triangle by the rasterizer
+   * - ``ret_vertex``
+     - in
+     - 26
+     - the retired triangle's ``tri_vertex``
+   * - ``attr_req_valid``, ``attr_req_ready``
+     - in, out
+     - 1
+     - attribute request from the interpolator
+   * - ``attr_req_vertex``
+     - in
+     - 10
+     - vertex handle: engine in bits 9 to 8, slot in bits 7 to 0
+   * - ``attr_rsp_valid``, ``attr_rsp_ready``
+     - out, in
+     - 1
+     - attribute beat, in request order
+   * - ``attr_rsp_data``
+     - out
+     - 1024
+     - attribute i of the vertex in bits 128i+127 to 128i
+   * - ``tok_valid``, ``tok_ready``
+     - in, out
+     - 1
+     - token channel
+   * - ``tok_data``
+     - in
+     - 64
+     - ordering token or configuration packet
+   * - ``tok_drained``
+     - out
+     - 4
+     - bit K is high while engine K is drained
+   * - ``tok_error``
+     - out
+     - 1
+     - sticky error status
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, low in functional modes
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 88
+     - scan chains: bits 16K+15 to 16K in slice K, bits 87 to 64 in the top
+
+Positions and attributes are four FP32 values, X or the first component in the low 32 bits.
+The cache never reads or changes them.
+
+Tokens
+------
+
+``tok_data`` carries one token a transfer.
+Tokens are decoded one a cycle in the order they were accepted.
+The token queue holds 128 tokens, and ``tok_ready`` is low while it is full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - bits
+     - field
+     - meaning
+   * - 63 to 60
+     - opcode
+     - 1: ordering token, 2: configuration packet. Any other value is dropped and sets ``tok_error``.
+   * - 9 to 8
+     - engine
+     - ordering token: the engine of the run
+   * - 7 to 0
+     - count
+     - ordering token: number of triangles in the run, minus one (1 to 256)
+   * - 47 to 40
+     - address
+     - configuration packet: register address
+   * - 31 to 0
+     - data
+     - configuration packet: write data
+
+Bits that a token's opcode does not name are ignored.
+
+An ordering token (K, n) states that the next n triangles in API order come from engine K, in the order in which engine K takes them.
+API order is the order of the ordering tokens, and within a run the engine's own order.
+Decoding the token allows engine K's index port to take n more triangles.
+Until then ``engK_idx_ready`` stays low for them, so tokens and triangles may be sent in either order and a triangle never waits anywhere for its token but at the index port.
+
+Each engine has eight runs in flight in the merge.
+A run is in flight from the decoding of its token until its last triangle has reached the merge.
+The decoder waits while the engine of the next ordering token has eight, and ``tok_ready`` falls once the queue behind it is full.
+
+A configuration packet writes its register when it reaches the decoder, after every earlier token and before every later one.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 10 10 48
+
+   * - address
+     - name
+     - bits
+     - reset
+     - function
+   * - 0x00
+     - ``ENGINE_ENABLE``
+     - 3 to 0
+     - 0x3
+     - bit K enables engine K. Bits 31 to 4 are ignored.
+   * - 0x01
+     - ``ERROR_CLEAR``
+     - none
+     - none
+     - a write clears ``tok_error``
+
+A write to any other address sets ``tok_error`` and changes nothing.
+A write to ``ENGINE_ENABLE`` that changes the bit of an engine which is draining or enabling waits at the decoder until that engine's sequence has ended, and so do the tokens behind it.
+A bit written with the value that it already holds has no effect.
+
+Engine states
+-------------
+
+Each engine is in one of four states.
+After a chip reset engines 0 and 1 are enabled, and engines 2 and 3 are drained, clamped and held in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - state
+     - ``tok_drained[K]``
+     - behaviour
+   * - enabled
+     - 0
+     - ordering tokens for K are decoded, attribute requests and retires are served
+   * - draining
+     - 0
+     - entered when ``ENGINE_ENABLE[K]`` is cleared. Ordering tokens for K that reach the decoder are dropped and set ``tok_error``. The index port still takes every triangle of the runs decoded before the packet, and attribute requests and retires for K are still served.
+   * - drained
+     - 1
+     - the engine takes no triangle. An attribute request for K is answered in order with a beat of zeros and sets ``tok_error``. A retire for K is dropped and sets ``tok_error``. An ordering token for K is dropped and sets ``tok_error``.
+   * - enabling
+     - 1
+     - entered when ``ENGINE_ENABLE[K]`` is set. An ordering token for K waits at the decoder, with the tokens behind it, until the engine is enabled.
+
+Draining ends when all of the following hold:
+
+* every triangle of the runs decoded for K has reached the merge,
+* the merge holds no triangle of K,
+* every triangle of K that has left on ``tri_*`` has been retired,
+* no attribute request for K is waiting for its beat.
+
+For engines 2 and 3 the cache then sets the clamp on the slice's outputs, one cycle later asserts the slice's reset, and one cycle after that raises ``tok_drained[K]``.
+From then on the power manager may switch VDD_SW off.
+The cache ignores the outputs of a clamped slice, and the engine must ignore ``engK_idx_ready``, ``engK_req_valid``, ``engK_req_index``, ``engK_req_slot`` and ``engK_vtx_ready`` while VDD_SW is off.
+For engines 0 and 1, ``tok_drained[K]`` rises in the cycle after draining ends.
+
+Power-up starts with the packet that sets ``ENGINE_ENABLE[K]``, which must be sent once VDD_SW is stable.
+For engines 2 and 3 the slice's reset is held for 32 cycles counted from the cycle in which the packet is decoded, then released.
+Four cycles later the clamp opens, ``tok_drained[K]`` falls and the engine is enabled, all in one cycle.
+For engines 0 and 1 the engine is enabled, and ``tok_drained[K]`` falls, in the cycle after the packet is decoded.
+
+``tok_error``
+-------------
+
+``tok_error`` rises in the cycle after any of these and stays high until a write to ``ERROR_CLEAR`` or a chip reset:
+
+* a token with an undefined opcode,
+* a configuration packet with an undefined address,
+* an ordering token for an engine that is draining or drained,
+* an attribute request for an engine that is drained,
+* a retire for an engine that is drained, or for an engine that has no triangle output and not yet retired.
+
+A write to ``ERROR_CLEAR`` in the same cycle as a new error leaves ``tok_error`` high.
+
+Lookup and shading
+------------------
+
+For each triangle that engine K hands over, the slice looks up its three indices in a cache of the ``CAM_ENTRIES`` most recently missed distinct indices of that engine (128 by default).
+Lookups are made in the engine's order, each after the cache has been updated for every earlier triangle of that engine.
+
+* An index held by the cache hits: its slot is reused and no shade request is made.
+* An index that misses, and has not already missed in an earlier corner of the same triangle, gets a free slot and one shade request on ``engK_req_*``, in corner order.
+  A later corner of the same triangle with the same index uses that slot.
+* The triangle's misses then enter the cache in corner order, each replacing the oldest entry.
+
+The order of slot numbers is free: a shade request may name any slot that is not in use.
+A slot is in use from its shade request until the cache has replaced its index and every triangle that names it has been retired.
+The engine answers each shade request with exactly one vertex on ``engK_vtx_*``, in any order and after any delay.
+Shade requests leave in the order of their misses, at most one a cycle.
+
+A slot counts at most 255 triangles that name it and are not retired.
+A lookup that would count a 256th, or that needs more free slots than there are, waits.
+
+Triangle output
+---------------
+
+Each triangle leaves on ``tri_*`` in API order once its three vertices have been written.
+``tri_vertex`` names the engine and the three slots, and ``tri_position`` gives the positions of the three vertices as the engine returned them.
+A triangle of engine K can be output at most 63 triangles ahead of the oldest triangle that has not yet left, so each engine needs only its share of a 64-triangle window.
+At one miss a triangle or fewer, and with runs handed to the engines in turn, the cache outputs one triangle a cycle.
+A slice alone sustains at most one triangle every two cycles, so a run of more than 64 triangles on one engine lowers the output rate toward one half.
+
+Retire
+------
+
+The rasterizer retires each triangle once, with the triangle's ``tri_vertex`` on ``ret_vertex``, after its last attribute beat has been accepted.
+Retires may come in any order.
+``ret_ready`` is high except in reset.
+A triangle retired before its last attribute beat frees its slots early, and a later beat for them may carry another vertex's attributes. This is not detected.
+
+Attribute requests
+------------------
+
+``attr_req_vertex`` names a vertex of a triangle that has left on ``tri_*`` and has not been retired.
+The cache holds ten requests from acceptance until their beats are accepted, and ``attr_req_ready`` is high while it has room for one more.
+Beats leave in request order.
+A request accepted at a clock edge has its beat accepted eight edges later at the earliest, when ``attr_rsp_ready`` is high and earlier beats have gone.
+A vertex write that a waiting triangle needs can take the slice's attribute macros from a request, and the beat is then one cycle later for each such write.
+A request for a slot that holds no vertex returns unknown data.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - a lookup hits an index whose cache entry is replaced in the same cycle
+     - the lookup misses, as the lookup order above gives
+   * - a lookup hits a slot in the cycle that a retire counts it down
+     - both count, and the slot stays in use because the cache still holds it
+   * - two or more slices present triangles to the merge in one cycle
+     - the order in which they enter is free; the API order at ``tri_*`` is not affected
+   * - a vertex write and an attribute read of one slot in one cycle
+     - cannot happen: a slot is read only after its triangle has left, which is after its vertex was written
+   * - a shaded vertex for a slot that has no shade request outstanding
+     - not allowed; the slot's data is undefined
+   * - a retire before the last attribute beat of its triangle
+     - not allowed; see Retire
+   * - an attribute request or a retire for an engine that is draining
+     - served as for an enabled engine
+   * - an attribute request or a retire for an engine that is drained
+     - see ``tok_error``
+   * - a triangle that reaches the index port before its ordering token
+     - it waits at the index port until the token is decoded
+   * - a configuration packet in mid-traffic
+     - takes effect at the decoder, between the tokens before and after it
+   * - an ordering token for an engine that is enabling
+     - waits at the decoder until the engine is enabled
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released synchronously inside the cache by two flops.
+It must stay low for at least 32 cycles of a running ``clk``.
+While it is low, and until the cache is out of reset, every ready output is low, every valid output is low, ``tok_drained`` is 0xC and ``tok_error`` is low.
+The ports accept transfers from at most 16 cycles after ``rst_n`` rises.
+
+The reset of slice 2 or 3 is never asserted alone from outside.
+It is part of the drain and power-up sequences above, and it also clears the top's state for that engine: the boundary registers, the merge's runs and the attribute requests for it.
+Only control state and output registers are reset, so a slice reset leaves its macros' and tag store's contents undefined.
+The slice needs its reset for at least 16 cycles, and the cache holds it for 32.
+
+Slice ports
+-----------
+
+``vcache_slice`` is placed four times as ``u_slice0`` to ``u_slice3``.
+Its engine ports (``eng_*``) connect to ``engK_*`` of the top unchanged.
+Its other ports connect to the top's boundary, and every output is driven from a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - slice reset, active low, synchronous, from a flop in the top
+   * - ``eng_idx_*``, ``eng_req_*``, ``eng_vtx_*``
+     - 
+     - 
+     - as ``engK_*`` of the top
+   * - ``grant_valid``
+     - in
+     - 1
+     - an ordering token for this engine was decoded
+   * - ``grant_count``
+     - in
+     - 8
+     - its triangle count, minus one
+   * - ``tri_valid``, ``tri_ready``
+     - out, in
+     - 1
+     - triangle to the merge, in engine order; ``tri_ready`` comes from a flop in the top
+   * - ``tri_slot``
+     - out
+     - 24
+     - slot of corner c in bits 8c+7 to 8c
+   * - ``tri_position``
+     - out
+     - 384
+     - position of corner c in bits 128c+127 to 128c
+   * - ``attr_req_valid``
+     - in
+     - 1
+     - attribute read, always taken
+   * - ``attr_req_slot``, ``attr_req_tag``
+     - in
+     - 8, 4
+     - slot to read, and the response buffer entry that waits for it
+   * - ``attr_rsp_valid``
+     - out
+     - 1
+     - attribute beat, in request order, never stalled
+   * - ``attr_rsp_tag``, ``attr_rsp_data``
+     - out
+     - 4, 1024
+     - the request's tag, and the slot's eight attributes
+   * - ``ret_valid``
+     - in
+     - 1
+     - retire, always taken
+   * - ``ret_slot``
+     - in
+     - 24
+     - the retired triangle's three slots
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - scan
+
+The top sends a slice at most ten attribute reads that have not returned, so the slice's read queue never overflows.
+An attribute read normally returns three cycles after the cycle in which ``attr_req_valid`` is high.
