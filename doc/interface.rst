@@ -159,7 +159,7 @@ API order is the order of the ordering tokens, and within a run the engine's own
 Decoding the token allows engine K's index port to take n more triangles.
 Until then ``engK_idx_ready`` stays low for them, so tokens and triangles may be sent in either order and a triangle never waits anywhere for its token but at the index port.
 
-Each engine has eight runs in flight in the merge.
+Each engine has at most eight runs in flight in the merge.
 A run is in flight from the decoding of its token until its last triangle has reached the merge.
 The decoder waits while the engine of the next ordering token has eight, and ``tok_ready`` falls once the queue behind it is full.
 
@@ -216,7 +216,7 @@ After a chip reset engines 0 and 1 are enabled, and engines 2 and 3 are drained,
      - the engine takes no triangle. An attribute request for K is answered in order with a beat of zeros and sets ``tok_error``. A retire for K is dropped and sets ``tok_error``. An ordering token for K is dropped and sets ``tok_error``.
    * - enabling
      - 1
-     - entered when ``ENGINE_ENABLE[K]`` is set. An ordering token for K waits at the decoder, with the tokens behind it, until the engine is enabled.
+     - entered when ``ENGINE_ENABLE[K]`` is set. An ordering token for K waits at the decoder, with the tokens behind it, until the engine is enabled. Attribute requests and retires for K are treated as for a drained engine.
 
 Draining ends when all of the following hold:
 
@@ -226,8 +226,9 @@ Draining ends when all of the following hold:
 * no attribute request for K is waiting for its beat.
 
 For engines 2 and 3 the cache then sets the clamp on the slice's outputs, one cycle later asserts the slice's reset, and one cycle after that raises ``tok_drained[K]``.
-From then on the power manager may switch VDD_SW off.
-The cache ignores the outputs of a clamped slice, and the engine must ignore ``engK_idx_ready``, ``engK_req_valid``, ``engK_req_index``, ``engK_req_slot`` and ``engK_vtx_ready`` while VDD_SW is off.
+VDD_SW feeds both slices 2 and 3, so the power manager may switch it off only once both ``tok_drained[2]`` and ``tok_drained[3]`` are high.
+The cache ignores the outputs of a clamped slice.
+Engine K (K = 2 or 3) must ignore ``engK_idx_ready``, ``engK_req_valid``, ``engK_req_index``, ``engK_req_slot`` and ``engK_vtx_ready`` from the rise of ``tok_drained[K]`` until it falls again, because these ports are not clamped and are unknown while VDD_SW is off or ramping.
 For engines 0 and 1, ``tok_drained[K]`` rises in the cycle after draining ends.
 
 Power-up starts with the packet that sets ``ENGINE_ENABLE[K]``, which must be sent once VDD_SW is stable.
@@ -243,8 +244,8 @@ For engines 0 and 1 the engine is enabled, and ``tok_drained[K]`` falls, in the 
 * a token with an undefined opcode,
 * a configuration packet with an undefined address,
 * an ordering token for an engine that is draining or drained,
-* an attribute request for an engine that is drained,
-* a retire for an engine that is drained, or for an engine that has no triangle output and not yet retired.
+* an attribute request for an engine that is drained or enabling,
+* a retire for an engine that is drained or enabling, or for an engine that has no triangle output and not yet retired.
 
 A write to ``ERROR_CLEAR`` in the same cycle as a new error leaves ``tok_error`` high.
 
@@ -264,15 +265,15 @@ A slot is in use from its shade request until the cache has replaced its index a
 The engine answers each shade request with exactly one vertex on ``engK_vtx_*``, in any order and after any delay.
 Shade requests leave in the order of their misses, at most one a cycle.
 
-A slot counts at most 255 triangles that name it and are not retired.
-A lookup that would count a 256th, or that needs more free slots than there are, waits.
+A slot counts one reference for each corner that names it in a triangle not yet retired, and at most 255.
+A lookup that would take a count past 255, or that needs more free slots than there are, waits.
 
 Triangle output
 ---------------
 
 Each triangle leaves on ``tri_*`` in API order once its three vertices have been written.
 ``tri_vertex`` names the engine and the three slots, and ``tri_position`` gives the positions of the three vertices as the engine returned them.
-A triangle of engine K can be output at most 63 triangles ahead of the oldest triangle that has not yet left, so each engine needs only its share of a 64-triangle window.
+The merge holds a triangle of engine K only if it is at most 63 triangles ahead, in API order, of the oldest triangle that has not yet left, and a slice further ahead waits, so all engines share one 64-triangle window.
 At one miss a triangle or fewer, and with runs handed to the engines in turn, the cache outputs one triangle a cycle.
 A slice alone sustains at most one triangle every two cycles, so a run of more than 64 triangles on one engine lowers the output rate toward one half.
 
@@ -331,12 +332,13 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released synchronously inside the cache by two flops.
 It must stay low for at least 32 cycles of a running ``clk``.
-While it is low, and until the cache is out of reset, every ready output is low, every valid output is low, ``tok_drained`` is 0xC and ``tok_error`` is low.
+From at most 8 cycles after ``rst_n`` falls until the cache is out of reset, every ready output is low, every valid output is low, ``tok_drained`` is 0xC and ``tok_error`` is low.
+After a chip reset the cache holds no index and every slot is free, so the first lookup of every index misses.
 The ports accept transfers from at most 16 cycles after ``rst_n`` rises.
 
 The reset of slice 2 or 3 is never asserted alone from outside.
 It is part of the drain and power-up sequences above, and it also clears the top's state for that engine: the boundary registers, the merge's runs and the attribute requests for it.
-Only control state and output registers are reset, so a slice reset leaves its macros' and tag store's contents undefined.
+Only control state and output registers are reset: after a slice reset the slice's cache holds no index and every slot is free, while the contents of its macros and of its tag and slot fields are undefined.
 The slice needs its reset for at least 16 cycles, and the cache holds it for 32.
 
 Slice ports

@@ -1,0 +1,645 @@
+Specification
+=============
+
+The vertex cache serves the four geometry engines of one graphics cluster.
+An engine hands it triangles as three 32-bit vertex indices.
+The cache looks each index up among the vertices that the engine shaded recently, asks the engine to shade the ones it does not hold, and stores the shaded vertices.
+It sends the triangles to setup in API order with the positions of their corners, returns attribute beats to the interpolator, and releases vertices as the rasterizer retires triangles.
+The GPU contains eight clusters and so eight caches.
+
+The cache is built in ASAP7 for 1.4 GHz (714 ps) at the SS corner (0.63 V, 100 C).
+It is hardened at two levels.
+The slice serves one engine and is placed four times in the top, which merges the four streams and holds the shared ports.
+Slices 2 and 3 are on the switched rail VDD_SW and are powered off together with their engines.
+
+The ports, the token and register formats, the engine states, the resets and the outcome of colliding requests are specified in :doc:`interface`.
+Constraints and port budgets are in :doc:`timing`.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name
+   * - top level
+     - ``vcache``
+   * - slice level
+     - ``vcache_slice``, placed as ``u_slice0`` (north-west), ``u_slice1`` (south-west), ``u_slice2`` (north-east) and ``u_slice3`` (south-east)
+   * - clock and reset ports
+     - ``clk``, ``rst_n`` (active low)
+   * - clocks
+     - ``core_clk`` (714 ps) and ``shift_clk`` (10 ns), both on ``clk``
+   * - modes of ``vcache``
+     - ``func``, ``func_sw_off`` (slices 2 and 3 off, clamps set), ``scan_shift``
+   * - modes of ``vcache_slice``
+     - ``func``, ``scan_shift``
+   * - supplies
+     - ``VDD``, ``VDD_SW``, ``VSS``
+   * - sizing parameter
+     - ``CAM_ENTRIES``, 128 by default, 32 to 128 accepted
+
+Operation
+---------
+
+Engine K can hand over a triangle only after the token channel has carried an ordering token (K, n), which states that the next n triangles in API order come from engine K.
+The top decodes tokens one a cycle in order.
+For each ordering token it records the run for the merge and grants slice K n more triangles, and the slice's index port is ready only while its remaining grant is above zero.
+A triangle that arrives before its token therefore waits at the index port, and no triangle reaches the merge without a sequence number.
+
+Slice K looks the triangle up, sends a shade request for each new miss, and passes the triangle to the top once its three vertices are written.
+The merge gives the triangle the next API sequence number of engine K and sends the triangles of all four slices to setup on ``tri_*`` in API order.
+The interpolator requests the attributes of a vertex by its handle (engine and slot), and the top returns the beats in request order.
+After the last beat of a triangle the rasterizer retires it, and the slice counts down the references of its three slots.
+
+Slice pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - stage
+     - unit
+     - work
+   * - 1
+     - ``vc_index_in``
+     - registers the engine's three indices (``engK_idx_*``) while the slice has a remaining grant
+   * - 2
+     - ``vc_tag_cam``
+     - compares each index with all CAM entries, with the misses of the triangle in stage 3 and with the earlier corners of the same triangle, and registers per corner a hit slot, a bypass source or a miss
+   * - 3
+     - ``vc_lookup``
+     - pops a free slot for each miss, writes the missed tags and their slots at the replacement pointer at the end of the cycle, counts a reference for each corner, and queues the shade requests and the triangle
+   * - 4
+     - ``vc_shade_queue``
+     - holds 16 requests and sends one a cycle on ``engK_req_*`` (index and slot)
+   * - 5
+     - ``vc_vertex_write``
+     - registers the returned 1,152-bit vertex (``engK_vtx_*``), writes its position half to the three position copies and its attribute half to the eight attribute macros, each half when its group is free
+   * - 6
+     - ``vc_tri_queue``
+     - holds 64 triangles in engine order and issues the head once its three vertices are written, reading one position copy per corner
+   * - 7
+     - ``vc_read_path``
+     - reads the eight attribute macros for a request from the top and drives the 1,408-bit return path (384 bits of positions and a 1,024-bit attribute beat) from registers
+   * - side
+     - ``vc_slot_table``
+     - keeps an 8-bit reference count for each of the 256 slots and a queue of free slots, and counts retires down
+
+The CAM holds ``CAM_ENTRIES`` entries, each a valid bit, a 32-bit tag and an 8-bit slot, in flops.
+Entries are replaced first in, first out.
+Tags that stage 3 writes in cycle t are compared by stage 2 in cycle t+1, and stage 2 also compares against the misses of the triangle in stage 3.
+A vertex missed by one triangle therefore hits in the next.
+Stage 2 masks the match lines of the entries that stage 3 overwrites in the same cycle (the replacement pointer up to the pointer plus the miss count, both registered a cycle ahead), and a lookup cannot hit an entry that is being replaced.
+Stage 2 carries the slot to stage 3, not the entry number.
+A tag is held in at most one entry, which an assertion checks.
+Stage 2 must close in one cycle for all three corners of the triangle, and it is the slice's critical path.
+
+A slot is taken from the free queue for a miss and is freed when its count, after the cycle's increments and decrements, is zero and no CAM entry holds it.
+A lookup that would take a count past 255 waits, and with no free slot the lookup waits for a retire.
+
+The position copies and the attribute macros are two groups, and each group serves reads first.
+A write half waits for a cycle in which its group is not read.
+The exception is a write that the head of the triangle queue waits on, which takes the attribute group after four cycles of waiting, and only then does an attribute read take more than eight cycles.
+``engK_vtx_ready`` is low while the write register is full.
+Macro outputs are registered in the cycle after a read, because the macro does not hold its output in a cycle without a read.
+
+Only control state and the registers that drive the slice's outputs are reset.
+The macro contents, the CAM tags and the data pipeline are not.
+
+.. list-table:: Slice storage
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - store
+     - implementation
+     - per slice
+   * - attributes, eight vec4 per slot
+     - ``fakeram_256x128`` through ``vc_sram_256x128``
+     - 8
+   * - position copies, one per corner
+     - ``fakeram_256x128`` through ``vc_sram_256x128``
+     - 3
+   * - tag CAM
+     - flops
+     - ``CAM_ENTRIES`` x 41 bits
+   * - slot counts and free queue
+     - flops
+     - 256 x 8 bits each
+   * - triangle queue, shade queue
+     - flops
+     - 64 triangles, 16 requests
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - work
+   * - ``vc_token_queue``
+     - takes 64-bit tokens from ``tok_*`` into the two-port 128x64 queue (``fakeregfile_128x64`` through ``vc_rf_128x64``), reads one a cycle and decodes it. An ordering token becomes a grant to its slice and a run for the merge. A configuration packet writes its register when it reaches the decoder.
+   * - ``vc_merge``
+     - numbers the triangles of each slice from its engine's runs. A triangle whose number is the output pointer P goes straight to ``tri_*``, and one numbered P+1 to P+63 is written to the fetch-ahead buffer (seven ``fakeregfile_64x64`` through ``vc_rf_64x64``, 448 bits an entry, of which 410 hold the positions, the engine and the three slots). Beyond P+63 the slice waits. One triangle a cycle leaves from the bypass or the buffer, and a triangle written in the cycle before it becomes P is forwarded.
+   * - ``vc_attr_return``
+     - gives each accepted ``attr_req_*`` one of ten response buffer entries in flops at the north centre, sends the read to the slice named in the handle with the entry as its tag, writes the returning beat into its entry through a 4:1 select, and sends beats in request order
+   * - ``vc_boundary``
+     - registers the slice outputs at the slice edge, with the AND clamp of slices 2 and 3 between the pin and the register
+   * - ``vc_config``
+     - holds ``ENGINE_ENABLE``, runs the engine state machines and, for slices 2 and 3, the clamp and slice reset bits. It drives ``tok_drained`` and the sticky ``tok_error``.
+   * - ``vc_reset_sync``
+     - synchronizes ``rst_n``
+
+A slice reset also clears the top's state for that slice: its boundary registers, its runs in the merge and its outstanding attribute requests.
+
+Throughput
+----------
+
+The cluster delivers one triangle a cycle to setup and one attribute beat a cycle to the interpolator.
+Each slice averages a quarter of the triangles.
+Per triangle a slice's position copies take one read (the three copies are read together, one per corner) and one write for each miss.
+Its attribute macros take one write for each miss and one read for each attribute request.
+At one miss and one request per triangle each group is busy two cycles per triangle, and a slice alone sustains at most one triangle every two cycles.
+The four slices can supply twice what the output takes, provided the work is spread over the engines.
+The fetch-ahead window lets a slice run up to 63 triangles ahead of the output pointer, which absorbs runs of up to 64 triangles on one engine.
+
+The merge sends one triangle a cycle from the bypass or the fetch-ahead buffer, and the forwarding of a triangle that becomes P in the cycle after its write avoids a bubble.
+A slice's triangle queue of 64 covers the shading latency.
+At its quarter share a slice needs about 16 queued triangles to cover 64 cycles of shading, and about 32 at its peak of one triangle every two cycles.
+The top accepts one attribute request a cycle.
+Its ten response buffer entries cover the eight cycles from request to beat at that rate and the turn of the registered ``attr_req_ready``.
+
+The sustained workload of the testbench measures these rates (see Verification).
+The rates fall under the conditions below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - condition
+     - effect
+   * - a run of more than 64 triangles on one engine
+     - the output falls toward one triangle every two cycles, the rate of one slice, while the run lasts
+   * - m misses per triangle, m above one
+     - a slice sustains one triangle every 1 + m cycles. The peak run, with every vertex missing, allows at most a quarter per slice and so at most one a cycle for the cluster with perfectly balanced engines.
+   * - ``tri_ready`` or ``attr_rsp_ready`` low
+     - the output stops while it is low, and the response buffer holds the beats in flight
+   * - a vertex write that the head of the triangle queue has waited on for four cycles
+     - it takes the attribute group, and the next beat from that slice is one cycle later
+   * - no free slot, or a count at 255
+     - the lookup waits for a retire
+   * - eight runs of the next token's engine in flight
+     - the decoder waits, and so do the tokens behind it
+   * - an engine draining, drained or enabling
+     - its share of the output is missing, and tokens for an enabling engine wait at the decoder
+   * - fewer CAM entries
+     - more misses and shade requests. The rate holds while misses stay at one per triangle or fewer, and only vertex reuse drops.
+
+Attribute latency
+-----------------
+
+A request accepted at an edge has its beat accepted eight edges later at the earliest.
+The count is one register stage per edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - edge
+     - register or event
+     - unit
+   * - 0
+     - request register at the port, north centre
+     - ``vc_attr_return``
+   * - 1
+     - spine register toward the slice
+     - ``vc_attr_return``
+   * - 2
+     - slice input register
+     - ``vc_read_path``
+   * - 3
+     - macro read (address and enable taken)
+     - attribute macros
+   * - 4
+     - macro output register, which drives the return path
+     - ``vc_read_path``
+   * - 5
+     - boundary register, after the clamp for slices 2 and 3
+     - ``vc_boundary``
+   * - 6
+     - response buffer entry, written through the 4:1 select by tag
+     - ``vc_attr_return``
+   * - 7
+     - output register on ``attr_rsp_data``
+     - ``vc_attr_return``
+   * - 8
+     - beat accepted
+     -
+
+The port register and the output register are needed because the attribute port's budget leaves 250 ps inside the cache on each side.
+The spine register carries the request to the south slices, more than 200 um from the north centre.
+The macro's access time in the kit's view is 218 ps, and the margin of the macro stage is an estimate because that view is typical only.
+
+Clocks, resets and test
+-----------------------
+
+The cache has one clock domain.
+``core_clk`` runs in ``func`` and ``func_sw_off`` and ``shift_clk`` in ``scan_shift``, both on ``clk``, and the two are exclusive.
+``clk`` enters at the south centre.
+Each slice builds its own tree from a clock pin at the middle of its inner edge, and the top balances the slices' insertion delay against the top's registers.
+Because the top's timing at sign-off uses the slice's timing model, a flat analysis across the hierarchy checks the paths between the levels.
+
+``rst_n`` is asynchronous at the top and is synchronized by two non-scan flops in ``vc_reset_sync``.
+The other flops have a synchronous reset from a registered reset tree, because ASAP7's scan flops have no asynchronous reset.
+Each slice gets its reset from a flop in the top.
+For slices 0 and 1 it follows the chip reset, and for slices 2 and 3 it is also set by ``vc_config`` in the drain and power-up sequences.
+The minimum lengths and what each reset clears are given in :doc:`interface` (Resets).
+
+Scan is full scan with the kit's scan flops, stitched by location, and no chain leaves its power domain.
+The slice has 16 chains of about 940 flops.
+The top has 24 chains of at most 1,000 flops (about 19,000 flops, half of them in the response buffer).
+On ``scan_in`` and ``scan_out`` bits 16K+15 to 16K belong to slice K and bits 87 to 64 to the top.
+Shift runs at 100 MHz, and loading a chain of 1,000 flops takes 10 us.
+Clock gates (``ICGx1``, with SE tied to ``scan_en``) enable the wide registers: the vertex write register, the return registers, the boundary registers and the attribute output register.
+The scan outputs of slices 2 and 3 pass a clamp like their other outputs, but that clamp is released while ``scan_en`` is high, because the clamp bits are on a top chain and change while it shifts.
+
+Power intent
+------------
+
+VDD feeds the top and slices 0 and 1, VDD_SW feeds slices 2 and 3, and VSS is common to both.
+The two supplies have the same voltage and need no level shifters.
+VDD_SW is switched at the chip's regulator, and the cache has no power switches and no retention.
+
+Every output of slices 2 and 3 into the top passes an AND gate on the always-on side, between the slice pin and the boundary register, which forces the output to zero while its clamp bit is set.
+No OR clamp is needed, because the slice has no active-low output.
+The clamp bits are flops in ``vc_config`` and are set by a chip reset.
+The engine-side ports of slices 2 and 3 are not clamped, and engines 2 and 3 must ignore them while the slice is off (see :doc:`integration`).
+The UPF describes the two domains and the clamps.
+
+Power-down starts with a configuration packet that clears the engine's bit in ``ENGINE_ENABLE``.
+The engine then drains, keeps taking the triangles already granted and has its attribute requests and retires served.
+Once it has drained, ``vc_config`` sets the clamp, then the slice reset, and then raises ``tok_drained[K]``.
+Power-up starts with a packet that sets the bit once VDD_SW is stable.
+``vc_config`` holds the slice reset, releases it, opens the clamp, lowers ``tok_drained[K]`` and enables the engine.
+Ordering tokens for the engine wait at the decoder until then.
+The drain conditions and the cycle counts of both sequences are given in :doc:`interface` (Engine states).
+
+Floorplan
+---------
+
+The die is 2:1, width to height, with the slices 2x2 around a north-south spine that holds the top's logic and SRAMs.
+Slices 0 and 1 are on the west in orientation R0 and slices 2 and 3 on the east in MY.
+Each slice has its outer edge on the die edge, with the engine pins, and its inner edge on the spine, with the return paths.
+
+Slice outline
+~~~~~~~~~~~~~
+
+Slice utilization is 62% of its core, macros included, after routing.
+The core fills the outline.
+The outline is derived from the cell estimate with the cells that placement and the clock tree add, and is set again from the first placed area.
+
+.. list-table:: Slice area, estimate
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - cells
+     - um²
+   * - synthesized cells, about 15,000 scan flops at 0.36 um² and 58,000 other cells at about 0.09 um²
+     - 73,000
+     - 10,700
+   * - synchronous reset gates on control state and output registers
+     - 6,000
+     - 520
+   * - hold buffers on the macro inputs (``BUFx2``, about 50 ps at all corners)
+     - 7,000
+     - 510
+   * - clock tree and clock gates
+     - 700
+     - 150
+   * - timing repair, 10% of the synthesized area
+     -
+     - 1,100
+   * - tap and end cells
+     - 8,400
+     - 250
+   * - eleven macros of 16.72 x 84 um
+     - 11
+     - 15,450
+   * - total
+     -
+     - 28,680
+
+At 62% the total needs 46,260 um² of core.
+The macro row sets the width (see below).
+It needs about 287 um with pin channels of 8 um and is rounded up to 291.6 um, 5,400 sites of 0.054 um, and the area then needs 158.6 um of height.
+The height is rounded up to 600 rows of 0.27 um, 162.0 um, which gives an outline of 291.6 x 162.0 um and 60.7% utilization at this estimate.
+The 1.3 points below 62% cover the spread of timing repair, which is the least certain item.
+
+Macro row
+~~~~~~~~~
+
+The eleven macros stand in one row along the slice's south edge.
+Their pins are on one long edge on M4, on the west in R0 and on the east in MY.
+They form five facing pairs and one single macro, and each pair shares one pin channel, in which the hold buffers and the macro output registers are placed.
+The three position copies are at the outer end, where the first two form a pair and the third has a channel of its own, and the eight attribute macros form four pairs toward the inner end, next to the return registers.
+The row ends 25 um from both edges to leave M4 and M6 free for the edge pins along the full height.
+
+.. list-table:: Macro row width
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - um
+   * - eleven macros of 16.72 um, with up to 0.432 um each for snapping to the site and M5 grid
+     - 188.7
+   * - six pin channels of 8.8 um
+     - 52.9
+   * - clearance to the inner and outer edges, 2 x 25 um
+     - 50.0
+   * - slice width
+     - 291.6
+
+A pair's channel holds about 1,300 hold buffers and 256 output registers, some 185 um² over 8.8 x 84 um, which keeps it below 30% density.
+The CAM, the slot table and the queues fill the 78 um strip above the row, near the outer edge.
+The return registers lie along the inner edge.
+
+Spine and die
+~~~~~~~~~~~~~
+
+The spine holds, from north to south, the ``attr_``, ``tri_`` and ``ret_`` registers, the response buffer and the return select, then the merge with the fetch-ahead buffer at mid-height, then the token queue, the decoder and ``vc_config``.
+The boundary registers line both edges of the spine.
+
+Two figures set the spine width.
+The north edge carries 1,478 signal pins (``attr_`` 1,038, ``tri_`` 412, ``ret_`` 28) on M5 and M7.
+At one pin every second track, M5 (0.048 um pitch) gives 10.4 pins a micron and M7 (0.064 um) 7.8, and the pins need 81 um of edge.
+The return paths need more.
+At a cut across the spine just north of the merge, about 3,400 wires run north and south, mainly the attribute beats of the two south slices (2 x 1,029) on their way to the response buffer, the triangles of the two north slices (2 x 409) on their way to the merge, and the merged triangle (411) on its way to ``tri_*``.
+A 100 um spine has 6,420 vertical tracks on M3, M5 and M7, of which this takes about 53%, or about 60% beside the fetch-ahead buffer, whose macros block M3 over 27 um of the width.
+The spine is 100 um wide, which leaves room at the cut for the power straps and for the local routing of the spine's logic.
+
+The die is two slices wide plus the spine and two slices high plus one channel, with an edge margin of about 8 um.
+
+.. list-table:: Die, estimate
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - dimension
+     - derivation
+     - um
+   * - width
+     - 8 + 291.6 + 100 + 291.6 + 8
+     - about 700
+   * - height
+     - 8 + 162 + 10 + 162 + 8
+     - about 350
+
+The channel between the north and south slices is 10 um, within the 12 um that the specification allows.
+The floorplan script snaps the slices to a grid on which rows and tracks line up, which gives a die of 704.16 x 352.08 um, a spine of 103.68 um and a channel of 10.8 um.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - pins
+     - side
+     - layers
+   * - ``attr_``, ``tri_``, ``ret_``
+     - die north edge, over the spine
+     - M5, M7
+   * - ``tok_``, ``rst_n``, ``scan_en``, top chains of ``scan_in`` and ``scan_out``
+     - die south edge, over the spine
+     - M5, M7
+   * - ``clk``
+     - die south edge, centre
+     - M5
+   * - ``engK_``, slice K's chains of ``scan_in`` and ``scan_out``
+     - die west edge (K = 0, 1) or east edge (K = 2, 3), beside slice K's outer edge
+     - M4, M6
+   * - slice engine and scan pins (1,335)
+     - slice outer edge
+     - M4, M6
+   * - slice return, request, retire, grant and reset pins (1,487)
+     - slice inner edge
+     - M4, M6
+   * - slice ``clk``
+     - middle of the slice inner edge
+     - M4
+   * - slice supplies
+     - over the slice
+     - M6
+
+A 162 um slice edge has 2,950 pin positions on M4 and M6 at one pin every second track, and the inner edge is half full.
+Slices route signals on M1 to M6, and the top on M1 to M7, over the slices on M7 only.
+M8 and M9 carry only power.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - level
+     - grid
+   * - slice
+     - M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, supply pins on the M6 straps. The macros' M4 rails join the M5 straps that cross them.
+   * - top
+     - M7 straps that land on the slice pins, and an M8 and M9 mesh fed from the bumps
+   * - bumps
+     - 50 um pitch. VDD and VSS over the west slices and the spine, VDD_SW and VSS over the east slices only, and a VDD and VSS pair over the fetch-ahead buffer.
+
+The slice is one design with supply pins named VDD and VSS in all four copies, and the top connects the VDD pins of ``u_slice2`` and ``u_slice3`` to VDD_SW.
+VSS is one net, and its mesh is joined in metal across both domains.
+
+Static IR drop must stay within 3% on each rail at 1.25 times peak load, which is every vertex missing on all four engines.
+Drop scales with current, and the limit at peak load is 3% / 1.25 = 2.4%, about 15 mV at 0.63 V.
+The drops of the two levels add, because a cell in a slice is fed through the top's mesh and then the slice's straps.
+The budget is shared as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - level
+     - static drop at peak
+     - from
+   * - ``vcache_slice``
+     - 0.6%
+     - its M6 supply pins to any cell
+   * - ``vcache``
+     - 1.8%
+     - the bumps to the slice pins and to the top's cells
+   * - sum
+     - 2.4%
+     - equal to 3% at 1.25 times peak
+
+The slice takes the smaller share because its straps are short and fed from above over its whole area.
+The SRAM power is the specification's figure for each macro.
+
+.. list-table:: SRAM power
+   :header-rows: 1
+   :widths: 35 15 20 30
+
+   * - macro
+     - count
+     - each
+     - total
+   * - ``fakeram_256x128``
+     - 44 (11 a slice)
+     - 4 mW
+     - 176 mW
+   * - ``fakeregfile_128x64``
+     - 1
+     - 2 mW
+     - 2 mW
+   * - ``fakeregfile_64x64``
+     - 7
+     - 1.5 mW
+     - 10.5 mW
+   * - cluster
+     - 52
+     -
+     - 188.5 mW
+
+Of this, VDD_SW carries 88 mW (slices 2 and 3) and VDD 100.5 mW.
+The logic's power comes from the peak run's activity and has not been run.
+
+The kit's SRAM Liberty views carry placeholder clock energies of 1.345 pJ an edge on each clock pin.
+At 1.4 GHz that is 3.8 mW a clock pin, or 7.5 mW for a two-port macro with its two clock pins, against 1.5 or 2 mW specified.
+Across the cluster the placeholders would add 226 mW, and at the fetch-ahead buffer 52.7 mW against 10.5 mW, and the power check adds the specified figure on top of them.
+Power and IR analysis therefore read a run-time copy of each SRAM view without its internal power tables, made by the build, and add the specified figure to each instance.
+The SRAM timing figures are estimates, because the views are typical only.
+
+Threshold voltages
+------------------
+
+Cells mix LVT, RVT and SLVT, and SLVT is at most 32% of cells.
+The three flavours share footprints, and a swap does not change the area.
+SLVT is meant for the paths that need it: the tag match of stage 2, estimated at about 660 ps with low-threshold cells, the attribute port paths with their 250 ps inside the cache, and the return paths through the clamps.
+The share is counted on the routed netlist.
+
+Size estimates
+--------------
+
+All figures in this section are estimates at ``CAM_ENTRIES`` = 128, before synthesis.
+
+.. list-table:: Slice
+   :header-rows: 1
+   :widths: 70 30
+
+   * - unit
+     - cells
+   * - tag CAM (5,248 flops, 384 comparators of 32 bits, slot select)
+     - 31,000
+   * - slot table (counts and free queue)
+     - 16,000
+   * - triangle and shade queues
+     - 8,000
+   * - vertex write path
+     - 3,500
+   * - read and return path
+     - 5,500
+   * - wrappers, retire and control
+     - 2,000
+   * - buffers
+     - 7,000
+   * - total at synthesis
+     - 73,000
+
+The CAM scales with ``CAM_ENTRIES``, and at 32 entries the slice is about 50,000 cells.
+Hold buffers and the clock tree come on top at placement (see Floorplan).
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 70 30
+
+   * - unit
+     - cells
+   * - boundary registers and clamps (5,750 flops, 2,900 clamps)
+     - 9,000
+   * - attribute return with its response buffer (10 x 1,024 bits)
+     - 20,000
+   * - merge and fetch-ahead control
+     - 6,000
+   * - token queue and decoder
+     - 4,000
+   * - triangle output
+     - 600
+   * - configuration, reset and routing
+     - 2,500
+   * - scan, clock gates and buffers
+     - 6,000
+   * - total at synthesis
+     - 48,000
+
+The requirements estimate the top at 38,000 cells.
+The difference is the response buffer.
+``attr_rsp_ready`` arrives 464 ps into the cycle and cannot stop the slices' registers or a macro read in the 250 ps left.
+The top must therefore hold all beats in flight, ten beats of 1,024 bits in flops.
+
+Verification
+------------
+
+The testbench of the top is self-checking against a reference model of the behaviour in :doc:`interface`.
+The model follows each engine's cache at the level of indices, in lookup order and with first-in, first-out replacement.
+It predicts which indices miss and in which order the shade requests leave, and accepts any slot that is free.
+It checks the API order and positions on ``tri_*``, the attributes of each beat against the vertex that the slot holds, the retire and drain rules, ``tok_drained`` and ``tok_error``.
+The slices are tested where they stand, through the top.
+The kit's SRAM simulation models OR a write into the old word, drive unknowns without an access and, for the two-port macros, have the wrong ports.
+The testbench uses the project's own models behind the wrappers instead.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - content
+   * - ``+test=workload``
+     - sustained workload. Batches of 4 to 32 triangles go to the engines in turn, with at most one miss per triangle, shading latency of 32 to 64 cycles, retire latency of 64 to 256 cycles and one attribute request per triangle. Setup and the interpolator are always ready in the steady window, over which the run prints ``FIGURE tri_per_cycle``, ``FIGURE beat_per_cycle`` and ``FIGURE attr_latency_cycles``. It gives the activity for power.
+   * - ``+test=peak``
+     - every vertex missing on all four engines. It gives the activity for power and IR drop.
+   * - ``+test=stalls +seed=1``, ``+seed=2``
+     - random stalls on all valid and ready signals, including ``tri_ready`` and ``attr_rsp_ready``
+   * - ``+test=order``
+     - triangles before their tokens with a full token queue, all-hit triangles behind misses, strips and meshes for the CAM bypass and masking, ``tri_ready`` low at the window edge, and runs of more than 64 triangles on one engine with their rate printed
+   * - ``+test=errors``
+     - each cause of ``tok_error`` and its clearing
+   * - ``+test=config``
+     - configuration packets in mid-traffic, and engines 0 and 1 disabled in the middle of a run and enabled again
+   * - ``+test=resets``
+     - the chip reset at its minimum length in mid-traffic, from a random start state and with an access in the first cycle that the ports accept, and the resets of slices 2 and 3 through their sequences
+   * - ``+test=power``
+     - slices 2 and 3 powered down and up under traffic, with late retires and attribute requests, a full token queue, tokens right after the enable packet, and the slice outputs forced unknown from ``tok_drained`` until the enable
+   * - ``+test=reuse``
+     - slot reuse and the first reuse of each slot, and a mesh as wide as ``CAM_ENTRIES``
+
+Sign-off runs the testbench on the RTL and on the netlists, with coverage and mutants.
+The checks that sign-off does not make are scripts of the project.
+
+.. list-table:: Checks outside sign-off
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - content
+   * - scan shift simulation
+     - shifts a pattern through every chain of both levels and compares it at ``scan_out``
+   * - four-state reset simulation
+     - shows that no control output is unknown after the chip reset
+   * - power-cycling simulation
+     - powers slices 2 and 3 down and up under traffic on the final netlist, with their outputs forced unknown while off. It must show that no unknown passes a clamp, that API order holds and that the output returns to one triangle a cycle within 50,000 cycles of power-up.
+   * - flat timing
+     - times the routed netlists of both levels together with their parasitics, across the hierarchy
+   * - floorplan and scan target check
+     - in CI, holds the placed design and the flow settings to the utilization, keep-outs, pin sides, macro orientations, chains and routing layers above
+   * - protocol models
+     - ``make model`` runs the Murphi models of the ordering protocol and of the stage 2 and 3 pipeline (see :doc:`protocol_models`)
+
+Nothing has been run yet.
+Figures and results are kept in the run records, and the figures above that rest on the typical-only SRAM views or on the slice abstract are estimates.
