@@ -1,0 +1,193 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+FLOW_THREADS ?= 4
+STAGE_TIMEOUT ?= 7200
+STAMP := python3 scripts/stamp.py
+
+.DEFAULT_GOAL := all
+include tools/tools.mk
+
+# fragments of the testbench, the models and the top's layout
+-include tb/bench.mk
+-include verif/murphi/model.mk
+-include flow/top/top.mk
+
+.PHONY: all ci slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-picture \
+  slice-cts slice-views slice-count top-synth top-count views pictures tools-check FORCE
+all: slice-views top-synth
+
+# run-time SRAM views without the placeholder internal power
+VIEWS := $(BUILD)/flow/views
+MACROS := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+KIT_VIEWS := $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+VIEW_FILES := $(foreach macro,$(MACROS),$(VIEWS)/$(macro).lib)
+
+$(VIEWS)/views.stamp: FORCE
+	@$(STAMP) $@ scripts/macro_views.py $(KIT_VIEWS)
+
+$(VIEW_FILES) &: $(VIEWS)/views.stamp
+	python3 scripts/macro_views.py --out $(VIEWS) $(KIT_VIEWS)
+
+views: $(VIEW_FILES)
+
+# Run one stage: $(1) level folder, $(2) stage, $(3) command. The log goes to
+# logs/STAGE.log and the wall time to logs/STAGE.time; a failure, a crash or a
+# time-out shows the end of the log and stops make. A lock on the level keeps
+# two make runs in one build folder from writing a database at once.
+define run_stage
+	@mkdir -p $(1)/logs
+	@echo "$(notdir $(1)) $(2): running"
+	@start=$$(date +%s); \
+	if ! flock $(1)/.lock timeout $(STAGE_TIMEOUT) $(3) > $(1)/logs/$(2).log 2>&1; then \
+	  tail -n 40 $(1)/logs/$(2).log; echo "$(notdir $(1)) $(2): failed, see $(1)/logs/$(2).log"; exit 1; \
+	fi; \
+	echo "$$(( $$(date +%s) - start ))" > $(1)/logs/$(2).time; \
+	echo "$(notdir $(1)) $(2): done in $$(cat $(1)/logs/$(2).time) s"
+endef
+
+design_files = $(shell python3 scripts/design_files.py $(1) 2>/dev/null)
+FLOW_COMMON := flow/common/platform.tcl flow/common/load.tcl flow/common/summary.tcl
+
+# slice
+SLICE := $(BUILD)/vcache_slice
+SLICE_RTL ?= $(call design_files,designs/vcache_slice.json)
+SLICE_SDC ?= constraints/vcache_slice/flow.sdc
+SLICE_SDC_FILES := $(wildcard constraints/vcache_slice/*.sdc)
+SLICE_ENV = env FLOW_LEVEL=vcache_slice FLOW_OUT=$(SLICE) FLOW_THREADS=$(FLOW_THREADS) \
+  FLOW_SDC="$(SLICE_SDC)" FLOW_NETLIST=$(SLICE)/synth.v MACRO_VIEW_DIR=$(VIEWS) FLOW_TOP_LAYER=M6
+
+$(SLICE)/synth.stamp: $(VIEW_FILES) FORCE
+	@test -n "$(SLICE_RTL)" || { echo "slice RTL list is empty: designs/vcache_slice.json is missing or names no files"; exit 1; }
+	@$(STAMP) $@ --text "$(SYNTH_VERSION) threads=$(FLOW_THREADS)" \
+	  tools/synth.tcl flow/common/platform.tcl $(SLICE_RTL) $(SLICE_SDC) $(SLICE_SDC_FILES) $(VIEW_FILES)
+
+$(SLICE)/synth.v: $(SLICE)/synth.stamp
+	$(call run_stage,$(SLICE),synth,env MACRO_VIEW_DIR=$(VIEWS) $(call synthesize, \
+	  top vcache_slice out $(SLICE) threads $(FLOW_THREADS) rtl "$(SLICE_RTL)" sdc "$(SLICE_SDC)"))
+
+$(SLICE)/floorplan.stamp: $(SLICE)/synth.v FORCE
+	@$(STAMP) $@ --text "$(LAYOUT_VERSION) threads=$(FLOW_THREADS)" $(SLICE)/synth.stamp \
+	  flow/slice/floorplan.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_SDC_FILES)
+
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
+	$(call run_stage,$(SLICE),floorplan,$(SLICE_ENV) $(call layout,flow/slice/floorplan.tcl))
+
+$(SLICE)/scan.stamp: $(SLICE)/floorplan.odb FORCE
+	@$(STAMP) $@ $(SLICE)/floorplan.stamp flow/slice/scan.tcl flow/common/scan_swap.tcl
+
+$(SLICE)/scan.odb: $(SLICE)/scan.stamp
+	$(call run_stage,$(SLICE),scan,$(SLICE_ENV) $(call layout,flow/slice/scan.tcl))
+
+$(SLICE)/pdn.stamp: $(SLICE)/scan.odb FORCE
+	@$(STAMP) $@ $(SLICE)/scan.stamp flow/slice/pdn.tcl flow/slice/pins.tcl
+
+$(SLICE)/pdn.odb: $(SLICE)/pdn.stamp
+	$(call run_stage,$(SLICE),pdn,$(SLICE_ENV) $(call layout,flow/slice/pdn.tcl))
+
+$(SLICE)/place.stamp: $(SLICE)/pdn.odb FORCE
+	@$(STAMP) $@ $(SLICE)/pdn.stamp flow/slice/place.tcl flow/slice/pins.tcl flow/common/scan_stitch.tcl
+
+$(SLICE)/place.odb $(SLICE)/place.def &: $(SLICE)/place.stamp
+	$(call run_stage,$(SLICE),place,$(SLICE_ENV) $(call layout,flow/slice/place.tcl))
+
+$(SLICE)/cts.stamp: $(SLICE)/place.odb FORCE
+	@$(STAMP) $@ $(SLICE)/place.stamp flow/slice/cts.tcl
+
+$(SLICE)/cts.odb $(SLICE)/cts.def &: $(SLICE)/cts.stamp
+	$(call run_stage,$(SLICE),cts,$(SLICE_ENV) $(call layout,flow/slice/cts.tcl))
+
+# Views for the top, from the latest stage that the slice has reached. The
+# views are written from views.sdc alone, without the driving cell of clk.
+SLICE_VIEW_SOURCE ?= cts
+SLICE_VIEW_CORNERS := SS FF TT
+SLICE_VIEW_ENV = env FLOW_LEVEL=vcache_slice FLOW_OUT=$(SLICE) FLOW_THREADS=$(FLOW_THREADS) \
+  FLOW_SDC=constraints/vcache_slice/views.sdc MACRO_VIEW_DIR=$(VIEWS) FLOW_TOP_LAYER=M6 \
+  VIEW_SOURCE=$(SLICE_VIEW_SOURCE)
+
+$(SLICE)/views.stamp: $(SLICE)/$(SLICE_VIEW_SOURCE).odb FORCE
+	@$(STAMP) $@ $(SLICE)/$(SLICE_VIEW_SOURCE).stamp flow/slice/views.tcl
+
+$(SLICE)/vcache_slice_%.lib: $(SLICE)/views.stamp
+	$(call run_stage,$(SLICE),views_$*,$(SLICE_VIEW_ENV) VIEW=$* $(call layout,flow/slice/views.tcl))
+
+$(SLICE)/vcache_slice.lef: $(SLICE)/views.stamp
+	$(call run_stage,$(SLICE),views_abstract,$(SLICE_VIEW_ENV) VIEW=abstract $(call layout,flow/slice/views.tcl))
+
+$(SLICE)/place.png: $(SLICE)/place.def flow/common/picture.tcl
+	$(call run_stage,$(SLICE),picture,env PICTURE_DEF=$(SLICE)/place.def PICTURE_PNG=$@ \
+	  $(call picture,flow/common/picture.tcl))
+
+slice-synth: $(SLICE)/synth.v
+slice-floorplan: $(SLICE)/floorplan.odb
+slice-scan: $(SLICE)/scan.odb
+slice-pdn: $(SLICE)/pdn.odb
+slice-place: $(SLICE)/place.odb $(SLICE)/place.png
+slice-cts: $(SLICE)/cts.odb
+slice-views: $(SLICE)/vcache_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE)/vcache_slice_$(corner).lib)
+slice: slice-cts
+
+# cells by unit: a second synthesis that keeps the units as modules
+SLICE_UNITS ?= vc_index_in vc_tag_cam vc_lookup vc_shade_queue vc_vertex_write vc_tri_queue \
+  vc_read_path vc_slot_table
+COUNT := $(BUILD)/flow/count/vcache_slice
+
+$(COUNT)/synth.v: $(SLICE)/synth.stamp
+	$(call run_stage,$(COUNT),synth,env MACRO_VIEW_DIR=$(VIEWS) $(call synthesize, \
+	  top vcache_slice out $(COUNT) threads $(FLOW_THREADS) stages 0 keep "$(SLICE_UNITS)" \
+	  rtl "$(SLICE_RTL)" sdc "$(SLICE_SDC)"))
+
+slice-count: $(COUNT)/synth.v
+	python3 scripts/cells_by_module.py $(COUNT)/synth_cells.txt
+
+# top: the slice is a hardened block, timed by its placed view once it exists
+TOP := $(BUILD)/vcache
+TOP_RTL ?= $(call design_files,design.json)
+TOP_SDC ?= constraints/vcache/flow.sdc
+TOP_SDC_FILES := $(wildcard constraints/vcache/*.sdc)
+SLICE_VIEW ?= $(SLICE)/vcache_slice_SS.lib
+
+$(TOP)/synth.stamp: $(VIEW_FILES) $(SLICE_VIEW) FORCE
+	@test -n "$(TOP_RTL)" || { echo "top RTL list is empty: design.json is missing or names no files"; exit 1; }
+	@$(STAMP) $@ --text "$(SYNTH_VERSION) threads=$(FLOW_THREADS)" \
+	  tools/synth.tcl flow/common/platform.tcl $(TOP_RTL) $(TOP_SDC) $(TOP_SDC_FILES) $(VIEW_FILES) $(SLICE_VIEW)
+
+# the top's layout reads the slice abstract as well
+$(TOP)/synth.v: $(TOP)/synth.stamp | $(SLICE)/vcache_slice.lef
+	$(call run_stage,$(TOP),synth,env MACRO_VIEW_DIR=$(VIEWS) $(call synthesize, \
+	  top vcache out $(TOP) threads $(FLOW_THREADS) rtl "$(TOP_RTL)" sdc "$(TOP_SDC)" \
+	  blackbox vcache_slice block_libs "$(SLICE_VIEW)"))
+
+top-synth: $(TOP)/synth.v
+
+TOP_UNITS ?= vc_token_queue vc_merge vc_attr_return vc_boundary vc_config vc_retire vc_reset_sync
+TOP_COUNT := $(BUILD)/flow/count/vcache
+
+$(TOP_COUNT)/synth.v: $(TOP)/synth.stamp
+	$(call run_stage,$(TOP_COUNT),synth,env MACRO_VIEW_DIR=$(VIEWS) $(call synthesize, \
+	  top vcache out $(TOP_COUNT) threads $(FLOW_THREADS) stages 0 keep "$(TOP_UNITS)" \
+	  rtl "$(TOP_RTL)" sdc "$(TOP_SDC)" blackbox vcache_slice block_libs "$(SLICE_VIEW)"))
+
+top-count: $(TOP_COUNT)/synth.v
+	python3 scripts/cells_by_module.py $(TOP_COUNT)/synth_cells.txt
+
+# pictures for committing, copied beside the documents
+pictures: $(SLICE)/place.png
+	cp $(SLICE)/place.png doc/vcache_slice_place.png
+	$(if $(wildcard $(BUILD)/vcache/place.png),cp $(BUILD)/vcache/place.png doc/vcache_place.png)
+
+# the tools that the flow's stages need
+tools-check:
+	@test -z "$(TOOLS_MISSING)" || { echo "missing tools: $(TOOLS_MISSING)"; exit 1; }
+	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "no ASAP7 platform under FLOW_HOME"; exit 1; }
+
+# CI: the full-size flow at every level, as far as it goes
+CI_TARGETS += tools-check slice-place slice-cts slice-views top-synth
+ifneq ($(wildcard flow/top/top.mk),)
+CI_TARGETS += top-place
+endif
+ci: $(CI_TARGETS)
+
+FORCE:

@@ -1,0 +1,31 @@
+set stage_input $::env(FLOW_OUT)/place.odb
+set corners {SS FF}
+source [file dirname [info script]]/../common/load.tcl
+
+# A BUFx12 tree on M5 and above; the skew limit keeps the builder from
+# spending skew on data paths.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L -max_skew 30
+set_propagated_clock [all_clocks]
+
+# port budgets count from the mean clock arrival once the tree stands
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing -setup
+unset_dont_use $hold_cells
+set_hold_only [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+set stage cts
+source [file dirname [info script]]/../common/summary.tcl
+
+write_db $out/cts.odb
+write_def $out/cts.def

@@ -1,0 +1,18 @@
+run,level,stage,outline_um,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,utilization,cells,slvt_share,commit,record
+s01,vcache_slice,synth,-,-37 (estimate),-,-,-,-,11736,-,84700,0.154,1d95749 + uncommitted RTL,slice-first-synthesis.rst
+s02,vcache_slice,place,291.6x162.0,-328.4,-472.3,-10.4 (ideal clock),-,-,13105,0.610,95021,0.094,1d95749 + uncommitted RTL,slice-placement-timing.rst
+s03,vcache_slice,place,291.6x162.0,-147.7,-135.2,-10.6 (ideal clock),-,-,13346,0.614,94462,0.109,1d95749 + uncommitted RTL,slice-placement-timing.rst
+s04,vcache_slice,cts,291.6x162.0,-84.9,-375.5,17.7 SS / 5.6 FF,-,-,13806,0.624,97329,0.129,1d95749 + uncommitted RTL,slice-outline.rst
+s05,vcache_slice,place,291.6x162.0,-138.6,-146.1,-10.4 (ideal clock),-,-,13296,0.613,93230,0.130,1d95749 + uncommitted RTL,slice-outline.rst
+s06,vcache_slice,cts,291.6x162.0,-109.6,-386.2,19.0 SS / 5.9 FF,-,-,14009,0.628,99983,0.153,1d95749 + uncommitted RTL,slice-outline.rst
+s07,vcache_slice,place,291.6x168.48,-138.1,-125.1,-12.0 (ideal clock),-,-,13222,0.588,92894,0.098,1d95749 + uncommitted RTL,slice-outline.rst
+s08,vcache_slice,cts,291.6x168.48,-152.8,-398.5,20.5 SS / 5.1 FF,-,-,13686,0.597,96508,0.104,1d95749 + uncommitted RTL,slice-outline.rst
+t02,vcache,place,704.16x352.08,-69.8,-6.15,19.7 (ideal clock),-,-,14026,0.836,84503,0.032,5ba93fa + uncommitted RTL and flow,top-placement.rst
+t03,vcache,place,704.16x352.08,-647.5,-450.2,0.3 (ideal clock),-,-,16136,0.844,103876,0.191,5ba93fa + uncommitted RTL and flow,top-placement.rst
+t04,vcache,place,704.16x352.08,-225.4,-37.4,16.4 (ideal clock),-,-,14601,0.838,89248,0.050,5ba93fa + uncommitted RTL and flow,top-placement.rst
+t05,vcache,place (failed),704.16x352.08,-,-,-,-,-,-,-,-,-,5ba93fa + uncommitted RTL and flow,top-placement.rst
+t06,vcache,place,726.34x363.17,-213.3,-22.8,16.0 (ideal clock),-,-,14589,0.816,88850,0.041,5ba93fa + uncommitted RTL and flow,top-placement.rst
+t01,vcache,synth,-,-32 (estimate),-,-,-,-,-,-,74817,-,1d95749 + uncommitted RTL,top-first-synthesis.rst
+t07,vcache,place,726.34x363.17,-166.1,-70.0,14.2 (ideal clock),-,-,15422,0.819,98097,0.036,5ba93fa + uncommitted RTL and flow,top-placement.rst
+s09,vcache_slice,place,291.6x168.48,-216.3,-299.1,-10.4 (ideal clock),-,-,13738,0.598,96305,0.088,1d95749 + uncommitted RTL,slice-outline.rst
+s10,vcache_slice,cts,291.6x168.48,-132.4,-554.9,18.1 SS / 6.0 FF,-,-,14279,0.609,100167,0.101,1d95749 + uncommitted RTL,slice-outline.rst
