@@ -1,0 +1,2 @@
++incdir+tb
+tb/vc_tb_pkg.sv

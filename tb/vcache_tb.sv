@@ -1,0 +1,807 @@
+module vcache_tb;
+
+  import vc_tb_pkg::*;
+
+  `include "vc_harness.svh"
+
+  // design review findings by run: R1, R2, R3 and R11 order, R4 stalls and
+  // workload, R5 and R12 workload, R6 and R7 power, R8 errors and power,
+  // R13 reuse, R14 resets and power, S1 order, S2 config and power, S3 and S4
+  // power. R3 runs at the default CAM_ENTRIES only, since the bench overrides
+  // no parameter. R9, R10 and R15 to R17 are layout, power and scan findings
+  // that no simulation at the ports shows, and the unknown outputs of R7 need
+  // the forces of the power-cycling bench.
+
+  int seed = 1;
+  string test = "workload";
+
+  function automatic real mean(longint total, int count);
+    if (count == 0)
+      return 0.0;
+    return real'(total) / real'(count);
+  endfunction
+
+  // figures over the API positions first to last of the steady window
+  task automatic report_window(int first, int last, string prefix);
+    longint start = env.scoreboard.output_cycle[first];
+    longint stop = env.scoreboard.output_cycle[last];
+    longint span = stop - start;
+    int beats = 0;
+    int requests = 0;
+    longint latency_total = 0;
+    int latency_max = 0;
+    int own[$];
+    int waited;
+    int conflicts;
+
+    // triangles and beats accepted per cycle between the output edges of
+    // the first and the last triangle of the window
+    foreach (env.scoreboard.beat_cycle[i])
+      if (env.scoreboard.beat_cycle[i] >= start && env.scoreboard.beat_cycle[i] < stop)
+        beats++;
+
+    // latency runs from the edge that accepts a request to the edge that
+    // accepts its beat. At one request a cycle a write conflict delays every
+    // later beat until the requests pause, so the goal figure is the median of
+    // each beat's latency less its wait behind the beat before it.
+    foreach (env.scoreboard.request_cycle[i])
+      if (env.scoreboard.request_cycle[i] >= start && env.scoreboard.request_cycle[i] < stop) begin
+        requests++;
+        latency_total += env.scoreboard.beat_latency[i];
+        if (env.scoreboard.beat_latency[i] > latency_max)
+          latency_max = env.scoreboard.beat_latency[i];
+        waited = 0;
+        if (i > 0)
+          waited = int'(env.scoreboard.beat_cycle[i - 1] + 1 - (env.scoreboard.request_cycle[i] + ATTR_LATENCY));
+        own.push_back(env.scoreboard.beat_latency[i] - (waited > 0 ? waited : 0));
+      end
+    own.sort();
+
+    $display("%ssteady window: triangles %0d to %0d, cycles %0d to %0d", prefix, first, last, start, stop);
+    $display("FIGURE %stri_per_cycle %0.4f", prefix, real'(last - first) / real'(span));
+    $display("FIGURE %sbeat_per_cycle %0.4f", prefix, real'(beats) / real'(span));
+    if (own.size() == 0) begin
+      fail("no attribute request in the steady window");
+      return;
+    end
+    $display("FIGURE %sattr_latency_cycles %0d", prefix, own[own.size() / 2]);
+    $display("FIGURE %sattr_latency_mean_cycles %0.3f", prefix, mean(latency_total, requests));
+    $display("FIGURE %sattr_latency_max_cycles %0d", prefix, latency_max);
+    conflicts = 0;
+    foreach (own[i])
+      if (own[i] > ATTR_LATENCY)
+        conflicts++;
+    $display("%0d of %0d beats in the window were delayed by a write conflict", conflicts, requests);
+  endtask
+
+  task automatic test_workload();
+    int first;
+    int total;
+    int long_first;
+
+    enable_engines(4'hf);
+    first = env.scoreboard.api_count;
+    turn_batches(1800, PATTERN_REUSE);
+    total = 0;
+    for (int k = 0; k < ENGINES; k++)
+      total += env.scoreboard.triangles[k].size();
+
+    // a run of more than 64 on one engine, whose rate falls toward one half
+    long_first = first + total;
+    env.batch(0, MAX_RUN, PATTERN_REUSE);
+    wait_idle(12000, "workload");
+    if (env.scoreboard.failed)
+      return;
+
+    report_window(first + 300, first + total - 40, "");
+    $display("FIGURE long_run_tri_per_cycle %0.4f", env.tri_rate(long_first, long_first + MAX_RUN - 1));
+  endtask
+
+  task automatic test_peak();
+    int total = 0;
+    enable_engines(4'hf);
+    turn_batches(480, PATTERN_FRESH);
+    for (int k = 0; k < ENGINES; k++)
+      total += env.scoreboard.triangles[k].size();
+    wait_idle(12000, "peak");
+    if (!env.scoreboard.failed)
+      $display("FIGURE peak_tri_per_cycle %0.4f", env.tri_rate(64, total - 32));
+  endtask
+
+  task automatic test_stalls();
+    int count = 0;
+    int size;
+    int turn = 0;
+    int long_at = env.random.range(8, 30);
+
+    env.random_filler = 1;
+    env.tokens.gap = 30;
+    env.setup.stall = 30;
+    env.interpolator.req_gap = 30;
+    env.interpolator.rsp_stall = 35;
+    env.interpolator.per_triangle_min = 0;
+    env.interpolator.per_triangle_max = 3;
+    env.rasterizer.gap = 30;
+    for (int k = 0; k < ENGINES; k++) begin
+      env.engine[k].idx_gap = 30;
+      env.engine[k].req_stall = 30;
+      env.engine[k].vtx_gap = 30;
+      env.engine[k].shade_min = 1;
+      env.engine[k].shade_max = 80;
+      env.interpolator.delay_min[k] = 0;
+      env.interpolator.delay_max[k] = 24;
+      env.rasterizer.latency_min[k] = 1;
+      env.rasterizer.latency_max[k] = 160;
+    end
+    enable_engines(4'hf);
+
+    while (count < 900) begin
+      if (turn == long_at)
+        size = MAX_RUN;
+      else if (env.random.chance(10))
+        size = 1;
+      else
+        size = env.random.range(1, 40);
+      env.batch(env.random.range(0, ENGINES - 1), size, PATTERN_MIXED);
+      count += size;
+      turn++;
+
+      // a write of the value a bit holds, and a clear with no error, change nothing
+      if (env.random.chance(10))
+        env.configure(REG_ENGINE_ENABLE, 32'hf);
+      if (env.random.chance(10))
+        env.configure(REG_ERROR_CLEAR, 32'h0);
+    end
+    wait_idle(30000, "stalls");
+  endtask
+
+  task automatic test_order();
+    bit [31:0] a = 32'h0a00_0001;
+    bit [31:0] b = 32'h0a00_0002;
+    bit [31:0] c = 32'h0a00_0003;
+    bit [31:0] d = 32'h0a00_0004;
+    bit [31:0] e = 32'h0b00_0001;
+    bit [31:0] f = 32'h0b00_0002;
+    bit [31:0] g = 32'h0b00_0003;
+    bit [31:0] strip = 32'h0c00_0000;
+    vc_triangle waiting;
+    int previous;
+    int misses;
+    int first;
+    int last;
+    int count;
+    string text;
+
+    enable_engines(4'hf);
+
+    // R1: all-hit triangles behind a triangle that waits for a shade
+    void'(env.add_triangle(1, e, f, g));
+    env.order(1, 1);
+    void'(env.add_triangle(0, a, b, c));
+    env.order(0, 1);
+    wait_idle(1000, "order setup");
+    env.engine[0].slow_index[d] = 120;
+    waiting = env.add_triangle(0, d, a, b);
+    void'(env.add_triangle(0, a, b, c));
+    void'(env.add_triangle(0, b, c, a));
+    void'(env.add_triangle(0, c, a, b));
+    void'(env.add_triangle(0, a, c, b));
+    void'(env.add_triangle(0, b, a, c));
+    void'(env.add_triangle(0, c, b, a));
+    env.order(0, 7);
+    void'(env.add_triangle(1, e, f, g));
+    void'(env.add_triangle(1, f, g, e));
+    void'(env.add_triangle(1, g, e, f));
+    void'(env.add_triangle(1, e, g, f));
+    env.order(1, 4);
+    wait_idle(1000, "all-hit triangles behind a miss");
+    if (waiting.output_cycle - waiting.accept_cycle < 120)
+      fail("the triangle that waits for its shade left before its vertex could be written");
+    $display("R1: the waiting triangle left %0d cycles after it entered, ahead of 10 all-hit triangles",
+             waiting.output_cycle - waiting.accept_cycle);
+
+    // R2: strips sent back to back, so that C = (12, 13, 14) follows A two triangles later
+    env.engine[0].hold = 1;
+    previous = env.scoreboard.shade_count[0];
+    for (int j = 0; j < 10; j++)
+      void'(env.add_triangle(0, strip + j, strip + j + 1, strip + j + 2));
+    for (int j = 0; j < 10; j++)
+      if (j % 2 == 0)
+        void'(env.add_triangle(0, strip + 100 + j, strip + 101 + j, strip + 102 + j));
+      else
+        void'(env.add_triangle(0, strip + 101 + j, strip + 100 + j, strip + 102 + j));
+    env.order(0, 20);
+    cycles(40);
+    env.engine[0].hold = 0;
+    wait_idle(1000, "strip");
+    misses = env.scoreboard.shade_count[0] - previous;
+    text = "";
+    for (int j = env.scoreboard.triangles[0].size() - 20; j < env.scoreboard.triangles[0].size(); j++)
+      text = {text, $sformatf(" %0d", env.scoreboard.triangles[0][j].misses)};
+    $display("R2: strip misses per triangle:%s", text);
+    if (misses != 24)
+      fail($sformatf("the two strips of 10 triangles made %0d shade requests, expected 24", misses));
+
+    // R3, and a run of more than 64 triangles on one engine
+    previous = env.scoreboard.shade_count[1];
+    mesh(1, 32'h0d00_0000, first, last);
+    if (!env.scoreboard.failed)
+      $display("R3: mesh of width %0d on engine 1, %0d triangles, %0d shade requests, %0.4f triangles a cycle",
+               CAM_ENTRIES, last - first + 1, env.scoreboard.shade_count[1] - previous, env.tri_rate(first, last));
+
+    // R11: tri_ready low while the window fills past its edge
+    env.setup.hold = 1;
+    env.batch(0, 1, PATTERN_REUSE);
+    env.batch(1, 32, PATTERN_REUSE);
+    env.batch(2, 32, PATTERN_REUSE);
+    env.batch(3, 32, PATTERN_REUSE);
+    env.batch(1, 16, PATTERN_REUSE);
+    cycles(300);
+    env.setup.hold = 0;
+    env.setup.stall = 50;
+    env.batch(2, 40, PATTERN_REUSE);
+    env.batch(3, 40, PATTERN_REUSE);
+    wait_idle(3000, "window edge");
+    env.setup.stall = 0;
+
+    // triangles sent before their tokens while the token queue is full; the
+    // ninth run of the held engine stops the decoder
+    env.engine[0].hold = 1;
+    for (int i = 0; i < 9; i++)
+      void'(env.add_triangle(0, a, b, c));
+    for (int i = 0; i < 170; i++)
+      env.make_triangle(1 + i % 3, PATTERN_REUSE);
+    for (int i = 0; i < 8; i++)
+      env.order(0, 1);
+    for (int i = 0; i < 30; i++)
+      env.order(1 + i % 3, 1);
+    env.order(0, 1);
+    for (int i = 30; i < 170; i++)
+      env.order(1 + i % 3, 1);
+    previous = env.tokens.blocked;
+    count = 0;
+    while (env.tokens.blocked - previous < 32 && count < 600) begin
+      cycles(1);
+      count++;
+    end
+    if (env.tokens.blocked - previous < 32)
+      fail("the token queue did not fill behind the held engine");
+    cycles(100);
+    env.engine[0].hold = 0;
+    wait_idle(4000, "full token queue");
+  endtask
+
+  // one error cause: tok_error rises, holds and clears
+  task automatic expect_error(string what);
+    longint start = cycle;
+    wait_error(1, 48, what);
+    $display("%s: tok_error rose %0d cycles after the cause was accepted", what,
+             cycle + 1 - env.scoreboard.error_cause_cycle);
+    cycles(10);
+    if (tok_error !== 1'b1)
+      fail($sformatf("%s: tok_error did not stay high", what));
+    clear_error(what);
+  endtask
+
+  task automatic clear_error(string what);
+    env.configure(REG_ERROR_CLEAR, 32'h0);
+    wait_error(0, 48, {what, ", then ERROR_CLEAR"});
+    env.scoreboard.error_causes = 0;
+  endtask
+
+  task automatic test_errors();
+    bit [63:0] token;
+    longint clear_at;
+    longint retire_at;
+    int clear_latency;
+    int retire_latency;
+
+    cycles(8);
+    if (tok_error !== 1'b0)
+      fail("tok_error is high after reset");
+
+    // undefined opcodes and addresses
+    token = env.random.next();
+    token[63:60] = 4'h0;
+    env.tokens.push(token);
+    expect_error("token with opcode 0");
+    token[63:60] = 4'hf;
+    env.tokens.push(token);
+    expect_error("token with opcode f");
+    token[63:60] = 4'h3;
+    env.tokens.push(token);
+    expect_error("token with opcode 3");
+    env.configure(8'h02, 32'h0);
+    expect_error("configuration packet for address 02");
+    env.configure(8'hff, 32'hf);
+    expect_error("configuration packet for address ff");
+
+    // an ordering token for a drained engine is dropped, and its triangle never enters
+    env.batch(2, 1, PATTERN_REUSE);
+    expect_error("ordering token for drained engine 2");
+    cycles(20);
+
+    // beats and retires for drained engines
+    env.interpolator.zero_request(3, 17, cycle + 1);
+    expect_error("attribute request for drained engine 3");
+    env.rasterizer.stray({2'd2, 24'h01_0203}, cycle + 1, "retire for engine 2, which is drained");
+    expect_error("retire for drained engine 2");
+    env.rasterizer.stray({2'd1, 24'h00_0000}, cycle + 1, "retire for engine 1, which has no triangle out");
+    expect_error("retire for engine 1 with no triangle out");
+
+    // an attribute request and a retire for an engine that is enabling
+    write_enable(4'h7);
+    while (env.scoreboard.changes[2].size() == 0 && !env.scoreboard.failed)
+      cycles(1);
+    cycles(4);
+    env.interpolator.zero_request(2, 9, cycle + 1);
+    env.rasterizer.stray({2'd2, 24'h00_0909}, cycle + 2, "retire for engine 2, which is enabling");
+    wait_error(1, 48, "requests for enabling engine 2");
+    wait_drained(2, 0, 600, "power-up of engine 2");
+    if (env.interpolator.last_accept >= env.scoreboard.drained_fall[2] ||
+        env.rasterizer.last_accept >= env.scoreboard.drained_fall[2])
+      fail("engine 2 was enabled before its attribute request and retire were taken");
+    clear_error("attribute request and retire for enabling engine 2");
+
+    // an ordering token for an engine that is draining
+    env.rasterizer.hold = 1;
+    env.batch(1, 4, PATTERN_REUSE);
+    while (env.scoreboard.output_count[1] < env.scoreboard.allowed[1] && !env.scoreboard.failed)
+      cycles(1);
+    write_enable(4'h1);
+    env.batch(1, 1, PATTERN_REUSE);
+    expect_error("ordering token for draining engine 1");
+    env.rasterizer.hold = 0;
+    wait_drained(1, 1, 1000, "drain of engine 1");
+    enable_engines(4'h3);
+    env.order(1, 1);
+    wait_idle(1000, "engine 1 after its drain");
+
+    // errors in mid-traffic leave the streams intact
+    for (int i = 0; i < 12; i++) begin
+      env.batch(i % 2, env.random.range(4, 16), PATTERN_MIXED);
+      if (i % 4 == 1) begin
+        token = env.random.next();
+        token[63:60] = 4'h7;
+        env.tokens.push(token);
+      end
+    end
+    wait_idle(3000, "traffic with errors");
+    expect_error("errors in mid-traffic");
+
+    // latencies of a clear and of a retire error, with the design idle
+    env.rasterizer.stray({2'd3, 24'h00_0000}, cycle + 4, "retire for engine 3, which is drained");
+    wait_error(1, 48, "retire error");
+    retire_latency = int'(cycle + 1 - env.rasterizer.last_accept);
+    cycles(4);
+    env.tokens.push(config_packet(REG_ERROR_CLEAR, 32'h0, 64'h0), cycle + 4);
+    wait_error(0, 48, "clear");
+    clear_latency = int'(cycle + 1 - env.tokens.last_accept);
+    env.scoreboard.error_causes = 0;
+    $display("a retire error shows after %0d cycles, a clear after %0d", retire_latency, clear_latency);
+
+    // a clear in the same cycle as a new error leaves tok_error high
+    for (int offset = -1; offset <= 1; offset++) begin
+      cycles(8);
+      clear_at = cycle + 8;
+      retire_at = clear_at + clear_latency - retire_latency + offset;
+      env.tokens.push(config_packet(REG_ERROR_CLEAR, 32'h0, 64'h0), clear_at);
+      env.rasterizer.stray({2'd3, 24'h00_0000}, retire_at, "retire for engine 3, which is drained");
+      cycles(48);
+      if (env.tokens.last_accept != clear_at || env.rasterizer.last_accept != retire_at)
+        fail($sformatf("clear and error not placed as planned: clear at %0d (planned %0d), retire at %0d (planned %0d)",
+                       env.tokens.last_accept, clear_at, env.rasterizer.last_accept, retire_at));
+      if (tok_error !== (offset >= 0))
+        fail($sformatf("a clear %0d cycles after the error it meets leaves tok_error at %b",
+                       -offset, tok_error));
+      $display("error %0d cycles after the clear: tok_error %b", offset, tok_error);
+      if (tok_error === 1'b1)
+        clear_error("same-cycle trial");
+      env.scoreboard.error_causes = 0;
+    end
+  endtask
+
+  task automatic test_config();
+    bit [3:0] enable;
+
+    enable_engines(4'hf);
+    for (int k = 0; k < ENGINES; k++)
+      env.engine[k].idx_gap = 20;
+
+    // packets in mid-traffic that change nothing
+    for (int i = 0; i < 24; i++) begin
+      env.batch(i % ENGINES, env.random.range(4, 24), PATTERN_REUSE);
+      if (i % 4 == 1)
+        env.configure(REG_ENGINE_ENABLE, 32'hf);
+      if (i % 4 == 3)
+        env.configure(REG_ERROR_CLEAR, 32'h0);
+    end
+    wait_idle(4000, "configuration in mid-traffic");
+
+    // engine 0 disabled in the middle of its run; the rest of the run still enters
+    env.engine[0].idx_gap = 85;
+    env.batch(0, 48, PATTERN_REUSE);
+    write_enable(4'he);
+    for (int i = 0; i < 6; i++)
+      env.batch(1 + i % 3, env.random.range(8, 24), PATTERN_REUSE);
+    wait_drained(0, 1, 4000, "disable of engine 0 mid-run");
+    wait_idle(4000, "traffic while engine 0 drains");
+    env.engine[0].idx_gap = 20;
+    enable_engines(4'hf);
+    $display("engine 0 enabled %0d cycles after its packet",
+             env.scoreboard.drained_fall[0] - env.tokens.last_accept);
+    if (env.scoreboard.drained_fall[0] - env.tokens.last_accept > ACCEPT_CYCLES)
+      fail("engine 0 took more than 16 cycles to enable with an idle token queue");
+    for (int i = 0; i < 8; i++)
+      env.batch(i % ENGINES, env.random.range(4, 24), PATTERN_REUSE);
+    wait_idle(4000, "traffic after engine 0 returns");
+
+    // engine 1 disabled mid-run and enabled at once; the enable waits at the decoder
+    env.engine[1].idx_gap = 85;
+    env.batch(1, 40, PATTERN_REUSE);
+    write_enable(4'hd);
+    write_enable(4'hf);
+    for (int i = 0; i < 8; i++)
+      env.batch(i % ENGINES, env.random.range(4, 16), PATTERN_REUSE);
+    wait_idle(6000, "disable and enable of engine 1");
+    if (env.scoreboard.drained_rise[1] < 0 || env.scoreboard.drained_fall[1] < env.scoreboard.drained_rise[1])
+      fail("engine 1 did not drain before its enable took effect");
+    env.engine[1].idx_gap = 20;
+
+    // engines 0 and 1 together, while 2 and 3 carry the traffic
+    env.batch(0, 16, PATTERN_REUSE);
+    env.batch(1, 16, PATTERN_REUSE);
+    write_enable(4'hc);
+    for (int i = 0; i < 8; i++)
+      env.batch(2 + i % 2, env.random.range(4, 24), PATTERN_REUSE);
+    wait_drained(0, 1, 4000, "disable of engines 0 and 1");
+    wait_drained(1, 1, 4000, "disable of engines 0 and 1");
+    enable_engines(4'hf);
+    for (int i = 0; i < 8; i++)
+      env.batch(i % ENGINES, env.random.range(4, 24), PATTERN_REUSE);
+    wait_idle(4000, "traffic after engines 0 and 1 return");
+  endtask
+
+  // a chip reset with accesses presented through it and in the first cycle after it
+  task automatic reset_with_access(bit drained_access, string what);
+    longint token_accept;
+    reset_assert();
+    void'(env.add_triangle(0, 32'h1, 32'h2, 32'h3));
+    void'(env.add_triangle(0, 32'h2, 32'h3, 32'h4));
+    void'(env.add_triangle(1, 32'h1, 32'h2, 32'h3));
+    env.order(0, 2);
+    env.order(1, 1);
+    if (drained_access) begin
+      env.interpolator.zero_request(2, 5, 0);
+      env.rasterizer.stray({2'd3, 24'h00_0000}, 0, "retire for engine 3, which is drained");
+    end
+    reset_release();
+    cycles(ACCEPT_CYCLES + 2);
+
+    if (first_tok_ready < 0 || first_tok_ready > ACCEPT_CYCLES || first_ret_ready < 0 ||
+        first_ret_ready > ACCEPT_CYCLES || first_attr_ready < 0 || first_attr_ready > ACCEPT_CYCLES ||
+        first_vtx_ready[0] < 0 || first_vtx_ready[0] > ACCEPT_CYCLES || first_vtx_ready[1] < 0 ||
+        first_vtx_ready[1] > ACCEPT_CYCLES)
+      fail($sformatf("%s: a port was not ready within %0d cycles of the release (tok %0d, ret %0d, attr %0d, vtx0 %0d, vtx1 %0d)",
+                     what, ACCEPT_CYCLES, first_tok_ready, first_ret_ready, first_attr_ready, first_vtx_ready[0],
+                     first_vtx_ready[1]));
+    if (drained_access)
+      wait_error(1, ACCEPT_CYCLES, {what, ", accesses for drained engines"});
+    wait_idle(600, what);
+    token_accept = env.scoreboard.triangles[0][0].accept_cycle;
+    $display("%s: tok_ready %0d, ret_ready %0d, attr_req_ready %0d cycles after the release, first triangle taken after %0d",
+             what, first_tok_ready, first_ret_ready, first_attr_ready, token_accept - release_cycle);
+    if (token_accept - release_cycle > 2 * ACCEPT_CYCLES)
+      fail($sformatf("%s: the first triangle was taken %0d cycles after the release", what,
+                     token_accept - release_cycle));
+    if (drained_access)
+      clear_error(what);
+  endtask
+
+  task automatic mild_stalls();
+    env.tokens.gap = 10;
+    env.setup.stall = 10;
+    env.interpolator.rsp_stall = 10;
+    env.interpolator.per_triangle_max = 2;
+    for (int k = 0; k < ENGINES; k++) begin
+      env.engine[k].idx_gap = 10;
+      env.engine[k].req_stall = 10;
+      env.engine[k].shade_min = 4;
+      env.engine[k].shade_max = 40;
+      env.rasterizer.latency_min[k] = 4;
+      env.rasterizer.latency_max[k] = 80;
+    end
+  endtask
+
+  task automatic test_resets();
+    reset_with_access(0, "reset alone");
+
+    // mid-traffic, at a random cycle
+    mild_stalls();
+    enable_engines(4'hf);
+    turn_batches(300, PATTERN_MIXED);
+    cycles(env.random.range(150, 450));
+    reset_with_access(0, "reset in mid-traffic");
+
+    // during the power-up sequence of engines 2 and 3
+    mild_stalls();
+    write_enable(4'hf);
+    turn_batches(60, PATTERN_MIXED);
+    cycles(env.random.range(4, 30));
+    reset_with_access(0, "reset during power-up");
+
+    // during the drain of engine 3, with accesses for drained engines after it
+    mild_stalls();
+    enable_engines(4'hf);
+    turn_batches(200, PATTERN_MIXED);
+    cycles(env.random.range(20, 120));
+    write_enable(4'h7);
+    cycles(env.random.range(10, 80));
+    reset_with_access(1, "reset during a drain");
+
+    mild_stalls();
+    enable_engines(4'hf);
+    turn_batches(200, PATTERN_MIXED);
+    wait_idle(4000, "traffic after the resets");
+  endtask
+
+  task automatic test_power();
+    int previous;
+    int count;
+    longint start;
+
+    enable_engines(4'hf);
+
+    // R6: engine 2 disabled with late retires and attribute requests in flight
+    env.rasterizer.latency_min[2] = 300;
+    env.rasterizer.latency_max[2] = 400;
+    env.interpolator.delay_min[2] = 40;
+    env.interpolator.delay_max[2] = 120;
+    env.interpolator.per_triangle_max = 2;
+    turn_batches(240, PATTERN_REUSE);
+    write_enable(4'hb);
+    for (int i = 0; i < 9; i++)
+      env.batch(i % 2 == 0 ? i % 4 : 3, env.random.range(4, 24), PATTERN_REUSE);
+    wait_drained(2, 1, 4000, "drain of engine 2");
+    env.rasterizer.latency_min[2] = 64;
+    env.rasterizer.latency_max[2] = 256;
+    env.interpolator.delay_min[2] = 0;
+    env.interpolator.delay_max[2] = 0;
+    env.interpolator.per_triangle_max = 1;
+    $display("R6: engine 2 drained %0d cycles after its disable, with %0d attribute requests and %0d retires in between",
+             env.scoreboard.drained_rise[2] - env.scoreboard.disable_cycle[2], env.scoreboard.late_requests[2],
+             env.scoreboard.late_retires[2]);
+    if (env.scoreboard.late_requests[2] == 0 || env.scoreboard.late_retires[2] == 0)
+      fail("the drain of engine 2 saw no attribute request or no retire after its disable");
+    wait_idle(4000, "traffic after the drain of engine 2");
+
+    // R7: the disable of engine 3 waits behind a full token queue
+    start = cycle;
+    env.engine[0].hold = 1;
+    for (int i = 0; i < 9; i++)
+      env.batch(0, 1, PATTERN_REUSE);
+    for (int i = 0; i < 150; i++)
+      env.batch(i % 2 == 0 ? 1 : 3, 1, PATTERN_REUSE);
+    write_enable(4'h3);
+    env.batch(1, 4, PATTERN_REUSE);
+    previous = env.tokens.blocked;
+    count = 0;
+    while (env.tokens.blocked - previous < 32 && count < 600) begin
+      cycles(1);
+      count++;
+    end
+    if (env.tokens.blocked - previous < 32)
+      fail("the token queue did not fill ahead of the disable packet");
+    if (env.scoreboard.disable_cycle[3] > start)
+      fail("the disable packet of engine 3 was taken before the token queue filled");
+    env.engine[0].hold = 0;
+    wait_drained(3, 1, 6000, "drain of engine 3 behind a full token queue");
+    wait_idle(4000, "traffic after the drain of engine 3");
+
+    // power-up followed at once by tokens for both engines, which wait at the decoder
+    write_enable(4'hf);
+    for (int i = 0; i < 8; i++)
+      env.batch(i % ENGINES, env.random.range(4, 16), PATTERN_REUSE);
+    wait_drained(2, 0, 600, "power-up of engine 2");
+    wait_drained(3, 0, 600, "power-up of engine 3");
+    wait_idle(4000, "tokens right after the power-up");
+
+    // engine 3 disabled in the middle of a run
+    env.engine[3].idx_gap = 85;
+    env.batch(3, 48, PATTERN_REUSE);
+    write_enable(4'h7);
+    for (int i = 0; i < 6; i++)
+      env.batch(i % 3, env.random.range(4, 24), PATTERN_REUSE);
+    wait_drained(3, 1, 6000, "disable of engine 3 mid-run");
+    if (env.scoreboard.disable_left[3] < 8)
+      fail($sformatf("the disable of engine 3 came with only %0d triangles of its run left to enter",
+                     env.scoreboard.disable_left[3]));
+    env.engine[3].idx_gap = 0;
+    wait_idle(4000, "traffic while engine 3 drains");
+
+    // back to full rate after the power-up
+    enable_engines(4'hf);
+    previous = env.scoreboard.api_count;
+    turn_batches(640, PATTERN_REUSE);
+    count = 0;
+    for (int k = 0; k < ENGINES; k++)
+      count += env.scoreboard.triangles[k].size() - env.scoreboard.allowed[k];
+    wait_idle(6000, "traffic after the power-up");
+    if (!env.scoreboard.failed) begin
+      real rate = env.tri_rate(previous + 160, previous + count - 40);
+      $display("FIGURE power_up_tri_per_cycle %0.4f", rate);
+      if (rate < 1.0)
+        fail($sformatf("after the power-up the output gives %0.4f triangles a cycle, not one", rate));
+    end
+  endtask
+
+  // every slot of engine k in use: lookups wait for retires, then all resume
+  task automatic exhaust(int k, string what);
+    int previous = env.scoreboard.output_count[k];
+    int count = 0;
+
+    env.rasterizer.hold = 1;
+    for (int i = 0; i < 85; i++)
+      env.make_triangle(k, PATTERN_FRESH);
+    env.make_triangle(k, PATTERN_REUSE);
+    for (int i = 0; i < 10; i++)
+      env.make_triangle(k, PATTERN_FRESH);
+    env.order(k, 96);
+    while ((env.scoreboard.slots_in_use[k] < SLOTS || env.engine[k].busy()) && count < 3000 &&
+           !env.scoreboard.failed) begin
+      cycles(1);
+      count++;
+    end
+    cycles(200);
+    $display("%s: %0d slots of engine %0d in use, %0d triangles left, %0d waiting", what,
+             env.scoreboard.slots_in_use[k], k, env.scoreboard.output_count[k] - previous,
+             env.scoreboard.allowed[k] - env.scoreboard.output_count[k]);
+    if (env.scoreboard.slots_in_use[k] != SLOTS || env.scoreboard.output_count[k] - previous != 86)
+      fail($sformatf("%s: %0d slots are held and %0d triangles left, expected %0d and 86", what,
+                     env.scoreboard.slots_in_use[k], env.scoreboard.output_count[k] - previous, SLOTS));
+    env.rasterizer.hold = 0;
+    wait_idle(4000, what);
+  endtask
+
+  // counts of three new slots climb toward 255 in steps of the corners that
+  // name them (1: a b c, 2: a a b, 3: a a a); the lookup that would pass 255
+  // waits, and the triangles behind it leave as retires trickle in
+  task automatic plateau(int k, int steps[$], string what);
+    bit [31:0] a = env.fresh_index(k);
+    bit [31:0] b = env.fresh_index(k);
+    bit [31:0] c = env.fresh_index(k);
+    int count_a = 0;
+    int count_b = 0;
+    int count_c = 0;
+    int expected = -1;
+    int previous = env.scoreboard.output_count[k];
+    int waited = 0;
+
+    foreach (steps[i]) begin
+      case (steps[i])
+        1: begin
+          void'(env.add_triangle(k, a, b, c));
+          count_a += 1;
+          count_b += 1;
+          count_c += 1;
+        end
+        2: begin
+          void'(env.add_triangle(k, a, b, a));
+          count_a += 2;
+          count_b += 1;
+        end
+        default: begin
+          void'(env.add_triangle(k, a, a, a));
+          count_a += 3;
+        end
+      endcase
+      if (expected < 0 && (count_a > MAX_REFS || count_b > MAX_REFS || count_c > MAX_REFS))
+        expected = i;
+    end
+    for (int sent = 0; sent < steps.size(); sent += MAX_RUN)
+      env.order(k, (steps.size() - sent < MAX_RUN) ? steps.size() - sent : MAX_RUN);
+
+    env.rasterizer.hold = 1;
+    env.scoreboard.max_output_refs = 0;
+    while (env.scoreboard.output_count[k] - previous < expected && waited < 3000 && !env.scoreboard.failed) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(200);
+    $display("%s: %0d triangles left before a retire, largest count %0d", what,
+             env.scoreboard.output_count[k] - previous, env.scoreboard.max_output_refs);
+    if (env.scoreboard.output_count[k] - previous != expected)
+      fail($sformatf("%s: %0d triangles left without a retire, expected %0d", what,
+                     env.scoreboard.output_count[k] - previous, expected));
+    env.rasterizer.gap = 60;
+    env.rasterizer.hold = 0;
+    wait_idle(6000, what);
+    env.rasterizer.gap = 0;
+  endtask
+
+  task automatic test_reuse();
+    int steps[$];
+    int slots;
+    int first;
+    int last;
+
+    mesh(0, 32'h0e00_0000, first, last);
+
+    // R13: slots freed by eviction and retire are used again, every vertex checked
+    env.interpolator.per_triangle_min = 3;
+    env.interpolator.per_triangle_max = 3;
+    env.engine[0].shade_min = 4;
+    env.engine[0].shade_max = 16;
+    env.rasterizer.latency_min[0] = 8;
+    env.rasterizer.latency_max[0] = 24;
+    for (int i = 0; i < 4; i++)
+      env.batch(0, 50, PATTERN_FRESH);
+    wait_idle(6000, "slot reuse");
+    slots = 0;
+    for (int s = 0; s < SLOTS; s++)
+      slots += env.scoreboard.slot_used[0][s];
+    $display("R13: %0d shade requests of engine 0 used %0d slots, %0d times a slot that had held a vertex before",
+             env.scoreboard.shade_count[0], slots, env.scoreboard.slot_reuses);
+    if (env.scoreboard.slot_reuses == 0)
+      fail("no slot was used a second time");
+    env.interpolator.per_triangle_min = 1;
+    env.interpolator.per_triangle_max = 1;
+
+    // a slot that is not freed after its reuse shows as one missing here
+    exhaust(1, "every slot of engine 1 in use");
+    exhaust(1, "every slot of engine 1 in use again");
+    exhaust(0, "every slot of engine 0 in use after its reuse");
+
+    steps = {};
+    for (int i = 0; i < MAX_REFS + 8; i++)
+      steps.push_back(1);
+    plateau(0, steps, "counts at 255 in steps of one");
+    steps = {};
+    for (int i = 0; i < 130; i++)
+      steps.push_back(2);
+    plateau(0, steps, "counts at 254 in steps of two");
+    steps = {1};
+    for (int i = 0; i < 84; i++)
+      steps.push_back(3);
+    steps.push_back(2);
+    for (int i = 0; i < 6; i++)
+      steps.push_back(1);
+    plateau(1, steps, "counts at 255 in steps of one, three and two");
+    steps = {};
+    for (int i = 0; i < 90; i++)
+      steps.push_back(3);
+    plateau(1, steps, "counts at 255 in steps of three");
+    steps = {};
+    for (int i = 0; i < 127; i++)
+      steps.push_back(2);
+    for (int i = 0; i < 6; i++)
+      steps.push_back(1);
+    plateau(0, steps, "counts at 255 in steps of two and one");
+  endtask
+
+  initial begin
+    bit [63:0] start_seed;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    start_seed = name_hash(test) ^ 64'(seed);
+    env = new(start_seed);
+    env.scoreboard.verbose = $test$plusargs("trace");
+    $display("test %s, seed %0d, clock period %0.3f ns", test, seed, period_ns);
+
+    first_reset();
+    case (test)
+      "workload": test_workload();
+      "peak": test_peak();
+      "stalls": test_stalls();
+      "order": test_order();
+      "errors": test_errors();
+      "config": test_config();
+      "resets": test_resets();
+      "power": test_power();
+      "reuse": test_reuse();
+      default: fail($sformatf("no test named %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
