@@ -226,6 +226,7 @@ Draining ends when all of the following hold:
 * no attribute request for K is waiting for its beat.
 
 For engines 2 and 3 the cache then sets the clamp on the slice's outputs, one cycle later asserts the slice's reset, and one cycle after that raises ``tok_drained[K]``.
+From the end of draining the engine is treated as drained, although ``tok_drained[K]`` rises two cycles later. No legal request reaches it in those cycles, because every triangle of the engine has been retired.
 VDD_SW feeds both slices 2 and 3, so the power manager may switch it off only once both ``tok_drained[2]`` and ``tok_drained[3]`` are high.
 The cache ignores the outputs of a clamped slice.
 Engine K (K = 2 or 3) must ignore ``engK_idx_ready``, ``engK_req_valid``, ``engK_req_index``, ``engK_req_slot`` and ``engK_vtx_ready`` from the rise of ``tok_drained[K]`` until it falls again, because these ports are not clamped and are unknown while VDD_SW is off or ramping.
@@ -239,7 +240,7 @@ For engines 0 and 1 the engine is enabled, and ``tok_drained[K]`` falls, in the 
 ``tok_error``
 -------------
 
-``tok_error`` rises in the cycle after any of these and stays high until a write to ``ERROR_CLEAR`` or a chip reset:
+``tok_error`` rises at most two cycles after any of these and stays high until a write to ``ERROR_CLEAR`` or a chip reset:
 
 * a token with an undefined opcode,
 * a configuration packet with an undefined address,

@@ -142,7 +142,7 @@ Top
    * - ``vc_token_queue``
      - takes 64-bit tokens from ``tok_*`` into the two-port 128x64 queue (``fakeregfile_128x64`` through ``vc_rf_128x64``), reads one a cycle and decodes it. An ordering token becomes a grant to its slice and a run for the merge. A configuration packet writes its register when it reaches the decoder.
    * - ``vc_merge``
-     - numbers the triangles of each slice from its engine's runs. A triangle whose number is the output pointer P goes straight to ``tri_*``, and one numbered P+1 to P+63 is written to the fetch-ahead buffer (seven ``fakeregfile_64x64`` through ``vc_rf_64x64``, 448 bits an entry, of which 410 hold the positions, the engine and the three slots). Beyond P+63 the slice waits. One triangle a cycle leaves from the bypass or the buffer, and a triangle written in the cycle before it becomes P is forwarded.
+     - numbers the triangles of each slice from its engine's runs. A triangle whose number is the output pointer P goes straight to ``tri_*``, and one numbered P+1 to P+63 is written to the fetch-ahead buffer (seven ``fakeregfile_64x64`` through ``vc_rf_64x64``, 448 bits an entry, of which 410 hold the positions, the engine and the three slots). Beyond P+63 the slice waits. One triangle a cycle leaves from the bypass or the buffer. The merge picks the triangle at P two cycles ahead of the output register, so a triangle written in the cycle before it becomes P is read from the buffer a cycle after its write, with no bubble and no forwarding path.
    * - ``vc_attr_return``
      - gives each accepted ``attr_req_*`` one of ten response buffer entries in flops at the north centre, sends the read to the slice named in the handle with the entry as its tag, writes the returning beat into its entry through a 4:1 select, and sends beats in request order
    * - ``vc_boundary``
@@ -165,7 +165,7 @@ At one miss and one request per triangle each group is busy two cycles per trian
 The four slices can supply twice what the output takes, provided the work is spread over the engines.
 The fetch-ahead window lets a slice run up to 63 triangles ahead of the output pointer, which absorbs runs of up to 64 triangles on one engine.
 
-The merge sends one triangle a cycle from the bypass or the fetch-ahead buffer, and the forwarding of a triangle that becomes P in the cycle after its write avoids a bubble.
+The merge sends one triangle a cycle from the bypass or the fetch-ahead buffer. Because it chooses the triangle at P two cycles before the output register, a triangle that becomes P in the cycle after its write is read in time, and no bubble follows.
 A slice's triangle queue of 64 covers the shading latency.
 At its quarter share a slice needs about 16 queued triangles to cover 64 cycles of shading, and about 32 at its peak of one triangle every two cycles.
 The top accepts one attribute request a cycle.
