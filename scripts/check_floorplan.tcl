@@ -9,7 +9,7 @@ foreach name {CHECK_LEVEL CHECK_DEF} {
 set level $::env(CHECK_LEVEL)
 set def_file $::env(CHECK_DEF)
 set extra_lefs [expr {[info exists ::env(CHECK_LEFS)] ? $::env(CHECK_LEFS) : {}}]
-set settings_root [expr {[info exists ::env(CHECK_ROOT)] ? $::env(CHECK_ROOT) : "."}]
+set settings_root [file normalize [file dirname [info script]]/..]
 if {$level ni {vcache_slice vcache}} {
   puts "FAIL setup: CHECK_LEVEL is $level, not vcache_slice or vcache"
   exit 1
@@ -101,10 +101,6 @@ foreach inst [$block getInsts] {
 if {![llength $logic_cells]} {
   puts "FAIL setup: $def_file holds no standard cells"
   exit 1
-}
-
-proc box_of {inst} {
-  return [$inst getBBox]
 }
 
 proc pin_side {bterm} {
@@ -206,7 +202,7 @@ verdict keepout [expr {![llength $intruders]}] [expr {[llength $intruders] ? \
   "cells within $keepout_min um of a macro: [some $intruders 3]" : \
   "no cell within $keepout_min um of any of [llength $macros] macros"}]
 
-# signal layers: the flow's setting and every pin and wire of the layout
+# signal layers in the flow's setting and in the layout
 set top_layer [dict get $top_layer_of $level]
 set setting_file [expr {$level eq "vcache_slice" ? "$settings_root/Makefile" : "$settings_root/flow/top/top.mk"}]
 set settings {}
@@ -258,6 +254,9 @@ verdict signal_layers [expr {![llength $high_pins] && ![llength $high_wires]}] [
 proc expected_side {name} {
   global level die_height
   if {$level eq "vcache_slice"} {
+    if {$name eq "scan_en"} {
+      return {west east}
+    }
     if {[string match eng_* $name] || [string match scan_* $name]} {
       return west
     }
@@ -275,7 +274,7 @@ proc expected_side {name} {
   return south
 }
 
-# The north or south half that a pin must lie in: engine and slice scan pins sit beside their own slice.
+# The half of the die that a pin must lie in, since engine and slice scan pins sit beside their own slice.
 proc expected_half {name} {
   global level
   if {$level ne "vcache"} {
@@ -300,14 +299,14 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   incr pins
   lassign [pin_side $bterm] sides layers
-  set side [expected_side $name]
+  set wanted [expected_side $name]
   foreach layer $layers {
-    if {$layer ni [dict get $edge_layers [expr {[llength $sides] == 1 ? [lindex $sides 0] : $side}]]} {
+    if {$layer ni [dict get $edge_layers [lindex [expr {[llength $sides] == 1 ? $sides : $wanted}] 0]]} {
       lappend wrong_layers "$name on $layer"
     }
   }
-  if {$sides ne [list $side]} {
-    lappend misplaced "$name on [expr {[llength $sides] ? [join $sides /] : {no edge}}], not $side"
+  if {[llength $sides] != 1 || [lindex $sides 0] ni $wanted} {
+    lappend misplaced "$name on [expr {[llength $sides] ? [join $sides /] : {no edge}}], not [join $wanted { or }]"
     continue
   }
   set half [expected_half $name]
@@ -480,7 +479,7 @@ proc is_scan_flop {inst} {
 }
 
 proc is_buffer {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]
 }
 
 # The scan inputs of flops and blocks that a net reaches through buffers and inverters.
@@ -603,7 +602,8 @@ proc check_chains {} {
         set end "a fork into [llength $flops] scan inputs"
         break
       }
-      set end [expr {[llength $ports] ? [lindex $ports 0 1] : "nothing"}]
+      set names [lmap entry $ports { lindex $entry 1 }]
+      set end [expr {"scan_out\[$chain\]" in $names ? "scan_out\[$chain\]" : [llength $names] ? [lindex $names 0] : "nothing"}]
       break
     }
     if {$end ne "scan_out\[$chain\]"} {

@@ -49,3 +49,9 @@ top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_DIR)/place.odb $(TOP_DIR)/place.png
 top-picture: $(TOP_DIR)/place.png
 top: top-place
+
+# the committed feed points for sign-off follow the grid
+signoff/vcache.power.toml: $(TOP_DIR)/power_sources.toml
+	cp $< $@
+power-sources: signoff/vcache.power.toml
+.PHONY: power-sources

@@ -1,0 +1,29 @@
+# sign-off at each level: sources, bench and mutants, then the constraints on the placed layout or else the netlist
+CI_OUT := $(BUILD)/ci
+CI_LEVELS := vcache_slice vcache
+first_file = $$(for file in $(2); do [ -f $(1)/$$file ] && { echo $(1)/$$file; break; }; done)
+latest_layout = $(call first_file,$(1),final.def route.def cts.def place.def)
+
+.PHONY: ci-sources ci-early ci-floorplan
+ci-sources:
+	@for level in $(CI_LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/$$level.sources || exit 1; \
+	done
+
+ci-early:
+	@for level in $(CI_LEVELS); do \
+	  layout=$(call first_file,$(BUILD)/$$level,place.def synth.v); \
+	  test -n "$$layout" || { echo "$$level has no netlist or layout for the early sign-off"; exit 1; }; \
+	  signoff run signoff/$$level.toml --early $$layout --out $(CI_OUT)/$$level.early || exit 1; \
+	done
+
+# the floorplan and scan targets on the latest placed layout of each level
+ci-floorplan:
+	@status=0; \
+	for level in $(CI_LEVELS); do \
+	  layout=$(call latest_layout,$(BUILD)/$$level); \
+	  if [ -z "$$layout" ]; then echo "$$level has no placed layout"; status=1; continue; fi; \
+	  lefs=$$([ $$level = vcache ] && echo $(SLICE)/vcache_slice.lef); \
+	  scripts/check_floorplan.sh $$level $$layout $$lefs || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,56 @@
+set attr_inputs [get_ports {attr_req_valid attr_req_vertex[*] attr_rsp_ready}]
+set attr_outputs [get_ports {attr_req_ready attr_rsp_valid attr_rsp_data[*]}]
+set tri_inputs [get_ports tri_ready]
+set tri_outputs [get_ports {tri_valid tri_position[*] tri_vertex[*]}]
+set ret_inputs [get_ports {ret_valid ret_vertex[*]}]
+set ret_outputs [get_ports ret_ready]
+set engine_inputs [get_ports {eng*_idx_valid eng*_idx_data[*] eng*_req_ready eng*_vtx_valid eng*_vtx_slot[*] eng*_vtx_data[*]}]
+set engine_outputs [get_ports {eng*_idx_ready eng*_req_valid eng*_req_index[*] eng*_req_slot[*] eng*_vtx_ready}]
+set token_inputs [get_ports {tok_valid tok_data[*]}]
+set token_outputs [get_ports {tok_ready tok_drained[*] tok_error}]
+set scan_inputs [get_ports scan_in[*]]
+set scan_outputs [get_ports scan_out[*]]
+
+# loads
+set_load 5 [concat $attr_outputs $tri_outputs $ret_outputs $engine_outputs $token_outputs $scan_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# attribute port
+set_input_delay {*}$outside -max 464 $attr_inputs
+set_input_delay {*}$outside -min 0 $attr_inputs
+set_output_delay {*}$outside -max 464 $attr_outputs
+set_output_delay {*}$outside -min 0 $attr_outputs
+
+# triangle output
+set_input_delay {*}$outside -max 321 $tri_inputs
+set_input_delay {*}$outside -min 0 $tri_inputs
+set_output_delay {*}$outside -max 321 $tri_outputs
+set_output_delay {*}$outside -min 0 $tri_outputs
+
+# retire input
+set_input_delay {*}$outside -max 321 $ret_inputs
+set_input_delay {*}$outside -min 0 $ret_inputs
+set_output_delay {*}$outside -max 321 $ret_outputs
+set_output_delay {*}$outside -min 0 $ret_outputs
+
+# engine ports
+set_input_delay {*}$outside -max 286 $engine_inputs
+set_input_delay {*}$outside -min 0 $engine_inputs
+set_output_delay {*}$outside -max 286 $engine_outputs
+set_output_delay {*}$outside -min 0 $engine_outputs
+
+# token channel
+set_input_delay {*}$outside -max 357 $token_inputs
+set_input_delay {*}$outside -min 0 $token_inputs
+set_output_delay {*}$outside -max 357 $token_outputs
+set_output_delay {*}$outside -min 0 $token_outputs
+
+# scan ports
+# In the functional modes the scan ports take the engine ports' budget, although nothing outside samples
+# scan_out there. Mode scan_shift times them at the shift clock.
+set_input_delay {*}$outside -max 286 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 286 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
