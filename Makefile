@@ -16,7 +16,7 @@ include tools/tools.mk
 -include flow/top/top.mk
 
 .PHONY: all ci slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-picture \
-  slice-cts slice-views slice-count top-synth top-count views pictures tools-check FORCE
+  slice-cts slice-grt slice-route slice-final slice-gds slice-views slice-scan-flush slice-count top-synth top-count views pictures tools-check FORCE
 all: slice-views top-synth
 
 # run-time SRAM views without the placeholder internal power
@@ -90,18 +90,91 @@ $(SLICE)/pdn.odb: $(SLICE)/pdn.stamp
 $(SLICE)/place.stamp: $(SLICE)/pdn.odb FORCE
 	@$(STAMP) $@ $(SLICE)/pdn.stamp flow/slice/place.tcl flow/slice/pins.tcl flow/common/scan_stitch.tcl
 
-$(SLICE)/place.odb $(SLICE)/place.def &: $(SLICE)/place.stamp
+$(SLICE)/place.odb $(SLICE)/place.def $(SLICE)/place.v &: $(SLICE)/place.stamp
 	$(call run_stage,$(SLICE),place,$(SLICE_ENV) $(call layout,flow/slice/place.tcl))
 
 $(SLICE)/cts.stamp: $(SLICE)/place.odb FORCE
-	@$(STAMP) $@ $(SLICE)/place.stamp flow/slice/cts.tcl
+	@$(STAMP) $@ $(SLICE)/place.stamp flow/slice/cts.tcl flow/slice/scan_reorder.tcl
 
 $(SLICE)/cts.odb $(SLICE)/cts.def &: $(SLICE)/cts.stamp
 	$(call run_stage,$(SLICE),cts,$(SLICE_ENV) $(call layout,flow/slice/cts.tcl))
 
-# Views for the top, from the latest stage that the slice has reached. The
-# views are written from views.sdc alone, without the driving cell of clk.
-SLICE_VIEW_SOURCE ?= cts
+# routing: global route with repair, detailed route on its own thread count,
+# then fill and the final database, DEF and netlist for sign-off
+ROUTE_THREADS := 8
+
+$(SLICE)/grt.stamp: $(SLICE)/cts.odb FORCE
+	@$(STAMP) $@ $(SLICE)/cts.stamp flow/slice/global_route.tcl flow/slice/congestion_map.py
+
+$(SLICE)/grt.odb: $(SLICE)/grt.stamp
+	$(call run_stage,$(SLICE),grt,$(SLICE_ENV) $(call layout,flow/slice/global_route.tcl))
+
+$(SLICE)/route.stamp: $(SLICE)/grt.odb FORCE
+	@$(STAMP) $@ --text "threads=$(ROUTE_THREADS)" $(SLICE)/grt.stamp flow/slice/route.tcl
+
+$(SLICE)/route.odb: $(SLICE)/route.stamp
+	$(call run_stage,$(SLICE),route,$(SLICE_ENV) FLOW_THREADS=$(ROUTE_THREADS) \
+	  $(let FLOW_THREADS,$(ROUTE_THREADS),$(call layout,flow/slice/route.tcl)))
+
+$(SLICE)/final.stamp: $(SLICE)/route.odb FORCE
+	@$(STAMP) $@ $(SLICE)/route.stamp flow/slice/final.tcl
+
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(SLICE)/final.stamp
+	$(call run_stage,$(SLICE),final,$(SLICE_ENV) $(call layout,flow/slice/final.tcl))
+
+# GDS: the DEF streamed by KLayout with the platform's layer map and the
+# standard-cell layouts; the SRAM abstracts have no layout and stay empty
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+SLICE_GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram_256x128.lef
+SLICE_GDS_LIBRARIES := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_VERSION := $(shell klayout -v 2>&1)
+
+$(SLICE)/gds.stamp: $(SLICE)/final.def FORCE
+	@$(STAMP) $@ --text "$(STREAM_VERSION)" $(SLICE)/final.stamp flow/slice/stream.py
+
+$(SLICE)/final.gds: $(SLICE)/gds.stamp
+	$(call run_stage,$(SLICE),gds,klayout -zz -r flow/slice/stream.py -rd def_file=$(SLICE)/final.def \
+	  -rd out=$@ -rd top=vcache_slice -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(SLICE_GDS_LEFS)" -rd gds="$(SLICE_GDS_LIBRARIES)" -rd empty="fakeram_.*")
+
+$(SLICE)/final.png: $(SLICE)/final.def flow/slice/picture.tcl
+	$(call run_stage,$(SLICE),final_picture,env PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=$@ \
+	  $(call picture,flow/slice/picture.tcl))
+
+# Scan shift: a flush through every chain of the routed netlist (or of
+# FLUSH_NETLIST), and once more with one chain broken, which must fail. The
+# kit's cell models come in RVT alone, so the run-time copy adds each module
+# again for LVT and SLVT.
+FLUSH := $(SLICE)/scan_flush
+CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v)
+FLUSH_NETLIST ?= $(SLICE)/final.v
+FLUSH_SOURCES = -nospecify $(FLUSH)/cells.v sim/fakeram_256x128.v $(FLUSH_NETLIST)
+
+$(FLUSH)/cells.v: $(CELL_MODELS)
+	@test -n "$(CELL_MODELS)" || { echo "no ASAP7 cell models under FLOW_HOME"; exit 1; }
+	@mkdir -p $(FLUSH)
+	cat $(CELL_MODELS) > $@
+	for vt in L SL; do \
+	  awk '/^module/ {keep = 1} keep {print} /^endmodule/ {keep = 0}' $(CELL_MODELS) | \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" >> $@; \
+	done
+
+slice-scan-flush: $(FLUSH_NETLIST) $(FLUSH)/cells.v flow/slice/scan_flush.py
+	python3 flow/slice/scan_flush.py $(SLICE)/reports/scan_chains.tsv $(FLUSH)/scan_flush_tb.sv
+	python3 flow/slice/scan_flush.py --break 7 $(SLICE)/reports/scan_chains.tsv $(FLUSH)/broken/scan_flush_tb.sv
+	$(call simulate,$(FLUSH_SOURCES) $(FLUSH)/scan_flush_tb.sv --top scan_flush_tb) > $(FLUSH)/flush.log 2>&1 || \
+	  { tail -n 20 $(FLUSH)/flush.log; echo "scan flush failed, see $(FLUSH)/flush.log"; exit 1; }
+	grep "scan flush passed" $(FLUSH)/flush.log
+	if $(call simulate,$(FLUSH_SOURCES) $(FLUSH)/broken/scan_flush_tb.sv --top scan_flush_tb) \
+	  > $(FLUSH)/broken.log 2>&1; then echo "the flush passed a broken chain, see $(FLUSH)/broken.log"; exit 1; fi
+	grep "scan flush failed" $(FLUSH)/broken.log
+
+# Views for the top, from the routed slice, or from an earlier stage by
+# SLICE_VIEW_SOURCE. The views are written from views.sdc alone, without the
+# driving cell of clk.
+SLICE_VIEW_SOURCE ?= final
 SLICE_VIEW_CORNERS := SS FF TT
 SLICE_VIEW_ENV = env FLOW_LEVEL=vcache_slice FLOW_OUT=$(SLICE) FLOW_THREADS=$(FLOW_THREADS) \
   FLOW_SDC=constraints/vcache_slice/views.sdc MACRO_VIEW_DIR=$(VIEWS) FLOW_TOP_LAYER=M6 \
@@ -126,8 +199,12 @@ slice-scan: $(SLICE)/scan.odb
 slice-pdn: $(SLICE)/pdn.odb
 slice-place: $(SLICE)/place.odb $(SLICE)/place.png
 slice-cts: $(SLICE)/cts.odb
+slice-grt: $(SLICE)/grt.odb
+slice-route: $(SLICE)/route.odb
+slice-final: $(SLICE)/final.odb $(SLICE)/final.gds $(SLICE)/final.png
+slice-gds: $(SLICE)/final.gds
 slice-views: $(SLICE)/vcache_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE)/vcache_slice_$(corner).lib)
-slice: slice-cts
+slice: slice-final slice-views
 
 # cells by unit: a second synthesis that keeps the units as modules
 SLICE_UNITS ?= vc_index_in vc_tag_cam vc_lookup vc_shade_queue vc_vertex_write vc_tri_queue \
@@ -184,7 +261,7 @@ tools-check:
 	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "no ASAP7 platform under FLOW_HOME"; exit 1; }
 
 # CI: the full-size flow at every level, as far as it goes
-CI_TARGETS += tools-check slice-place slice-cts slice-views top-synth
+CI_TARGETS += tools-check slice-place slice-cts slice-final slice-views top-synth
 ifneq ($(wildcard flow/top/top.mk),)
 CI_TARGETS += top-place
 endif

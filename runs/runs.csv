@@ -16,3 +16,18 @@ t01,vcache,synth,-,-32 (estimate),-,-,-,-,-,-,74817,-,1d95749 + uncommitted RTL,
 t07,vcache,place,726.34x363.17,-166.1,-70.0,14.2 (ideal clock),-,-,15422,0.819,98097,0.036,5ba93fa + uncommitted RTL and flow,top-placement.rst
 s09,vcache_slice,place,291.6x168.48,-216.3,-299.1,-10.4 (ideal clock),-,-,13738,0.598,96305,0.088,1d95749 + uncommitted RTL,slice-outline.rst
 s10,vcache_slice,cts,291.6x168.48,-132.4,-554.9,18.1 SS / 6.0 FF,-,-,14279,0.609,100167,0.101,1d95749 + uncommitted RTL,slice-outline.rst
+s11,vcache_slice,grt,291.6x168.48,-,-,-,24884 (layer total),-,14279,0.609,100167,0.101,3c3774f + uncommitted RTL and flow,slice-routing.rst
+s12,vcache_slice,grt,291.6x168.48,-160.9 (cts),-1199.1 (cts),19.2 SS / 5.7 FF (cts),18814 gcell edges,-,14823,0.621,106410,0.146,3c3774f + uncommitted RTL and flow,slice-routing.rst
+s13,vcache_slice,grt,291.6x168.48,-,-,-,16947 gcell edges,-,-,-,-,-,3c3774f + uncommitted RTL and flow,slice-routing.rst
+s14,vcache_slice,grt,291.6x168.48,-148.4 (cts),-1202.8 (cts),15.9 SS / 5.0 FF (cts),9194 gcell edges,-,14852,0.621,106498,0.150,3c3774f + uncommitted RTL and flow,slice-routing.rst
+s15,vcache_slice,grt,291.6x168.48,-194.7 (cts),-1196.4 (cts),18.9 SS / 6.0 FF (cts),4390 on 4079 gcell edges,-,-,-,-,-,3c3774f + uncommitted RTL and flow,slice-routing.rst
+s16,vcache_slice,grt,291.6x168.48,-202.3,-1278.4,22.7 SS / 8.0 FF,80,-,15094,0.626,111343,0.168,3c3774f + uncommitted RTL and flow,slice-routing.rst
+s17,vcache_slice,grt,291.6x168.48,-201.8,-1290.3,22.7 SS / 5.8 FF,58,-,-,0.626,111307,-,3c3774f + uncommitted RTL and flow,slice-routing.rst
+s18,vcache_slice,grt,291.6x168.48,-199.6,-1272.3,14.0 SS / 5.1 FF,22,-,15044,0.625,109343,0.188,3c3774f + uncommitted RTL and flow,slice-routing.rst
+s19,vcache_slice,grt,291.6x168.48,-215.9,-1405.9,19.5 SS / 7.4 FF,14,-,15001,0.624,109002,0.179,3c3774f + uncommitted RTL and flow,slice-routing.rst
+s20,vcache_slice,grt,291.6x168.48,-168.7,-1239.9,14.8 SS / 8.0 FF,26,-,14990,0.624,108591,0.168,3c3774f + uncommitted RTL and flow,slice-routing.rst
+s21,vcache_slice,final,291.6x168.48,-136.1 SS / +61.0 FF,-839.5,17.7 SS / 3.4 FF,26 (s20),0,14990,0.624,108591,0.168,3c3774f + uncommitted RTL and flow,slice-routing.rst
+s22,vcache_slice,grt,291.6x168.48,-163.8,-1231.2,22.1 SS / 7.9 FF,22,-,14897,0.622,107238,0.167,3c3774f + uncommitted RTL and flow,slice-scan.rst
+s23,vcache_slice,final,291.6x168.48,-230.8 SS / +21.4 FF,-1394.8,22.5 SS / 7.7 FF,87,0,15608,0.637,106505,-,3c3774f + uncommitted RTL and flow,slice-routing.rst
+s24,vcache_slice,final,291.6x168.48,-167.3 SS / -19.2 FF,-1117.5,21.3 SS / 7.4 FF,11,0,16400,0.653,115400,0.093,3c3774f + uncommitted RTL and flow,slice-routing.rst
+s25,vcache_slice,final,291.6x168.48,-143.9 SS / +50.1 FF,-860.9,24.2 SS / 6.3 FF,7,0,16521,0.655,114798,0.090,3c3774f + uncommitted RTL and flow,slice-routing.rst

@@ -8,6 +8,13 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L -max_skew 30
 set_propagated_clock [all_clocks]
 
+# chains again, leaf by leaf
+set scan_chains {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend scan_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+source [file dirname [info script]]/scan_reorder.tcl
+
 # port budgets count from the mean clock arrival once the tree stands
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {

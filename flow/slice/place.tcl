@@ -1,6 +1,115 @@
 set stage_input $::env(FLOW_OUT)/pdn.odb
 source [file dirname [info script]]/../common/load.tcl
 
+# return registers
+# The flops that drive attr_rsp_*, with the inverters behind them and the
+# gate before each D, are held to the inner edge above the macro row. Left
+# free the flops sit beside the macros, whose blockage of M1 to M4 leaves
+# their 1,000 wires only M6 over the row and the 26 um strip east of it on the
+# way to the pins, and the gates gather in one channel whose foot overflows.
+# The triangle's registers stay free, because the position copies stand at
+# the far end of the row and held here their read paths missed at FF.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set row_top 0
+set row_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+    set row_east [expr {max($row_east, [[$inst getBBox] xMax])}]
+  }
+}
+set return_width 40.0
+set region [odb::dbRegion_create $block return_registers]
+odb::dbBox_create $region [expr {[$die xMax] - round($return_width * $dbu)}] [expr {$row_top + 2 * $dbu}] \
+  [$die xMax] [$die yMax]
+set group [odb::dbGroup_create $region return_registers]
+set held 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || ![regexp {^attr_rsp_} [$port getName]]} {
+    continue
+  }
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    $group addInst $driver
+    incr held
+    set net NULL
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(INV|BUF)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {^S?DFF|^SDF} $master] && [[$driver findITerm D] getNet] ne "NULL"} {
+      foreach iterm [[[$driver findITerm D] getNet] getITerms] {
+        set gate [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![[$gate getMaster] isBlock] && ![regexp {^S?DF} [[$gate getMaster] getName]]} {
+          $group addInst $gate
+          incr held
+        }
+      }
+    }
+  }
+}
+puts "return registers: $held cells held to the inner edge"
+
+# No logic beside the ends of the macro row. Logic placed there reached the
+# rest of the slice only over the macros and up the strips, both of which
+# overflowed in global routing. The blockages are soft, because the strips'
+# taps and end caps stand in them.
+set row_west [$die xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set row_west [expr {min($row_west, [[$inst getBBox] xMin])}]
+  }
+}
+set strip [odb::dbBlockage_create $block [expr {$row_east + 2 * $dbu}] 0 [$die xMax] $row_top]
+$strip setSoft
+set strip [odb::dbBlockage_create $block 0 0 [expr {$row_west - 2 * $dbu}] $row_top]
+$strip setSoft
+
+# port buffers
+# Sign-off wants a buffer between each port and the logic behind it. An input
+# whose net reaches a gate directly gets one, set dont_touch so that repair
+# keeps it. The stitch buffers the scan outputs.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffered 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in {clk scan_en}} {
+    continue
+  }
+  set loads [$net getITerms]
+  set gates 0
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && ![regexp {^(BUF|INV|SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+      incr gates
+    }
+  }
+  if {!$gates} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$buffered]
+  set inner [odb::dbNet_create $block port_buffer_${buffered}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  $buffer setDoNotTouch 1
+  incr buffered
+}
+puts "port buffers: $buffered inputs"
+
 global_placement -timing_driven -density 0.65
 
 # 16 chains, scan_in[0] and scan_out[0] at the south
@@ -8,8 +117,10 @@ set scan_chains {}
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend scan_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
+set scan_enable_tree 1
 source [file dirname [info script]]/../common/scan_stitch.tcl
 source [file dirname [info script]]/pins.tcl
+global_connect
 
 estimate_parasitics -placement
 repair_design
@@ -26,3 +137,4 @@ source [file dirname [info script]]/../common/summary.tcl
 
 write_db $out/place.odb
 write_def $out/place.def
+write_verilog $out/place.v

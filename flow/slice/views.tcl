@@ -10,6 +10,10 @@ if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 } else {
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  if {$::env(VIEW_SOURCE) eq "final"} {
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${level}_$view $out/${level}_$view.lib
 }
