@@ -14,6 +14,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include verif/murphi/model.mk
 -include flow/top/top.mk
+-include .ci/checks.mk
 
 .PHONY: all ci slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-picture \
   slice-cts slice-grt slice-route slice-final slice-gds slice-views slice-scan-flush slice-count top-synth top-count views pictures tools-check FORCE
@@ -266,5 +267,6 @@ ifneq ($(wildcard flow/top/top.mk),)
 CI_TARGETS += top-place
 endif
 ci: $(CI_TARGETS)
+	$(MAKE) -k ci-sources ci-early ci-floorplan ci-flow
 
 FORCE:

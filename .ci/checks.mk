@@ -27,3 +27,12 @@ ci-floorplan:
 	  scripts/check_floorplan.sh $$level $$layout $$lefs || status=1; \
 	done; \
 	exit $$status
+
+# slack and router results of the last stage each level reached
+.PHONY: ci-flow
+ci-flow:
+	@status=0; \
+	for level in $(CI_LEVELS); do \
+	  scripts/check_flow.sh $$level $(BUILD)/$$level || status=1; \
+	done; \
+	exit $$status

@@ -27,6 +27,7 @@ module vc_boundary
 
   logic                    clear;
   logic                    open;
+  logic                    scan_open;
   logic                    in_tri_valid;
   logic [TRI_BITS-1:0]     in_tri;
   logic                    in_rsp_valid;
@@ -61,8 +62,18 @@ module vc_boundary
   end
 
   // The scan clamp is held open during shift, because the clamp bits are
-  // on a top chain and change while it shifts.
-  assign scan_out = slice_scan_out & {SLICE_CHAINS{open || scan_en}};
+  // on a top chain and change while it shifts. It follows the clamp a cycle
+  // late from a register of its own, which sits by the scan pins on the die
+  // edge, a cycle of wire away from the clamp register. It is still set
+  // before tok_drained rises and opens after the slice leaves reset.
+  always_ff @(posedge clk) begin
+    if (reset)
+      scan_open <= 1'b0;
+    else
+      scan_open <= open;
+  end
+
+  assign scan_out = slice_scan_out & {SLICE_CHAINS{scan_open || scan_en}};
 
   // Triangle skid, head and one entry behind it. The skid takes every
   // triangle that arrives behind a head, even one that moves to the head in

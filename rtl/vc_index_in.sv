@@ -5,6 +5,7 @@ module vc_index_in
 ) (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        scan_en,
 
   input  logic                        eng_idx_valid,
   output logic                        eng_idx_ready,
@@ -25,11 +26,18 @@ module vc_index_in
   logic [REMAIN_BITS-1:0]      grant_size;
   logic [REMAIN_BITS-1:0]      remain;
   logic [REMAIN_BITS-1:0]      remain_next;
+  logic                        took;
+  logic                        left_one;
+  logic                        left_two;
+  logic                        grant_several;
+  logic                        kept_open;
+  logic                        taken_open;
   logic                        take;
   logic                        skid_valid;
   logic [3*INDEX_BITS-1:0]     skid_index;
   logic                        lookup_load;
   logic                        skid_valid_next;
+  logic                        skid_clk;
 
   assign take = eng_idx_valid & eng_idx_ready;
 
@@ -44,14 +52,26 @@ module vc_index_in
 
   always_ff @(posedge clk) begin
     grant_size <= REMAIN_BITS'(grant_count) + 1'b1;
+    grant_several <= grant_count != '0;
   end
 
-  always_comb begin
-    remain_next = remain - REMAIN_BITS'(take);
-    if (grant_pending) begin
-      remain_next = remain_next + grant_size;
+  // eng_idx_valid comes late, so a take is registered before it counts down the remaining grant, and it
+  // only selects which of two tests of the next count sets ready
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      took <= 1'b0;
+    end else begin
+      took <= take;
     end
   end
+
+  assign remain_next = (grant_pending ? remain + grant_size : remain) - REMAIN_BITS'(took);
+
+  // the tests of the next count against zero and one are made from the old count, not from the sum
+  assign left_one = took ? (remain >= REMAIN_BITS'(2)) : (remain != '0);
+  assign left_two = took ? (remain >= REMAIN_BITS'(3)) : (remain >= REMAIN_BITS'(2));
+  assign kept_open = grant_pending | left_one;
+  assign taken_open = left_two | (grant_pending & (left_one | grant_several));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -75,21 +95,43 @@ module vc_index_in
         lookup_valid <= skid_valid | take;
       end
       skid_valid <= skid_valid_next;
-      eng_idx_ready <= ~skid_valid_next & (remain_next != '0);
+      if (take) begin
+        eng_idx_ready <= lookup_load & taken_open;
+      end else begin
+        eng_idx_ready <= ~skid_valid_next & kept_open;
+      end
     end
   end
 
-  // the lookup register is held in several copies, each serving a part of the CAM, to keep the fanout of the
-  // match path low
-  always_ff @(posedge clk) begin
-    if (lookup_load) begin
-      for (int i = 0; i < COPIES; i++) begin
-        lookup_index[i] <= skid_valid ? skid_index : eng_idx_data;
-      end
+  // The lookup register is held in several copies, each serving a group of CAM entries, to keep the fanout
+  // of the match path low. Each copy has a clock gate, so that the late load enable drives no muxes.
+  for (genvar i = 0; i < COPIES; i++) begin : g_copy
+    logic                    copy_clk;
+    logic [3*INDEX_BITS-1:0] index;
+
+    vc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (lookup_load),
+      .scan_en   (scan_en),
+      .gated_clk (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      index <= skid_valid ? skid_index : eng_idx_data;
     end
-    if (take & ~lookup_load) begin
-      skid_index <= eng_idx_data;
-    end
+
+    assign lookup_index[i] = index;
+  end
+
+  vc_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (take & ~lookup_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_index <= eng_idx_data;
   end
 
 endmodule

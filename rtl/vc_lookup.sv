@@ -2,6 +2,7 @@ module vc_lookup
   import vc_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        reset,
 
   input  logic                        result_valid,
   input  logic [2:0][INDEX_BITS-1:0]  result_index,
@@ -19,11 +20,12 @@ module vc_lookup
 
   input  logic [2:0][SLOT_BITS-1:0]   free_slot,
   input  logic [2:0]                  free_ready,
-  output logic [2:0]                  allocate,
   output logic [2:0]                  evict,
   output logic [2:0][1:0]             hit_weight,
   output logic [2:0][SLOT_BITS-1:0]   corner_slot,
   input  logic [2:0]                  saturated,
+  input  logic                        near_full,
+  input  logic                        result_load,
 
   input  logic [2:0]                  shade_room,
   output logic                        tri_push,
@@ -33,6 +35,8 @@ module vc_lookup
   logic [2:0][SLOT_BITS-1:0]          new_slot;
   logic [2:0][SLOT_BITS-1:0]          own_slot;
   logic [2:0][SLOT_BITS-1:0]          last_slot;
+  logic [1:0]                         count_stage;
+  logic                               count_checked;
 
   // misses take free slots in corner order
   assign new_slot[0] = free_slot[0];
@@ -58,11 +62,23 @@ module vc_lookup
   assign corner_slot[1] = result_dup[1] ? own_slot[0] : own_slot[1];
   assign corner_slot[2] = result_dup[2] ? (result_dup_first ? own_slot[0] : own_slot[1]) : own_slot[2];
 
-  // wait for free slots, queue room and counts that stay at 255 or below
-  assign result_fire = result_valid & tri_room & (&(~result_miss_thermometer | free_ready)) & (&(~result_miss_thermometer | shade_room)) & ~(|(result_hit & saturated));
+  // Wait for free slots, queue room and counts that stay at 255 or below. The count check reads 256-way
+  // selects, which the slot table samples over the triangle's first two cycles in stage 3 and compares in the
+  // third, so a triangle waits three cycles for it, but only while some count is 247 or more.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_stage <= '0;
+      count_checked <= 1'b0;
+    end else begin
+      count_stage[0] <= result_valid & ~result_load;
+      count_stage[1] <= count_stage[0] & ~result_load;
+      count_checked <= count_stage[1] & ~result_load & ~(|(result_hit & saturated));
+    end
+  end
 
-  assign allocate = result_miss_thermometer & {3{result_fire}};
-  assign evict = allocate & evict_valid;
+  assign result_fire = result_valid & tri_room & (&(~result_miss_thermometer | free_ready)) & (&(~result_miss_thermometer | shade_room)) & (~near_full | count_checked);
+
+  assign evict = result_miss_thermometer & evict_valid & {3{result_fire}};
   assign tri_push = result_fire;
 
   // each corner counts a reference, so a hit weighs one more for each later corner that repeats it

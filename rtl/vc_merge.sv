@@ -36,6 +36,7 @@ module vc_merge
 
   logic [SEQ_BITS-1:0]                    api_next;
   logic [SEQ_BITS-1:0]                    out_ptr;
+  logic [SEQ_BITS-1:WINDOW_BITS]          out_high_next;
   logic [ENGINES-1:0]                     at_pointer;
   logic [ENGINES-1:0]                     ahead;
   logic [ENGINES-1:0][WINDOW_BITS-1:0]    slot_index;
@@ -48,7 +49,7 @@ module vc_merge
   logic [WINDOW-1:0]                      present;
   logic                                   from_buffer;
   logic                                   from_bypass;
-  logic [1:0]                             occupancy;
+  logic [2:0]                             occupancy;
   logic                                   space;
   logic                                   issue;
   logic                                   issue_buffer;
@@ -62,13 +63,21 @@ module vc_merge
   logic [ENTRY_BITS-1:0]                  landed;
   logic                                   out_free;
   logic                                   out_load;
-  logic                                   skid_load;
-  logic                                   skid_valid;
-  logic [ENTRY_BITS-1:0]                  skid;
+  logic [1:0]                             skid_count;
+  logic [1:0]                             skid_entries;
+  logic                                   skid_write_ptr;
+  logic                                   skid_read_ptr;
+  logic                                   skid_push;
+  logic                                   skid_pop;
+  logic [ENTRY_BITS-1:0]                  skid_first;
+  logic [ENTRY_BITS-1:0]                  skid_second;
+  logic [ENTRY_BITS-1:0]                  skid_head;
   logic [ENTRY_BITS-1:0]                  out_entry;
   logic                                   tri_sent;
+  logic                                   sent_valid;
+  logic [ENGINE_BITS-1:0]                 sent_engine;
   logic                                   bypass_clk;
-  logic                                   skid_clk;
+  logic [1:0]                             skid_clk;
   logic                                   out_clk;
 
   // run numbering
@@ -81,11 +90,23 @@ module vc_merge
 
   assign tri_sent = tri_valid && tri_ready;
 
-  // Runs of each engine and the distance of its next triangle from the
-  // output pointer. The distance is kept in a register, rather than the
-  // triangle's number, to take the subtraction off the issue path. The run
-  // being numbered is held in distance and left, so seven more wait in the
-  // queue.
+  // A triangle sent is counted a cycle late, to keep tri_ready off the
+  // counters, and is taken as held while it waits to be counted.
+  always_ff @(posedge clk) begin
+    if (reset)
+      sent_valid <= 1'b0;
+    else
+      sent_valid <= tri_sent;
+  end
+
+  always_ff @(posedge clk) begin
+    sent_engine <= tri_vertex[TRI_VERTEX_BITS-1:TRI_SLOT_BITS];
+  end
+
+  // Runs of each engine and the number of its next triangle. The window is
+  // tested by comparing the number with the output pointer, high and low
+  // parts apart, so no subtraction lies on the issue path. The run being
+  // numbered is held in number and left, so seven more wait in the queue.
   for (genvar k = 0; k < ENGINES; k++) begin : g_engine
     logic [SEQ_BITS-1:0]   run_start [QUEUED];
     logic [GRANT_BITS-1:0] run_length [QUEUED];
@@ -93,10 +114,8 @@ module vc_merge
     logic [QUEUED-1:0]     read_select;
     logic [RUN_BITS-1:0]   queued;
     logic                  current;
-    logic [SEQ_BITS-1:0]   distance;
+    logic [SEQ_BITS-1:0]   number;
     logic [SEQ_BITS-1:0]   next_start;
-    logic [SEQ_BITS-1:0]   next_distance;
-    logic [SEQ_BITS-1:0]   next_distance_moved;
     logic [GRANT_BITS-1:0] next_length;
     logic [GRANT_BITS-1:0] left;
     logic [HELD_BITS-1:0]  held;
@@ -104,6 +123,10 @@ module vc_merge
     logic                  push;
     logic                  load;
     logic                  sent;
+    logic                  high_same;
+    logic                  high_next;
+    logic                  low_same;
+    logic                  low_at_or_above;
 
     assign clear = reset || !slice_rst_n[k];
     assign push = run_push && run_engine == ENGINE_BITS'(k);
@@ -127,10 +150,6 @@ module vc_merge
         next_length = next_length | (run_length[r] & {GRANT_BITS{read_select[r]}});
       end
     end
-
-    // One adder for a cycle in which the pointer stays, one for a cycle in which it moves.
-    assign next_distance = next_start - out_ptr;
-    assign next_distance_moved = next_start + ~out_ptr;
 
     always_ff @(posedge clk) begin
       if (clear) begin
@@ -156,26 +175,31 @@ module vc_merge
 
     always_ff @(posedge clk) begin
       if (load) begin
-        distance <= issue ? next_distance_moved : next_distance;
+        number <= next_start;
         left <= next_length;
       end else if (head_pop[k]) begin
-        distance <= issue ? distance : distance + 1'b1;
+        number <= number + 1'b1;
         left <= left - 1'b1;
-      end else if (issue) begin
-        distance <= distance - 1'b1;
       end
     end
 
     assign run_full[k] = current && queued == RUN_BITS'(QUEUED);
     assign runs_idle[k] = !current && queued == '0;
 
-    // window position
-    assign at_pointer[k] = head_valid[k] && current && distance == '0;
-    assign ahead[k] = head_valid[k] && current && distance != '0 && distance < SEQ_BITS'(WINDOW);
-    assign slot_index[k] = out_ptr[WINDOW_BITS-1:0] + distance[WINDOW_BITS-1:0];
+    // Window position. The number is never behind the pointer, so it lies
+    // within 63 ahead when its high part equals the pointer's and its low
+    // part is not below, or its high part is one more and its low part is.
+    assign high_same = number[SEQ_BITS-1:WINDOW_BITS] == out_ptr[SEQ_BITS-1:WINDOW_BITS];
+    assign high_next = number[SEQ_BITS-1:WINDOW_BITS] == out_high_next;
+    assign low_same = number[WINDOW_BITS-1:0] == out_ptr[WINDOW_BITS-1:0];
+    assign low_at_or_above = number[WINDOW_BITS-1:0] >= out_ptr[WINDOW_BITS-1:0];
+    assign at_pointer[k] = head_valid[k] && current && high_same && low_same;
+    assign ahead[k] = head_valid[k] && current && !(high_same && low_same)
+                   && ((high_same && low_at_or_above) || (high_next && !low_at_or_above));
+    assign slot_index[k] = number[WINDOW_BITS-1:0];
 
-    // triangles numbered and not yet sent
-    assign sent = tri_sent && tri_vertex[TRI_VERTEX_BITS-1:TRI_SLOT_BITS] == ENGINE_BITS'(k);
+    // triangles numbered and not yet sent, less one sent in the cycle before
+    assign sent = sent_valid && sent_engine == ENGINE_BITS'(k);
 
     always_ff @(posedge clk) begin
       if (clear)
@@ -186,12 +210,15 @@ module vc_merge
         held <= held - 1'b1;
     end
 
-    assign merge_idle[k] = held == '0;
+    assign merge_idle[k] = held == HELD_BITS'(sent);
 
-    // a triangle always has its run
+    // a triangle always has its run, and a count never runs below zero
     always_ff @(posedge clk) begin
-      if (!clear)
+      if (!clear) begin
         assert (!head_valid[k] || current || queued != '0);
+        assert (!(sent && held == '0));
+        assert (!(current && SEQ_BITS'(number - out_ptr) > SEQ_BITS'(WINDOW + 4 * RUNS * 256)));
+      end
     end
   end
 
@@ -265,26 +292,33 @@ module vc_merge
   end
 
   // Issue the triangle at the output pointer, two cycles ahead of the
-  // output register and only with room for it there. The pointer's buffer
-  // entry is cleared whenever there is room, because it is either the one
-  // issued or already clear, and no write can aim at it.
+  // output register and only with room for it there. Room is counted from
+  // registers alone, against the output register and two skid entries, so
+  // that tri_ready stays off the issue decision. The pointer's buffer entry
+  // is cleared whenever there is room, because it is either the one issued
+  // or already clear, and no write can aim at it.
   assign from_buffer = present[out_ptr[WINDOW_BITS-1:0]];
   assign from_bypass = at_pointer != '0;
-  assign occupancy = 2'(tri_valid) + 2'(skid_valid) + 2'(landing);
-  assign space = occupancy <= 2'(1) + 2'(tri_sent);
+  assign skid_entries = {1'b0, skid_count[0]} + {1'b0, skid_count[1]};
+  assign occupancy = 3'(tri_valid) + 3'(skid_entries) + 3'(landing);
+  assign space = occupancy <= 3'(2);
   assign issue = space && (from_buffer || from_bypass);
   assign issue_buffer = space && from_buffer;
   assign issue_bypass = space && from_bypass;
   assign head_pop = grant | (at_pointer & {ENGINES{space}});
 
+  // out_high_next is the pointer's high part plus one, kept for the window test
   always_ff @(posedge clk) begin
     if (reset) begin
       out_ptr <= '0;
+      out_high_next <= (SEQ_BITS - WINDOW_BITS)'(1);
       landing <= 1'b0;
       landing_bypass <= 1'b0;
     end else begin
       if (issue)
         out_ptr <= out_ptr + 1'b1;
+      if (issue && out_ptr[WINDOW_BITS-1:0] == '1)
+        out_high_next <= out_high_next + 1'b1;
       landing <= issue;
       landing_bypass <= issue_bypass;
     end
@@ -305,30 +339,52 @@ module vc_merge
   // after the read, because the macro does not hold it.
   assign landed = landing_bypass ? bypass : read_data[ENTRY_BITS-1:0];
 
-  // output register and one skid entry behind it
+  // Output register and two skid entries behind it. A landing triangle is
+  // written to the skid entry at the write pointer in every case, so that
+  // the entry clocks follow landing alone. It is counted there only when
+  // the output register does not take it directly. The count is kept as two
+  // flags, one or more and two, so that tri_ready passes few gates.
   assign out_free = !tri_valid || tri_ready;
-  assign out_load = out_free && (skid_valid || landing);
-  assign skid_load = landing && !(out_free && !skid_valid);
+  assign out_load = out_free && (skid_count[0] || landing);
+  assign skid_push = landing && !(out_free && !skid_count[0]);
+  assign skid_pop = out_free && skid_count[0];
+  assign skid_head = skid_read_ptr ? skid_second : skid_first;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tri_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      skid_count <= '0;
+      skid_write_ptr <= 1'b0;
+      skid_read_ptr <= 1'b0;
     end else begin
-      tri_valid <= !out_free || skid_valid || landing;
-      skid_valid <= landing ? !(out_free && !skid_valid) : (skid_valid && !out_free);
+      tri_valid <= !out_free || skid_count[0] || landing;
+      skid_count[0] <= (landing && !out_free) || (skid_count[0] && !(out_free && !landing && !skid_count[1]));
+      skid_count[1] <= (skid_count[0] && landing && !out_free) || (skid_count[1] && !(out_free && !landing));
+      skid_write_ptr <= skid_write_ptr ^ skid_push;
+      skid_read_ptr <= skid_read_ptr ^ skid_pop;
     end
   end
 
-  vc_clock_gate u_skid_gate (
+  vc_clock_gate u_skid_first_gate (
     .clk       (clk),
-    .enable    (skid_load),
+    .enable    (landing && !skid_write_ptr),
     .scan_en   (scan_en),
-    .gated_clk (skid_clk)
+    .gated_clk (skid_clk[0])
   );
 
-  always_ff @(posedge skid_clk) begin
-    skid <= landed;
+  vc_clock_gate u_skid_second_gate (
+    .clk       (clk),
+    .enable    (landing && skid_write_ptr),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk[1])
+  );
+
+  always_ff @(posedge skid_clk[0]) begin
+    skid_first <= landed;
+  end
+
+  always_ff @(posedge skid_clk[1]) begin
+    skid_second <= landed;
   end
 
   vc_clock_gate u_out_gate (
@@ -342,7 +398,7 @@ module vc_merge
     if (reset)
       out_entry <= '0;
     else
-      out_entry <= skid_valid ? skid : landed;
+      out_entry <= skid_count[0] ? skid_head : landed;
   end
 
   assign tri_vertex = out_entry[ENTRY_BITS-1:TRI_POS_BITS];
@@ -353,7 +409,8 @@ module vc_merge
     if (!reset) begin
       assert (!(write && present[write_index]));
       assert (!(from_buffer && from_bypass));
-      assert (!(landing && skid_valid && !out_free));
+      assert (!(landing && skid_count[1]));
+      assert (!(skid_count[1] && !skid_count[0]));
     end
   end
 

@@ -16,7 +16,7 @@ module vc_read_path
   input  logic                          attr_force,
   output logic                          attr_read,
   input  logic                          attr_write,
-  input  logic [SLOT_BITS-1:0]          write_slot,
+  input  logic [SLOT_BITS-1:0]          attr_slot,
   input  logic [ATTR_BITS-1:0]          write_attr
 );
 
@@ -79,7 +79,7 @@ module vc_read_path
       .clk        (clk),
       .read       (attr_read),
       .write      (attr_write),
-      .addr       (attr_read ? read_slot : write_slot),
+      .addr       (attr_read ? read_slot : attr_slot),
       .write_data (write_attr[POSITION_BITS*m +: POSITION_BITS]),
       .read_data  (read_data[POSITION_BITS*m +: POSITION_BITS])
     );

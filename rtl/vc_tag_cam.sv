@@ -46,6 +46,8 @@ module vc_tag_cam
   logic [2:0]                           dup;
   logic                                 dup_first;
   logic [2:0]                           miss;
+  logic                                 result_clk;
+  logic                                 pointer_clk;
 
   // misses of the triangle in stage 3, as a thermometer
   assign result_miss_thermometer[0] = result_valid & (|result_miss);
@@ -106,7 +108,7 @@ module vc_tag_cam
 
   assign lookup_advance = lookup_valid & (~result_valid | result_fire);
 
-  // stage 3 register
+  // stage 3 register, behind a clock gate so that the late advance drives no muxes on the match path
   always_ff @(posedge clk) begin
     if (reset) begin
       result_valid <= 1'b0;
@@ -115,17 +117,22 @@ module vc_tag_cam
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_advance) begin
-      result_index <= lookup_index[0];
-      result_dup <= dup[2:1];
-      result_dup_first <= dup_first;
-      result_miss <= miss;
-      for (int c = 0; c < 3; c++) begin
-        result_hit[c] <= hit[c] & ~dup[c];
-        result_slot[c] <= hit_slot[c];
-        result_bypass[c] <= bypass[c] & {3{~dup[c]}};
-      end
+  vc_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (lookup_advance),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_index <= lookup_index[0];
+    result_dup <= dup[2:1];
+    result_dup_first <= dup_first;
+    result_miss <= miss;
+    for (int c = 0; c < 3; c++) begin
+      result_hit[c] <= hit[c] & ~dup[c];
+      result_slot[c] <= hit_slot[c];
+      result_bypass[c] <= bypass[c] & {3{~dup[c]}};
     end
   end
 
@@ -140,18 +147,25 @@ module vc_tag_cam
   end
 
   // insert the misses in corner order at the pointer
-  always_ff @(posedge clk) begin
+  vc_clock_gate u_pointer_gate (
+    .clk       (clk),
+    .enable    (reset | (result_fire & result_miss_thermometer[0])),
+    .scan_en   (scan_en),
+    .gated_clk (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (reset) begin
       entry_valid <= '0;
       pointer <= {2{ENTRIES'(1)}};
-    end else if (result_fire) begin
+    end else begin
       entry_valid <= entry_valid | overwrite;
       for (int i = 0; i < 2; i++) begin
         if (result_miss_thermometer[2]) begin
           pointer[i] <= {pointer[i][ENTRIES-4:0], pointer[i][ENTRIES-1:ENTRIES-3]};
         end else if (result_miss_thermometer[1]) begin
           pointer[i] <= {pointer[i][ENTRIES-3:0], pointer[i][ENTRIES-1:ENTRIES-2]};
-        end else if (result_miss_thermometer[0]) begin
+        end else begin
           pointer[i] <= {pointer[i][ENTRIES-2:0], pointer[i][ENTRIES-1]};
         end
       end

@@ -13,12 +13,13 @@ module vc_vertex_write
   input  logic                        position_read,
   input  logic                        attr_read,
   input  logic                        head_valid,
-  input  logic [2:0][SLOT_BITS-1:0]   head_slot,
+  input  logic                        head_ready,
 
-  output logic [SLOT_BITS-1:0]        write_slot,
+  output logic [SLOT_BITS-1:0]        position_slot,
   output logic [POSITION_BITS-1:0]    write_position,
-  output logic [ATTR_BITS-1:0]        write_attr,
   output logic                        position_write,
+  output logic [SLOT_BITS-1:0]        attr_slot,
+  output logic [ATTR_BITS-1:0]        write_attr,
   output logic                        attr_write,
   output logic                        attr_force
 );
@@ -26,57 +27,147 @@ module vc_vertex_write
   localparam int FORCE_CYCLES = 4;
 
   logic                     accept;
-  logic                     data_clk;
   logic                     position_pending;
   logic                     attr_pending;
-  logic                     position_pending_next;
-  logic                     attr_pending_next;
+  logic                     position_skid_valid;
+  logic                     attr_skid_valid;
+  logic                     position_skid_next;
+  logic                     attr_skid_next;
+  logic                     position_free;
+  logic                     attr_free;
+  logic                     position_skid_load;
+  logic                     attr_skid_load;
+  logic                     position_head_load;
+  logic                     attr_head_load;
+  logic                     position_head_clk;
+  logic                     position_skid_clk;
+  logic                     attr_head_clk;
+  logic                     attr_skid_clk;
+  logic [SLOT_BITS-1:0]     position_skid_slot;
+  logic [POSITION_BITS-1:0] position_skid;
+  logic [SLOT_BITS-1:0]     attr_skid_slot;
+  logic [ATTR_BITS-1:0]     attr_skid;
   logic                     head_waits;
   logic [2:0]               wait_cycles;
 
   assign accept = eng_vtx_valid & eng_vtx_ready;
 
-  // write register
-  vc_clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    (accept),
-    .scan_en   (scan_en),
-    .gated_clk (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    write_slot <= eng_vtx_slot;
-    write_position <= eng_vtx_data[POSITION_BITS-1:0];
-    write_attr <= eng_vtx_data[VERTEX_BITS-1:POSITION_BITS];
-  end
-
   // each half is written in a cycle in which its group is not read
   assign position_write = position_pending & ~position_read;
   assign attr_write = attr_pending & ~attr_read;
 
-  // a vertex that the queue head waits on takes the attribute group after four cycles
-  // the head cannot change while it waits, so the count alone decides when to take the group
-  assign head_waits = head_valid & ((head_slot[0] == write_slot) | (head_slot[1] == write_slot) | (head_slot[2] == write_slot));
+  // Once the queue head has waited four cycles on a vertex that is not written, the oldest pending attribute
+  // write takes the attribute group from the reads in every further cycle of the wait, whatever vertex it
+  // holds. Only such a write delays an attribute read. The position group needs no such rule, because it is
+  // read only for a head whose vertices are all written.
+  assign head_waits = head_valid & ~head_ready;
   assign attr_force = attr_pending & (wait_cycles == 3'(FORCE_CYCLES));
 
-  assign position_pending_next = accept | (position_pending & ~position_write);
-  assign attr_pending_next = accept | (attr_pending & ~attr_write);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wait_cycles <= '0;
+    end else if (~head_waits) begin
+      wait_cycles <= '0;
+    end else if (wait_cycles != 3'(FORCE_CYCLES)) begin
+      wait_cycles <= wait_cycles + 1'b1;
+    end
+  end
+
+  // two entries for each half, a head that the macros write from and a skid entry behind it, so that a vertex
+  // can be taken every cycle
+  assign position_free = ~position_pending | position_write;
+  assign attr_free = ~attr_pending | attr_write;
+  assign position_skid_load = accept & ~position_free;
+  assign attr_skid_load = accept & ~attr_free;
+  assign position_head_load = position_free & (position_skid_valid | accept);
+  assign attr_head_load = attr_free & (attr_skid_valid | accept);
+  assign position_skid_next = position_skid_load | (position_skid_valid & ~position_free);
+  assign attr_skid_next = attr_skid_load | (attr_skid_valid & ~attr_free);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       position_pending <= 1'b0;
       attr_pending <= 1'b0;
-      wait_cycles <= '0;
+      position_skid_valid <= 1'b0;
+      attr_skid_valid <= 1'b0;
+    end else begin
+      position_pending <= position_skid_valid | accept | ~position_free;
+      attr_pending <= attr_skid_valid | accept | ~attr_free;
+      position_skid_valid <= position_skid_next;
+      attr_skid_valid <= attr_skid_next;
+    end
+  end
+
+  vc_clock_gate u_position_head_gate (
+    .clk       (clk),
+    .enable    (position_head_load),
+    .scan_en   (scan_en),
+    .gated_clk (position_head_clk)
+  );
+
+  always_ff @(posedge position_head_clk) begin
+    if (position_skid_valid) begin
+      position_slot <= position_skid_slot;
+      write_position <= position_skid;
+    end else begin
+      position_slot <= eng_vtx_slot;
+      write_position <= eng_vtx_data[POSITION_BITS-1:0];
+    end
+  end
+
+  vc_clock_gate u_position_skid_gate (
+    .clk       (clk),
+    .enable    (position_skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (position_skid_clk)
+  );
+
+  always_ff @(posedge position_skid_clk) begin
+    position_skid_slot <= eng_vtx_slot;
+    position_skid <= eng_vtx_data[POSITION_BITS-1:0];
+  end
+
+  vc_clock_gate u_attr_head_gate (
+    .clk       (clk),
+    .enable    (attr_head_load),
+    .scan_en   (scan_en),
+    .gated_clk (attr_head_clk)
+  );
+
+  always_ff @(posedge attr_head_clk) begin
+    if (attr_skid_valid) begin
+      attr_slot <= attr_skid_slot;
+      write_attr <= attr_skid;
+    end else begin
+      attr_slot <= eng_vtx_slot;
+      write_attr <= eng_vtx_data[VERTEX_BITS-1:POSITION_BITS];
+    end
+  end
+
+  vc_clock_gate u_attr_skid_gate (
+    .clk       (clk),
+    .enable    (attr_skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (attr_skid_clk)
+  );
+
+  always_ff @(posedge attr_skid_clk) begin
+    attr_skid_slot <= eng_vtx_slot;
+    attr_skid <= eng_vtx_data[VERTEX_BITS-1:POSITION_BITS];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       eng_vtx_ready <= 1'b0;
     end else begin
-      position_pending <= position_pending_next;
-      attr_pending <= attr_pending_next;
-      if (accept) begin
-        wait_cycles <= '0;
-      end else if (attr_pending & head_waits & ~attr_write) begin
-        wait_cycles <= wait_cycles + 1'b1;
-      end
-      eng_vtx_ready <= ~position_pending_next & ~attr_pending_next;
+      eng_vtx_ready <= ~position_skid_next & ~attr_skid_next;
+    end
+  end
+
+  // a vertex is taken only while both halves have room
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(accept & (position_skid_valid | attr_skid_valid)));
     end
   end
 

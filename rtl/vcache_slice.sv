@@ -43,7 +43,8 @@ module vcache_slice
   output logic [SLICE_CHAINS-1:0]     scan_out
 );
 
-  localparam int LOOKUP_COPIES = 4;
+  localparam int LOOKUP_GROUP = 8;
+  localparam int LOOKUP_COPIES = (CAM_ENTRIES + LOOKUP_GROUP - 1) / LOOKUP_GROUP;
 
   logic                               reset_n;
   logic                               reset;
@@ -68,22 +69,25 @@ module vcache_slice
 
   logic [2:0][SLOT_BITS-1:0]          free_slot;
   logic [2:0]                         free_ready;
-  logic [2:0]                         allocate;
   logic [2:0]                         evict;
   logic [2:0][1:0]                    hit_weight;
   logic [2:0][SLOT_BITS-1:0]          corner_slot;
   logic [2:0]                         saturated;
+  logic                               near_full;
 
   logic [2:0]                         shade_room;
   logic                               tri_push;
   logic                               tri_room;
 
   logic                               head_valid;
-  logic [2:0][SLOT_BITS-1:0]          head_slot;
-  logic [2:0]                         head_written;
+  logic [2:0][SLOT_BITS-1:0]          lookup_slot;
+  logic [2:0]                         lookup_position;
+  logic [2:0]                         lookup_attr;
+  logic                               head_ready;
   logic                               position_read;
   logic                               attr_read;
-  logic [SLOT_BITS-1:0]               write_slot;
+  logic [SLOT_BITS-1:0]               position_slot;
+  logic [SLOT_BITS-1:0]               attr_slot;
   logic [POSITION_BITS-1:0]           write_position;
   logic [ATTR_BITS-1:0]               write_attr;
   logic                               position_write;
@@ -105,6 +109,7 @@ module vcache_slice
   ) u_index_in (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .eng_idx_valid  (eng_idx_valid),
     .eng_idx_ready  (eng_idx_ready),
     .eng_idx_data   (eng_idx_data),
@@ -143,6 +148,7 @@ module vcache_slice
 
   vc_lookup u_lookup (
     .clk              (clk),
+    .reset            (reset),
     .result_valid     (result_valid),
     .result_index     (result_index),
     .result_hit       (result_hit),
@@ -157,11 +163,12 @@ module vcache_slice
     .evict_valid      (evict_valid),
     .free_slot        (free_slot),
     .free_ready       (free_ready),
-    .allocate         (allocate),
     .evict            (evict),
     .hit_weight       (hit_weight),
     .corner_slot      (corner_slot),
     .saturated        (saturated),
+    .near_full        (near_full),
+    .result_load      (lookup_advance),
     .shade_room       (shade_room),
     .tri_push         (tri_push),
     .tri_room         (tri_room)
@@ -170,12 +177,13 @@ module vcache_slice
   vc_slot_table u_slot_table (
     .clk          (clk),
     .reset        (reset),
-    .count_valid  (result_fire),
+    .fire         (result_fire),
+    .offer        (result_miss_thermometer),
     .corner_slot  (corner_slot),
     .hit_slot     (result_slot),
     .hit_weight   (hit_weight),
     .saturated    (saturated),
-    .allocate     (allocate),
+    .near_full    (near_full),
     .free_slot    (free_slot),
     .free_ready   (free_ready),
     .evict        (evict),
@@ -183,16 +191,19 @@ module vcache_slice
     .ret_valid    (ret_valid),
     .ret_slot     (ret_slot),
     .position_write (position_write),
+    .position_slot (position_slot),
     .attr_write   (attr_write),
-    .write_slot   (write_slot),
-    .head_slot    (head_slot),
-    .head_written (head_written)
+    .attr_slot    (attr_slot),
+    .lookup_slot     (lookup_slot),
+    .lookup_position (lookup_position),
+    .lookup_attr     (lookup_attr)
   );
 
   vc_shade_queue u_shade_queue (
     .clk           (clk),
     .reset         (reset),
-    .push          (allocate),
+    .scan_en       (scan_en),
+    .fire          (result_fire),
     .offer         (result_miss_thermometer),
     .push_index    (insert_index),
     .push_slot     (free_slot),
@@ -214,11 +225,12 @@ module vcache_slice
     .position_read  (position_read),
     .attr_read      (attr_read),
     .head_valid     (head_valid),
-    .head_slot      (head_slot),
-    .write_slot     (write_slot),
+    .head_ready     (head_ready),
+    .position_slot  (position_slot),
     .write_position (write_position),
-    .write_attr     (write_attr),
     .position_write (position_write),
+    .attr_slot      (attr_slot),
+    .write_attr     (write_attr),
     .attr_write     (attr_write),
     .attr_force     (attr_force)
   );
@@ -231,12 +243,16 @@ module vcache_slice
     .push_slot      (corner_slot),
     .room           (tri_room),
     .head_valid     (head_valid),
-    .head_slot      (head_slot),
-    .head_written   (head_written),
+    .head_ready     (head_ready),
+    .lookup_slot    (lookup_slot),
+    .lookup_position (lookup_position),
+    .lookup_attr    (lookup_attr),
     .position_read  (position_read),
     .position_write (position_write),
-    .write_slot     (write_slot),
+    .position_slot  (position_slot),
     .write_position (write_position),
+    .attr_write     (attr_write),
+    .attr_slot      (attr_slot),
     .tri_valid      (tri_valid),
     .tri_ready      (tri_ready),
     .tri_slot       (tri_slot),
@@ -256,7 +272,7 @@ module vcache_slice
     .attr_force     (attr_force),
     .attr_read      (attr_read),
     .attr_write     (attr_write),
-    .write_slot     (write_slot),
+    .attr_slot      (attr_slot),
     .write_attr     (write_attr)
   );
 

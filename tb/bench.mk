@@ -14,6 +14,7 @@ BENCH_BINARY := $(BENCH_DIR)/verilator/vcache_tb
 .PHONY: bench bench-build bench-sim four-state power-x
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(wildcard tb/*.sv tb/*.svh) tb/bench.f
+	mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --top-module vcache_tb \
 	  -Mdir $(BENCH_DIR)/verilator -o vcache_tb $(BENCH_SOURCES) tb/vcache_tb.sv
 
