@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundaries, the clock and power plans, and the design's own hazards.
 Findings R1 to R17 came from that review, and cases S1 to S4 from a second reading of the plan after it had been fixed.
 The :doc:`specification` and :doc:`interface` contain the fixes.
-No test or run in the table has been run yet.
+The result column gives the state at commit 59a4606 and the runs named in it.
 
 .. list-table::
    :header-rows: 1
@@ -21,55 +21,55 @@ No test or run in the table has been run yet.
      - serious
      - The queue issues only its head.
      - bench run test=order (all-hit triangles behind misses), ordering model
-     - not yet run
+     - bench passes at 59a4606; model not yet run
    * - R2
      - Tags written by stage 3 became visible two cycles later, and stage 2 bypassed only against stage 3. In a strip an index missed two triangles earlier missed again and took a second slot and entry, and a later double match encoded a third, wrong entry.
      - serious
      - The CAM is written at the end of stage 3 and compared in the next cycle, with the stage 3 bypass. An assertion checks that a tag is held once.
      - bench run test=order (strip with misses counted), the assertion in every bench run, pipeline model
-     - not yet run
+     - bench passes at 59a4606; model not yet run
    * - R3
      - Stage 2 matched an entry with a count of zero in the cycle that stage 3 overwrote it. Its slot was freed and reused while the new triangle counted a reference on it, or the lookup resolved to the new vertex. A mesh as wide as ``CAM_ENTRIES`` hits this on every quad.
      - serious
      - Match lines of the entries being overwritten are masked, stage 2 carries the slot rather than the entry, and the free test follows the cycle's count update.
      - pipeline model, bench run test=reuse (mesh of width ``CAM_ENTRIES`` at 128). At 32 entries not yet run.
-     - not yet run
+     - bench passes at 59a4606 at 128 entries; 32 entries and model not yet run
    * - R4
      - ``attr_rsp_ready`` fell with eight beats in flight. It arrives 464 ps into the cycle and cannot stop the slices' registers or a macro read in the rest of the cycle, and the macro drives unknowns without a read, so up to seven beats were lost.
      - serious
      - A ten-entry response buffer at the north centre, with ``attr_req_ready`` high while an entry is free. The top grows to about 48,000 cells.
      - bench runs test=stalls +seed=1 and +seed=2 (random ``attr_rsp_ready``), ``FIGURE beat_per_cycle`` in bench run test=workload
-     - not yet run
+     - bench passes at 59a4606
    * - R5
      - A vertex write needed both macro groups idle, and position reads and attribute reads in different cycles held a slice to about a third of a triangle a cycle. Three batches of 32 on engine 0 held the output below one triangle a cycle.
      - serious
      - The position and attribute halves are written separately, and a write that the queue head waits on takes the attribute group after four cycles. Batches go to the engines in turn, and the rate of a long run on one engine is stated.
      - ``FIGURE tri_per_cycle`` in bench run test=workload, bench run test=order (runs over 64 triangles with their rate)
-     - not yet run
+     - workload gives 1.0 triangle a cycle at 59a4606
    * - R6
      - ``tok_drained[2]`` rose once the merge held nothing for engine 2. An attribute request 20 cycles later read clamped zeros or blocked the in-order port, and a retire 64 cycles later blocked ``ret_*`` for all engines, which deadlocked the cluster.
      - serious
      - Drained also needs every output triangle retired and no attribute request in flight. A triangle is retired only after its last beat.
      - bench run test=power (late retires and requests), ordering model
-     - not yet run
+     - bench passes at 59a4606; model not yet run
    * - R7
      - Nothing ensured that the clamps were set before VDD_SW went off. A clamp packet behind 127 tokens waited thousands of cycles while the unknown outputs of the off slice reached open clamps.
      - serious
      - ``vc_config`` sets the clamp and the slice reset itself after the drain and only then raises ``tok_drained[K]``. Power-up starts from the enable packet.
      - bench run test=power (full token queue, outputs unknown only after ``tok_drained``), power-cycling simulation
-     - not yet run
+     - bench passes at 59a4606; netlist run not yet run
    * - R8
      - A slice reset packet in mid-traffic wiped triangles 500 to 503 of engine 2, the output pointer stopped at 500 and the cluster deadlocked. A stray engine 2 triangle left in a boundary register survived a power cycle and took the first new API number.
      - serious
      - There is no direct slice reset. The slice reset is part of the drain and power-up sequences and clears the top's state for that slice, and a triangle enters only with a grant (S1).
      - bench run test=resets (disable in mid-traffic, first access after each reset), bench run test=power (stray triangle)
-     - not yet run
+     - bench passes at 59a4606
    * - R9
      - The slice of 274 x 153 um was 62.4% full at synthesis. Reset gates on every flop, the hold buffers and the clock tree with repair put the placed slice at 68 to 73%.
      - serious
      - Only control state and output registers are reset, and hold buffers are counted. The slice is about 292 x 162 um and the die about 700 x 350 um, and the outline is set from the first placed area.
      - CI floorplan check (utilization after placement and after routing)
-     - not yet run
+     - fails: 65.5% after routing (run s25)
    * - R10
      - The kit's SRAM Liberty charges 1.345 pJ per clock edge. Each two-port macro drew 7.5 mW against 1.5 or 2 mW, 52.7 mW at the fetch-ahead buffer, and the power check adds the specified figure on top.
      - serious
@@ -81,66 +81,67 @@ No test or run in the table has been run yet.
      - minor
      - The window is P to P+63.
      - bench run test=order (``tri_ready`` low at the window edge)
-     - not yet run
+     - bench passes at 59a4606
    * - R12
      - A triangle written to the fetch-ahead buffer in the cycle before it becomes P cannot be read in time from the synchronous macro.
      - minor
      - It is forwarded, which avoids a bubble.
      - ``FIGURE tri_per_cycle`` in bench run test=workload
-     - not yet run
+     - workload gives 1.0 triangle a cycle at 59a4606
    * - R13
      - The kit's SRAM models OR a write into the old word and drive unknowns without an access, and the two-port models have single-port pins.
      - minor
      - The project's own models stand behind the wrappers, and macro outputs are registered in the cycle after a read.
      - bench run test=reuse (first reuse of a slot), the netlist bench runs of sign-off
-     - not yet run
+     - bench passes at 59a4606; gate simulation not yet run
    * - R14
      - A slice reset timed from its assertion had already run out during power-down, so power-up released it at once. After a chip reset, clamps reset open would pass unknowns.
      - minor
      - The minimum length is counted from the enable packet, and engines 2 and 3 leave chip reset disabled, clamped and in reset.
      - bench runs test=resets and test=power at the minimum length, power-cycling simulation, four-state reset simulation
-     - not yet run
+     - RTL runs pass at 59a4606; netlist run not yet run
    * - R15
      - The macro row blocked M1 to M4 over the lowest 84 um of both slice edges, leaving 718 M4 pin positions for 1,480 pins. The spine's north edge needs 1,478 pins.
      - minor
      - The row ends 25 um from both edges, slice edge pins are on M4 and M6, and north pins on M5 and M7.
      - CI floorplan check (pin sides and layers)
-     - not yet run
+     - floorplan check passes on runs s25 and t07
    * - R16
      - A slice height of 153 um is not a whole number of 0.27 um rows.
      - minor
      - 162.0 um, 600 rows.
      - CI floorplan check
-     - not yet run
+     - floorplan check passes (624 rows of 0.27 um, run s25)
    * - R17
      - The response buffer doubles the top's flops, and eight chains would be 2,400 flops long.
      - minor
      - Top chains of at most 1,000 flops, 24 in all.
      - scan shift simulation, CI scan target check
-     - not yet run
+     - slice chains flushed on run s25; top chains not yet stitched
    * - S1
      - A triangle that reached the merge before its ordering token was dropped, and its run ended one short with three slot references leaked. Tokens and triangles are not ordered between the two channels.
      - serious
      - The index port takes a triangle only after a token for its engine has been decoded (the grant). The triangle waits at the index port.
      - bench run test=order (triangles before tokens with a full token queue), ordering model
-     - not yet run
+     - bench passes at 59a4606; model not yet run
    * - S2
      - Disabling an engine in the middle of a run stopped the output of all engines, because the rest of the run never entered. The drain condition also left out the triangles in the slice's own queue.
      - serious
      - After the disable packet the engine still takes the triangles already granted. Drained needs every granted triangle to have reached the merge, left ``tri_*`` and been retired.
      - bench runs test=config and test=power, ordering model
-     - not yet run
+     - bench passes at 59a4606; model not yet run
    * - S3
      - Triangles already sent to setup got zero attributes while their engine drained, because the return path followed the enable bit.
      - serious
      - Requests are served until the engine has drained. Only then is a request answered with a zero beat and ``tok_error``.
      - bench run test=power, ordering model
-     - not yet run
+     - bench passes at 59a4606; model not yet run
    * - S4
      - Ordering tokens sent right after the enable packet were dropped during power-up, because the engine was enabled only at the end of the sequence.
      - serious
      - An ordering token for an engine that is enabling waits at the decoder.
      - bench run test=power, ordering model
-     - not yet run
+     - bench passes at 59a4606; model not yet run
 
 The review also recomputed and found sound the SRAM power of 188.5 mW, the IR split of 0.6% and 1.8% (3% at 1.25 times peak), the bus widths (1,152 bits, 1,408 bits, and 448-bit buffer entries of which 410 are used), the count of 52 macros, the eight-stage attribute latency, count saturation at 255 against about 245 references in flight, slot exhaustion without deadlock, one token decoded a cycle, boundary hold at the fast corner with the clamp gate, and the tag match at about 660 ps with low-threshold cells.
+The layout does not bear out the last of these yet: the stage 2 path into the slot table misses the clock by 144 ps after routing (run s25).

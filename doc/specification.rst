@@ -100,8 +100,9 @@ A lookup that would take a count past 255 waits, and with no free slot the looku
 
 The position copies and the attribute macros are two groups, and each group serves reads first.
 A write half waits for a cycle in which its group is not read.
-The exception is a write that the head of the triangle queue waits on, which takes the attribute group after four cycles of waiting, and only then does an attribute read take more than eight cycles.
-``engK_vtx_ready`` is low while the write register is full.
+The exception is the head of the triangle queue: once it has waited four cycles on a vertex that is not written, the oldest pending write takes the attribute group, whatever vertex it holds, and only then does an attribute read take more than eight cycles.
+The oldest write is forced rather than the head's own, because the head's vertex may not have entered yet while the write path is full with vertices of later triangles.
+The write path holds two vertices, so ``engK_vtx_ready`` can be high in every cycle, and it is low while both are full.
 Macro outputs are registered in the cycle after a read, because the macro does not hold its output in a cycle without a read.
 
 Only control state and the registers that drive the slice's outputs are reset.
@@ -186,8 +187,8 @@ The rates fall under the conditions below.
      - a slice sustains one triangle every 1 + m cycles. The peak run, with every vertex missing, allows at most a quarter per slice and so at most one a cycle for the cluster with perfectly balanced engines.
    * - ``tri_ready`` or ``attr_rsp_ready`` low
      - the output stops while it is low, and the response buffer holds the beats in flight
-   * - a vertex write that the head of the triangle queue has waited on for four cycles
-     - it takes the attribute group, and the next beat from that slice is one cycle later
+   * - the head of the triangle queue waiting four cycles on an unwritten vertex
+     - the oldest pending write takes the attribute group, and the next beat from that slice is one cycle later
    * - no free slot, or a count at 255
      - the lookup waits for a retire
    * - eight runs of the next token's engine in flight
