@@ -227,7 +227,8 @@ Draining ends when all of the following hold:
 
 For engines 2 and 3 the cache then sets the clamp on the slice's outputs, one cycle later asserts the slice's reset, and one cycle after that raises ``tok_drained[K]``.
 From the end of draining the engine is treated as drained, although ``tok_drained[K]`` rises two cycles later. No legal request reaches it in those cycles, because every triangle of the engine has been retired.
-VDD_SW feeds both slices 2 and 3, so the power manager may switch it off only once both ``tok_drained[2]`` and ``tok_drained[3]`` are high.
+VDD_SW feeds both slices 2 and 3, so the power manager may switch it off only once both ``tok_drained[2]`` and ``tok_drained[3]`` have risen after the last packet that cleared their bits.
+A packet that changes ``ENGINE_ENABLE[K]`` must not be sent until ``tok_drained[K]`` has answered the previous change of that bit (fallen after an enable, risen after a disable), because ``tok_drained[K]`` still shows the old state while the packet waits in the token queue.
 The cache ignores the outputs of a clamped slice.
 Engine K (K = 2 or 3) must ignore ``engK_idx_ready``, ``engK_req_valid``, ``engK_req_index``, ``engK_req_slot`` and ``engK_vtx_ready`` from the rise of ``tok_drained[K]`` until it falls again, because these ports are not clamped and are unknown while VDD_SW is off or ramping.
 For engines 0 and 1, ``tok_drained[K]`` rises in the cycle after draining ends.
