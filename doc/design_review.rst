@@ -21,19 +21,19 @@ The result column gives the state at commit 59a4606 and the runs named in it.
      - serious
      - The queue issues only its head.
      - bench run test=order (all-hit triangles behind misses), ordering model
-     - bench passes at 59a4606; model not yet run
+     - bench passes at 59a4606; Murphi models pass
    * - R2
      - Tags written by stage 3 became visible two cycles later, and stage 2 bypassed only against stage 3. In a strip an index missed two triangles earlier missed again and took a second slot and entry, and a later double match encoded a third, wrong entry.
      - serious
      - The CAM is written at the end of stage 3 and compared in the next cycle, with the stage 3 bypass. An assertion checks that a tag is held once.
      - bench run test=order (strip with misses counted), the assertion in every bench run, pipeline model
-     - bench passes at 59a4606; model not yet run
+     - bench passes at 59a4606; Murphi models pass
    * - R3
      - Stage 2 matched an entry with a count of zero in the cycle that stage 3 overwrote it. Its slot was freed and reused while the new triangle counted a reference on it, or the lookup resolved to the new vertex. A mesh as wide as ``CAM_ENTRIES`` hits this on every quad.
      - serious
      - Match lines of the entries being overwritten are masked, stage 2 carries the slot rather than the entry, and the free test follows the cycle's count update.
      - pipeline model, bench run test=reuse (mesh of width ``CAM_ENTRIES`` at 128). At 32 entries not yet run.
-     - bench passes at 59a4606 at 128 entries; 32 entries and model not yet run
+     - bench passes at 59a4606 at 128 entries; models pass, 32 entries not yet run
    * - R4
      - ``attr_rsp_ready`` fell with eight beats in flight. It arrives 464 ps into the cycle and cannot stop the slices' registers or a macro read in the rest of the cycle, and the macro drives unknowns without a read, so up to seven beats were lost.
      - serious
@@ -51,7 +51,7 @@ The result column gives the state at commit 59a4606 and the runs named in it.
      - serious
      - Drained also needs every output triangle retired and no attribute request in flight. A triangle is retired only after its last beat.
      - bench run test=power (late retires and requests), ordering model
-     - bench passes at 59a4606; model not yet run
+     - bench passes at 59a4606; Murphi models pass
    * - R7
      - Nothing ensured that the clamps were set before VDD_SW went off. A clamp packet behind 127 tokens waited thousands of cycles while the unknown outputs of the off slice reached open clamps.
      - serious
@@ -123,25 +123,25 @@ The result column gives the state at commit 59a4606 and the runs named in it.
      - serious
      - The index port takes a triangle only after a token for its engine has been decoded (the grant). The triangle waits at the index port.
      - bench run test=order (triangles before tokens with a full token queue), ordering model
-     - bench passes at 59a4606; model not yet run
+     - bench passes at 59a4606; Murphi models pass
    * - S2
      - Disabling an engine in the middle of a run stopped the output of all engines, because the rest of the run never entered. The drain condition also left out the triangles in the slice's own queue.
      - serious
      - After the disable packet the engine still takes the triangles already granted. Drained needs every granted triangle to have reached the merge, left ``tri_*`` and been retired.
      - bench runs test=config and test=power, ordering model
-     - bench passes at 59a4606; model not yet run
+     - bench passes at 59a4606; Murphi models pass
    * - S3
      - Triangles already sent to setup got zero attributes while their engine drained, because the return path followed the enable bit.
      - serious
      - Requests are served until the engine has drained. Only then is a request answered with a zero beat and ``tok_error``.
      - bench run test=power, ordering model
-     - bench passes at 59a4606; model not yet run
+     - bench passes at 59a4606; Murphi models pass
    * - S4
      - Ordering tokens sent right after the enable packet were dropped during power-up, because the engine was enabled only at the end of the sequence.
      - serious
      - An ordering token for an engine that is enabling waits at the decoder.
      - bench run test=power, ordering model
-     - bench passes at 59a4606; model not yet run
+     - bench passes at 59a4606; Murphi models pass
 
 The review also recomputed and found sound the SRAM power of 188.5 mW, the IR split of 0.6% and 1.8% (3% at 1.25 times peak), the bus widths (1,152 bits, 1,408 bits, and 448-bit buffer entries of which 410 are used), the count of 52 macros, the eight-stage attribute latency, count saturation at 255 against about 245 references in flight, slot exhaustion without deadlock, one token decoded a cycle, boundary hold at the fast corner with the clamp gate, and the tag match at about 660 ps with low-threshold cells.
 The layout does not bear out the last of these yet: the stage 2 path into the slot table misses the clock by 144 ps after routing (run s25).
