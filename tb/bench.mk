@@ -11,7 +11,7 @@ BENCH_RUNS := test=workload test=peak test=stalls,seed=1 test=stalls,seed=2 test
   test=config test=resets test=power test=reuse
 BENCH_BINARY := $(BENCH_DIR)/verilator/vcache_tb
 
-.PHONY: bench bench-build bench-sim four-state power-x
+.PHONY: bench bench-build bench-cam32 bench-sim four-state power-x
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(wildcard tb/*.sv tb/*.svh) tb/bench.f
 	mkdir -p $(BENCH_DIR)/verilator
@@ -22,6 +22,26 @@ bench-build: $(BENCH_BINARY)
 
 bench: $(BENCH_BINARY)
 	tb/run_bench.sh $(BENCH_DIR)/logs $(BENCH_RUNS) -- $(BENCH_BINARY)
+
+# the slice at CAM_ENTRIES = 32, which the sign-off bench cannot set because it
+# overrides no parameter. The copy of the slice differs only in the default,
+# and the bench takes its CAM size from that copy as it does from the slice.
+CAM32_DIR := $(BENCH_DIR)/cam32
+CAM32_SLICE := $(CAM32_DIR)/vcache_slice.sv
+CAM32_BINARY := $(CAM32_DIR)/verilator/vcache_tb
+
+$(CAM32_SLICE): rtl/vcache_slice.sv
+	mkdir -p $(CAM32_DIR)/verilator
+	sed -E 's/(parameter int CAM_ENTRIES = )[0-9]+/\132/' $< > $@
+	grep -q 'parameter int CAM_ENTRIES = 32' $@
+
+$(CAM32_BINARY): $(CAM32_SLICE) $(BENCH_RTL) $(BENCH_MODELS) $(wildcard tb/*.sv tb/*.svh) tb/bench.f
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --top-module vcache_tb \
+	  -Mdir $(CAM32_DIR)/verilator -o vcache_tb $(filter-out rtl/vcache_slice.sv,$(BENCH_RTL)) $(CAM32_SLICE) \
+	  $(BENCH_MODELS) -f tb/bench.f tb/vcache_tb.sv
+
+bench-cam32: $(CAM32_BINARY)
+	tb/run_bench.sh $(CAM32_DIR)/logs test=order test=reuse -- $(CAM32_BINARY) +slice_source=$(CAM32_SLICE)
 
 # the same runs in four states
 bench-sim:

@@ -16,6 +16,8 @@ class vc_engine_model;
 
   // settings
   int idx_gap;
+  int idx_spacing;
+  longint idx_next;
   int req_stall;
   int vtx_gap;
   int shade_min;
@@ -44,6 +46,8 @@ class vc_engine_model;
     vtx_slot = '0;
     vtx_data = '0;
     idx_gap = 0;
+    idx_spacing = 0;
+    idx_next = 0;
     req_stall = 0;
     vtx_gap = 0;
     shade_min = 32;
@@ -68,6 +72,7 @@ class vc_engine_model;
 
   function void idx_fired();
     idx_valid = 0;
+    idx_next = scoreboard.cycle + 1 + idx_spacing;
   endfunction
 
   function void req_fired(vc_vertex vertex);
@@ -105,7 +110,8 @@ class vc_engine_model;
     end
 
     next = scoreboard.accepted[engine];
-    if (!idx_valid && !hold && next < scoreboard.triangles[engine].size() && !random.chance(idx_gap)) begin
+    if (!idx_valid && !hold && next < scoreboard.triangles[engine].size() && scoreboard.cycle + 1 >= idx_next &&
+        !random.chance(idx_gap)) begin
       idx_valid = 1;
       idx_data = scoreboard.triangles[engine][next].data();
     end

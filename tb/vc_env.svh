@@ -13,6 +13,10 @@ class vc_env;
   bit [31:0] recent[ENGINES][$];
   bit random_filler;
 
+  // the cache each lookup will meet, followed in the order the triangles are made
+  bit [31:0] planned[ENGINES][$];
+  bit planned_held[ENGINES][bit [31:0]];
+
   function new(bit [63:0] seed);
     random = new(seed);
     scoreboard = new();
@@ -33,6 +37,8 @@ class vc_env;
     for (int k = 0; k < ENGINES; k++) begin
       engine[k].reset();
       recent[k].delete();
+      planned[k].delete();
+      planned_held[k].delete();
     end
     tokens.reset();
     setup.reset();
@@ -94,6 +100,8 @@ class vc_env;
     if (k >= 2) begin
       engine[k].powered = 0;
       recent[k].delete();
+      planned[k].delete();
+      planned_held[k].delete();
     end
   endfunction
 
@@ -134,7 +142,24 @@ class vc_env;
   function vc_triangle add_triangle(int k, bit [31:0] first, bit [31:0] second, bit [31:0] third);
     int number = scoreboard.triangles[k].size();
     vc_triangle triangle = new(k, number, first, second, third);
+    bit [31:0] missed[$];
+    bit seen;
+
     scoreboard.triangles[k].push_back(triangle);
+    for (int c = 0; c < 3; c++) begin
+      seen = planned_held[k].exists(triangle.index[c]);
+      foreach (missed[m])
+        if (missed[m] == triangle.index[c])
+          seen = 1;
+      if (!seen)
+        missed.push_back(triangle.index[c]);
+    end
+    foreach (missed[m]) begin
+      planned[k].push_back(missed[m]);
+      planned_held[k][missed[m]] = 1;
+      if (planned[k].size() > cam_entries)
+        planned_held[k].delete(planned[k].pop_front());
+    end
     return triangle;
   endfunction
 
@@ -154,6 +179,21 @@ class vc_env;
     int pick;
     int used[$];
     bit taken;
+
+    // hits on the entries that this triangle's own misses replace
+    if (pattern == PATTERN_OLDEST && planned[k].size() >= cam_entries) begin
+      void'(add_triangle(k, planned[k][0], fresh_index(k), planned[k][0]));
+      return;
+    end
+    if (pattern == PATTERN_EDGE && planned[k].size() >= cam_entries) begin
+      case (random.range(0, 3))
+        0: void'(add_triangle(k, planned[k][0], planned[k][0], fresh_index(k)));
+        1: void'(add_triangle(k, planned[k][0], fresh_index(k), fresh_index(k)));
+        2: void'(add_triangle(k, fresh_index(k), planned[k][1], fresh_index(k)));
+        default: void'(add_triangle(k, planned[k][0], planned[k][1], fresh_index(k)));
+      endcase
+      return;
+    end
 
     if (pattern == PATTERN_FRESH || recent[k].size() < 3)
       misses = 3;

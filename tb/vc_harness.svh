@@ -427,7 +427,7 @@
   // a mesh as wide as the CAM, row by row, so that each row's lookups meet
   // the replacement of the entries they hit; returns its API range
   task automatic mesh(int k, bit [31:0] base, output int first, output int last);
-    int width = CAM_ENTRIES;
+    int width = cam_entries;
     int count = 0;
     first = env.scoreboard.api_count;
     for (int row = 0; row < 2; row++)

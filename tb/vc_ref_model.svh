@@ -126,7 +126,7 @@ class vc_cache_model;
     foreach (misses[m]) begin
       entries.push_back(misses[m]);
       held[misses[m].index] = misses[m];
-      if (entries.size() > CAM_ENTRIES) begin
+      if (entries.size() > cam_entries) begin
         found = entries.pop_front();
         held.delete(found.index);
         evicted.push_back(found);

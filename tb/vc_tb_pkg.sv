@@ -3,7 +3,6 @@ package vc_tb_pkg;
   // design constants, kept equal to the design's defaults
   localparam int ENGINES = 4;
   localparam int SLOTS = 256;
-  localparam int CAM_ENTRIES = 128;
   localparam int MAX_REFS = 255;
   localparam int ATTR_LATENCY = 8;
   localparam int TOKEN_QUEUE = 128;
@@ -27,6 +26,47 @@ package vc_tb_pkg;
   localparam int PATTERN_REUSE = 0;
   localparam int PATTERN_FRESH = 1;
   localparam int PATTERN_MIXED = 2;
+  localparam int PATTERN_EDGE = 3;
+  localparam int PATTERN_OLDEST = 4;
+
+  // the slice's CAM_ENTRIES, read from the default in its source because the
+  // bench may not override a parameter or look inside the design
+  int cam_entries = 0;
+
+  function automatic int find(string text, string part, int from = 0);
+    for (int i = from; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int read_cam_entries(string path);
+    int file;
+    string line;
+    int name;
+    int equals;
+    int value;
+
+    file = $fopen(path, "r");
+    if (file == 0)
+      return 0;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      name = find(line, "CAM_ENTRIES");
+      if (name < 0 || find(line, "parameter") < 0 || find(line, "parameter") > name)
+        continue;
+      equals = find(line, "=", name);
+      if (equals < 0)
+        continue;
+      if ($sscanf(line.substr(equals + 1, line.len() - 1), "%d", value) == 1) begin
+        $fclose(file);
+        return value;
+      end
+    end
+    $fclose(file);
+    return 0;
+  endfunction
 
   function automatic bit [31:0] mix32(bit [31:0] value);
     value = value ^ (value >> 16);

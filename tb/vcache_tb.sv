@@ -7,13 +7,19 @@ module vcache_tb;
   // design review findings by run: R1, R2, R3 and R11 order, R4 stalls and
   // workload, R5 and R12 workload, R6 and R7 power, R8 errors and power,
   // R13 reuse, R14 resets and power, S1 order, S2 config and power, S3 and S4
-  // power. R3 runs at the default CAM_ENTRIES only, since the bench overrides
-  // no parameter. R9, R10 and R15 to R17 are layout, power and scan findings
-  // that no simulation at the ports shows, and the unknown outputs of R7 need
-  // the forces of the power-cycling bench.
+  // power. R3 runs at the slice's default CAM_ENTRIES here and at 32 in the
+  // bench's own build with the parameter changed (bench-cam32). R9, R10 and
+  // R15 to R17 are layout, power and scan findings that no simulation at the
+  // ports shows, and the unknown outputs of R7 need the forces of the
+  // power-cycling bench.
+
+  // cases of the protocol models by run: 2, 6 and 7 power, 3 every run (the
+  // rasterizer retires only after the last beat), 4, 5, 9 and 10 order, 8, 9,
+  // 11 and 12 reuse (slot pressure and exhaustion), 13 reuse (counts at 255)
 
   int seed = 1;
   string test = "workload";
+  string slice_source = "rtl/vcache_slice.sv";
 
   function automatic real mean(longint total, int count);
     if (count == 0)
@@ -32,6 +38,7 @@ module vcache_tb;
     int latency_max = 0;
     int own[$];
     int waited;
+    int behind;
     int conflicts;
 
     // triangles and beats accepted per cycle between the output edges of
@@ -41,9 +48,12 @@ module vcache_tb;
         beats++;
 
     // latency runs from the edge that accepts a request to the edge that
-    // accepts its beat. At one request a cycle a write conflict delays every
-    // later beat until the requests pause, so the goal figure is the median of
-    // each beat's latency less its wait behind the beat before it.
+    // accepts its beat. The bound of 8 cycles holds only without write
+    // conflicts, and while requests come one a cycle a single conflict delays
+    // every later beat until the requests pause. The figure is therefore the
+    // median of each beat's latency less its wait behind the beat before it,
+    // with the plain mean and maximum beside it.
+    behind = 0;
     foreach (env.scoreboard.request_cycle[i])
       if (env.scoreboard.request_cycle[i] >= start && env.scoreboard.request_cycle[i] < stop) begin
         requests++;
@@ -53,6 +63,8 @@ module vcache_tb;
         waited = 0;
         if (i > 0)
           waited = int'(env.scoreboard.beat_cycle[i - 1] + 1 - (env.scoreboard.request_cycle[i] + ATTR_LATENCY));
+        if (waited > 0)
+          behind++;
         own.push_back(env.scoreboard.beat_latency[i] - (waited > 0 ? waited : 0));
       end
     own.sort();
@@ -67,11 +79,15 @@ module vcache_tb;
     $display("FIGURE %sattr_latency_cycles %0d", prefix, own[own.size() / 2]);
     $display("FIGURE %sattr_latency_mean_cycles %0.3f", prefix, mean(latency_total, requests));
     $display("FIGURE %sattr_latency_max_cycles %0d", prefix, latency_max);
+    $display("FIGURE %sattr_beats_behind_earlier %0d", prefix, behind);
     conflicts = 0;
     foreach (own[i])
       if (own[i] > ATTR_LATENCY)
         conflicts++;
-    $display("%0d of %0d beats in the window were delayed by a write conflict", conflicts, requests);
+    $display("%0d of %0d beats in the window were delayed by a write conflict, %0d waited behind an earlier beat",
+             conflicts, requests, behind);
+    if (own[own.size() / 2] > ATTR_LATENCY)
+      fail($sformatf("median attribute latency of %0d cycles, above %0d", own[own.size() / 2], ATTR_LATENCY));
   endtask
 
   task automatic test_workload();
@@ -164,6 +180,7 @@ module vcache_tb;
     bit [31:0] f = 32'h0b00_0002;
     bit [31:0] g = 32'h0b00_0003;
     bit [31:0] strip = 32'h0c00_0000;
+    bit [31:0] repeated;
     vc_triangle waiting;
     int previous;
     int misses;
@@ -222,12 +239,23 @@ module vcache_tb;
     if (misses != 24)
       fail($sformatf("the two strips of 10 triangles made %0d shade requests, expected 24", misses));
 
+    // (A, A, A) twice in a row: the second hits the first's miss through the bypass
+    previous = env.scoreboard.shade_count[0];
+    repeated = env.fresh_index(0);
+    void'(env.add_triangle(0, repeated, repeated, repeated));
+    void'(env.add_triangle(0, repeated, repeated, repeated));
+    env.order(0, 2);
+    wait_idle(1000, "repeated triangle");
+    if (env.scoreboard.shade_count[0] - previous != 1)
+      fail($sformatf("two triangles (A, A, A) in a row made %0d shade requests, expected 1",
+                     env.scoreboard.shade_count[0] - previous));
+
     // R3, and a run of more than 64 triangles on one engine
     previous = env.scoreboard.shade_count[1];
     mesh(1, 32'h0d00_0000, first, last);
     if (!env.scoreboard.failed)
       $display("R3: mesh of width %0d on engine 1, %0d triangles, %0d shade requests, %0.4f triangles a cycle",
-               CAM_ENTRIES, last - first + 1, env.scoreboard.shade_count[1] - previous, env.tri_rate(first, last));
+               cam_entries, last - first + 1, env.scoreboard.shade_count[1] - previous, env.tri_rate(first, last));
 
     // R11: tri_ready low while the window fills past its edge
     env.setup.hold = 1;
@@ -269,6 +297,8 @@ module vcache_tb;
     cycles(100);
     env.engine[0].hold = 0;
     wait_idle(4000, "full token queue");
+
+    forced_write(2);
   endtask
 
   // one error cause: tok_error rises, holds and clears
@@ -326,6 +356,11 @@ module vcache_tb;
     expect_error("attribute request for drained engine 3");
     env.rasterizer.stray({2'd2, 24'h01_0203}, cycle + 1, "retire for engine 2, which is drained");
     expect_error("retire for drained engine 2");
+    // triangles held at tri_* by setup first, so that only accepted ones count as out
+    env.setup.stall = 60;
+    env.batch(1, 12, PATTERN_REUSE);
+    wait_idle(1000, "engine 1 traffic with setup stalls");
+    env.setup.stall = 0;
     env.rasterizer.stray({2'd1, 24'h00_0000}, cycle + 1, "retire for engine 1, which has no triangle out");
     expect_error("retire for engine 1 with no triangle out");
 
@@ -418,7 +453,9 @@ module vcache_tb;
     end
     wait_idle(4000, "configuration in mid-traffic");
 
-    // engine 0 disabled in the middle of its run; the rest of the run still enters
+    // engine 0 disabled in the middle of its run; the rest of the run still enters,
+    // and setup stalls so that the drain counts only the triangles it took
+    env.setup.stall = 40;
     env.engine[0].idx_gap = 85;
     env.batch(0, 48, PATTERN_REUSE);
     write_enable(4'he);
@@ -426,6 +463,7 @@ module vcache_tb;
       env.batch(1 + i % 3, env.random.range(8, 24), PATTERN_REUSE);
     wait_drained(0, 1, 4000, "disable of engine 0 mid-run");
     wait_idle(4000, "traffic while engine 0 drains");
+    env.setup.stall = 0;
     env.engine[0].idx_gap = 20;
     enable_engines(4'hf);
     $display("engine 0 enabled %0d cycles after its packet",
@@ -639,11 +677,15 @@ module vcache_tb;
   task automatic exhaust(int k, string what);
     int previous = env.scoreboard.output_count[k];
     int count = 0;
+    bit [31:0] last;
 
+    // 255 misses, one more for the last slot, then ten triangles that must wait
     env.rasterizer.hold = 1;
     for (int i = 0; i < 85; i++)
       env.make_triangle(k, PATTERN_FRESH);
-    env.make_triangle(k, PATTERN_REUSE);
+    last = env.fresh_index(k);
+    void'(env.add_triangle(k, env.recent[k][env.recent[k].size() - 2], last,
+                           env.recent[k][env.recent[k].size() - 3]));
     for (int i = 0; i < 10; i++)
       env.make_triangle(k, PATTERN_FRESH);
     env.order(k, 96);
@@ -666,7 +708,7 @@ module vcache_tb;
   // counts of three new slots climb toward 255 in steps of the corners that
   // name them (1: a b c, 2: a a b, 3: a a a); the lookup that would pass 255
   // waits, and the triangles behind it leave as retires trickle in
-  task automatic plateau(int k, int steps[$], string what);
+  task automatic plateau(int k, int steps[$], string what, int spacing = 0);
     bit [31:0] a = env.fresh_index(k);
     bit [31:0] b = env.fresh_index(k);
     bit [31:0] c = env.fresh_index(k);
@@ -702,6 +744,7 @@ module vcache_tb;
       env.order(k, (steps.size() - sent < MAX_RUN) ? steps.size() - sent : MAX_RUN);
 
     env.rasterizer.hold = 1;
+    env.engine[k].idx_spacing = spacing;
     env.scoreboard.max_output_refs = 0;
     while (env.scoreboard.output_count[k] - previous < expected && waited < 3000 && !env.scoreboard.failed) begin
       cycles(1);
@@ -717,6 +760,149 @@ module vcache_tb;
     env.rasterizer.hold = 0;
     wait_idle(6000, what);
     env.rasterizer.gap = 0;
+    env.engine[k].idx_spacing = 0;
+  endtask
+
+  // counts that come within reach of 255 in one step and are hit again at
+  // once or a few cycles later, in steps of three after a run of threes
+  task automatic saturation_edges(int k);
+    int steps[$];
+    int tail[$];
+    int threes;
+    string text;
+
+    for (int t = 0; t < 5; t++)
+      for (int spacing = 0; spacing < 3; spacing++) begin
+        case (t)
+          0: begin
+            threes = 84;
+            tail = {1, 3};
+          end
+          1: begin
+            threes = 83;
+            tail = {2, 2, 3};
+          end
+          2: begin
+            threes = 83;
+            tail = {1, 3, 3};
+          end
+          3: begin
+            threes = 84;
+            tail = {1, 2, 1};
+          end
+          default: begin
+            threes = 84;
+            tail = {1, 1, 1, 2};
+          end
+        endcase
+        steps = {};
+        for (int i = 0; i < threes; i++)
+          steps.push_back(3);
+        foreach (tail[i])
+          steps.push_back(tail[i]);
+        text = "";
+        foreach (tail[i])
+          text = {text, $sformatf(" %0d", tail[i])};
+        plateau((k + t + spacing) % ENGINES, steps,
+                $sformatf("counts at %0d in steps of three, then%s, %0d idle cycles between triangles", 3 * threes,
+                          text, spacing), spacing);
+      end
+  endtask
+
+  // a vertex that the queue head waits on takes the attribute macros from a
+  // steady stream of reads after four cycles, so its triangle leaves soon after
+  task automatic forced_write(int k);
+    bit [31:0] index;
+    vc_triangle waiting;
+    int first_request;
+    int count;
+    int latency;
+    int own;
+    int delayed;
+    bit reading;
+
+    // reads start after the batch has left and outlast the shading of the miss
+    env.interpolator.per_triangle_min = 32;
+    env.interpolator.per_triangle_max = 32;
+    env.interpolator.delay_min[k] = 60;
+    env.interpolator.delay_max[k] = 460;
+    env.batch(k, 16, PATTERN_REUSE);
+    count = 0;
+    while (env.scoreboard.output_count[k] < env.scoreboard.triangles[k].size() && count < 1000 &&
+           !env.scoreboard.failed) begin
+      cycles(1);
+      count++;
+    end
+    env.interpolator.per_triangle_min = 1;
+    env.interpolator.per_triangle_max = 1;
+    env.interpolator.delay_min[k] = 0;
+    env.interpolator.delay_max[k] = 0;
+    first_request = env.scoreboard.request_cycle.size();
+
+    index = env.fresh_index(k);
+    env.engine[k].slow_index[index] = 200;
+    waiting = env.add_triangle(k, index, env.recent[k][0], env.recent[k][1]);
+    env.order(k, 1);
+    count = 0;
+    while (waiting.output_cycle < 0 && count < 1000 && !env.scoreboard.failed) begin
+      cycles(1);
+      count++;
+    end
+    reading = env.interpolator.busy();
+    wait_idle(3000, "reads around a forced write");
+    if (env.scoreboard.failed)
+      return;
+
+    latency = int'(waiting.output_cycle - waiting.vertex[0].written_cycle);
+    delayed = 0;
+    for (int i = first_request; i < env.scoreboard.request_cycle.size(); i++) begin
+      own = env.scoreboard.beat_latency[i];
+      if (i > 0 && env.scoreboard.beat_cycle[i - 1] + 1 > env.scoreboard.request_cycle[i] + ATTR_LATENCY)
+        own -= int'(env.scoreboard.beat_cycle[i - 1] + 1 - (env.scoreboard.request_cycle[i] + ATTR_LATENCY));
+      if (own > ATTR_LATENCY)
+        delayed++;
+      if (own > ATTR_LATENCY + 1)
+        fail($sformatf("a beat took %0d cycles of its own with at most one vertex write in its way", own));
+    end
+    $display("forced write: the waiting triangle left %0d cycles after its vertex, %0d beats were one cycle late",
+             latency, delayed);
+    if (!reading)
+      fail("the reads stopped before the waiting triangle left, so its write met no conflict");
+    if (latency > 24)
+      fail($sformatf("a triangle left %0d cycles after its vertex while attribute reads went on", latency));
+  endtask
+
+  // slots near exhaustion on one engine for a long stretch, with lookups that
+  // hit the entries their own misses replace and every attribute read on one slice
+  task automatic slot_pressure(int k, int total, int pattern, int requests);
+    int first = env.scoreboard.shade_count[k];
+
+    env.interpolator.per_triangle_min = requests;
+    env.interpolator.per_triangle_max = requests;
+    env.interpolator.delay_min[k] = 0;
+    env.interpolator.delay_max[k] = 6;
+    env.rasterizer.latency_min[k] = 20 + 130 * (requests != 0);
+    env.rasterizer.latency_max[k] = 700;
+    env.engine[k].shade_min = 8;
+    env.engine[k].shade_max = 48;
+    env.scoreboard.max_slots_in_use = 0;
+    for (int i = 0; i < total; i += 16) begin
+      for (int j = 0; j < 16; j++)
+        env.make_triangle(k, env.random.chance(50) ? pattern : PATTERN_MIXED);
+      env.order(k, 16);
+    end
+    wait_idle(20000, "slot pressure");
+    $display("slot pressure on engine %0d: %0d triangles, %0d shade requests, up to %0d slots in use", k, total,
+             env.scoreboard.shade_count[k] - first, env.scoreboard.max_slots_in_use);
+    if (env.scoreboard.max_slots_in_use < SLOTS)
+      fail($sformatf("slot pressure held at most %0d slots", env.scoreboard.max_slots_in_use));
+    env.interpolator.per_triangle_min = 1;
+    env.interpolator.per_triangle_max = 1;
+    env.interpolator.delay_max[k] = 0;
+    env.rasterizer.latency_min[k] = 64;
+    env.rasterizer.latency_max[k] = 256;
+    env.engine[k].shade_min = 32;
+    env.engine[k].shade_max = 64;
   endtask
 
   task automatic test_reuse();
@@ -725,6 +911,8 @@ module vcache_tb;
     int first;
     int last;
 
+    cycle_limit = 80000;
+    enable_engines(4'hf);
     mesh(0, 32'h0e00_0000, first, last);
 
     // R13: slots freed by eviction and retire are used again, every vertex checked
@@ -751,6 +939,14 @@ module vcache_tb;
     exhaust(1, "every slot of engine 1 in use");
     exhaust(1, "every slot of engine 1 in use again");
     exhaust(0, "every slot of engine 0 in use after its reuse");
+    exhaust(2, "every slot of engine 2 in use");
+    exhaust(3, "every slot of engine 3 in use");
+    slot_pressure(0, 960, PATTERN_EDGE, 3);
+    exhaust(2, "every slot of engine 2 in use again");
+    exhaust(3, "every slot of engine 3 in use again");
+    slot_pressure(1, 640, PATTERN_OLDEST, 0);
+    slot_pressure(0, 640, PATTERN_OLDEST, 1);
+    exhaust(1, "every slot of engine 1 in use after its lookups on the oldest entries");
 
     steps = {};
     for (int i = 0; i < MAX_REFS + 8; i++)
@@ -766,17 +962,21 @@ module vcache_tb;
     steps.push_back(2);
     for (int i = 0; i < 6; i++)
       steps.push_back(1);
-    plateau(1, steps, "counts at 255 in steps of one, three and two");
+    plateau(2, steps, "counts at 255 in steps of one, three and two");
     steps = {};
     for (int i = 0; i < 90; i++)
       steps.push_back(3);
-    plateau(1, steps, "counts at 255 in steps of three");
+    plateau(3, steps, "counts at 255 in steps of three");
     steps = {};
     for (int i = 0; i < 127; i++)
       steps.push_back(2);
     for (int i = 0; i < 6; i++)
       steps.push_back(1);
     plateau(0, steps, "counts at 255 in steps of two and one");
+    saturation_edges(1);
+
+    slot_pressure(2, 480, PATTERN_EDGE, 0);
+    exhaust(2, "every slot of engine 2 in use after slot pressure");
   endtask
 
   initial begin
@@ -786,7 +986,11 @@ module vcache_tb;
     start_seed = name_hash(test) ^ 64'(seed);
     env = new(start_seed);
     env.scoreboard.verbose = $test$plusargs("trace");
-    $display("test %s, seed %0d, clock period %0.3f ns", test, seed, period_ns);
+    void'($value$plusargs("slice_source=%s", slice_source));
+    cam_entries = read_cam_entries(slice_source);
+    if (cam_entries < 1)
+      fail($sformatf("no default for CAM_ENTRIES found in %s", slice_source));
+    $display("test %s, seed %0d, clock period %0.3f ns, CAM_ENTRIES %0d", test, seed, period_ns, cam_entries);
 
     first_reset();
     case (test)
