@@ -52,12 +52,7 @@ module vc_slot_table
 
   logic [SLOTS-1:0][2:0]                up;
   logic [SLOTS-1:0][2:0]                down;
-  logic [SLOTS-1:0][3:0]                up_count;
-  logic [SLOTS-1:0][3:0]                down_count;
-  logic [SLOTS-1:0][6:0]                step;
-  logic [SLOTS-1:0][1:0]                low_next;
-  logic [SLOTS-1:0]                     carry;
-  logic [SLOTS-1:0]                     borrow;
+  logic [SLOTS-1:0][3:0]                low_sum;
   logic [SLOTS-1:0][HIGH_BITS-1:0]      high_up;
   logic [SLOTS-1:0][HIGH_BITS-1:0]      high_down;
   logic [SLOTS-1:0][HIGH_BITS-1:0]      high_next;
@@ -66,7 +61,6 @@ module vc_slot_table
   logic [SLOTS-1:0]                     dropped;
   logic [SLOTS-1:0]                     busy;
   logic [SLOTS-1:0]                     busy_next;
-  logic [SLOTS-1:0]                     zero_next;
   logic [SLOTS-1:0]                     cached_next;
   logic [SLOTS-1:0]                     filled;
   logic [2:0][1:0]                      pending;
@@ -98,14 +92,6 @@ module vc_slot_table
       below[i] = |(bits & ((16'(1) << i) - 16'(1)));
     end
     lowest_one = bits & ~below;
-  endfunction
-
-  // number of ones in three bits, one-hot
-  function automatic logic [3:0] ones(input logic [2:0] bits);
-    ones[0] = ~bits[0] & ~bits[1] & ~bits[2];
-    ones[1] = (bits[0] & ~bits[1] & ~bits[2]) | (~bits[0] & bits[1] & ~bits[2]) | (~bits[0] & ~bits[1] & bits[2]);
-    ones[2] = (bits[0] & bits[1] & ~bits[2]) | (bits[0] & ~bits[1] & bits[2]) | (~bits[0] & bits[1] & bits[2]);
-    ones[3] = bits[0] & bits[1] & bits[2];
   endfunction
 
   function automatic logic [3:0] encode(input logic [15:0] one_hot);
@@ -163,41 +149,24 @@ module vc_slot_table
     end
   end
 
-  // Counts move by at most three either way. The step is decoded one-hot, and it sets the two low bits and a
-  // carry or borrow, which selects the high bits plus or minus one, worked out beside the event decode. The
-  // free test is made from the old count and the events alone, so it does not wait for the sum.
+  // Counts move by at most three either way. The two low bits take the events, and their carry or borrow
+  // selects the high bits plus or minus one, which are worked out beside the event decode.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      up_count[s] = ones(up[s]);
-      down_count[s] = ones(down[s]);
-      step[s] = '0;
-      for (int u = 0; u < 4; u++) begin
-        for (int d = 0; d < 4; d++) begin
-          step[s][u - d + 3] = step[s][u - d + 3] | (up_count[s][u] & down_count[s][d]);
-        end
-      end
-      low_next[s] = '0;
-      carry[s] = 1'b0;
-      borrow[s] = 1'b0;
-      for (int j = 0; j < 7; j++) begin
-        low_next[s] = low_next[s] | ({2{step[s][j]}} & 2'(int'(count[s][1:0]) + j - 3));
-        carry[s] = carry[s] | (step[s][j] & (int'(count[s][1:0]) + j - 3 >= 4));
-        borrow[s] = borrow[s] | (step[s][j] & (int'(count[s][1:0]) + j - 3 < 0));
-      end
+      low_sum[s] = 4'd4 + 4'(count[s][1:0]) + 4'(up[s][0]) + 4'(up[s][1]) + 4'(up[s][2]) - 4'(down[s][0]) - 4'(down[s][1]) - 4'(down[s][2]);
       high_up[s] = count[s][COUNT_BITS-1:2] + 1'b1;
       high_down[s] = count[s][COUNT_BITS-1:2] - 1'b1;
-      if (carry[s]) begin
+      if (low_sum[s][3]) begin
         high_next[s] = high_up[s];
-      end else if (borrow[s]) begin
-        high_next[s] = high_down[s];
-      end else begin
+      end else if (low_sum[s][2]) begin
         high_next[s] = count[s][COUNT_BITS-1:2];
+      end else begin
+        high_next[s] = high_down[s];
       end
-      count_next[s] = {high_next[s], low_next[s]};
-      zero_next[s] = (count[s][COUNT_BITS-1:2] == '0) & up_count[s][0] & (|(down_count[s] & (4'(1) << count[s][1:0])));
+      count_next[s] = {high_next[s], low_sum[s][1:0]};
       cached_next[s] = (cached[s] & ~dropped[s]) | taken[s];
       busy[s] = cached[s] | (count[s] != '0);
-      busy_next[s] = cached_next[s] | ~zero_next[s];
+      busy_next[s] = cached_next[s] | (count_next[s] != '0);
     end
   end
 

@@ -1,7 +1,7 @@
 module vcache_slice
   import vc_pkg::*;
 #(
-  parameter int CAM_ENTRIES = 128
+  parameter int CAM_ENTRIES = 72
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

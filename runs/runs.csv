@@ -31,3 +31,18 @@ s22,vcache_slice,grt,291.6x168.48,-163.8,-1231.2,22.1 SS / 7.9 FF,22,-,14897,0.6
 s23,vcache_slice,final,291.6x168.48,-230.8 SS / +21.4 FF,-1394.8,22.5 SS / 7.7 FF,87,0,15608,0.637,106505,-,3c3774f + uncommitted RTL and flow,slice-routing.rst
 s24,vcache_slice,final,291.6x168.48,-167.3 SS / -19.2 FF,-1117.5,21.3 SS / 7.4 FF,11,0,16400,0.653,115400,0.093,3c3774f + uncommitted RTL and flow,slice-routing.rst
 s25,vcache_slice,final,291.6x168.48,-143.9 SS / +50.1 FF,-860.9,24.2 SS / 6.3 FF,7,0,16521,0.655,114798,0.090,3c3774f + uncommitted RTL and flow,slice-routing.rst
+t08,vcache,place,726.34x363.17,-120.2,-43.01,21.2 (ideal clock),-,-,15412,0.819,98056,-,5ba93fa + uncommitted RTL and flow,top-timing.rst
+t09,vcache,place,726.34x363.17,-264.5,-34.29,20.3 (ideal clock),-,-,15046,-,87527,-,5ba93fa + uncommitted RTL and flow,top-timing.rst
+t10,vcache,place,726.34x363.17,-118.4,-2.57,9.4 (ideal clock),-,-,15147,-,88489,-,5ba93fa + uncommitted RTL and flow,top-timing.rst
+t11,vcache,place,726.34x363.17,-219.6,-69.05,21.7 (ideal clock),-,-,15552,-,91020,-,5ba93fa + uncommitted RTL and flow,top-timing.rst
+t12,vcache,place,726.34x363.17,-120.2,-4.92,20.7 (ideal clock),-,-,-,-,-,-,5ba93fa + uncommitted RTL and flow,top-timing.rst
+t13,vcache,place,726.34x363.17,-132.0 (top-owned -33.3),-3.32,22.7 (ideal clock),-,-,15183,0.819,88938,0.020,5ba93fa + uncommitted RTL and flow,top-timing.rst
+t14,vcache,cts,726.34x363.17,-207.3,-157.88,17.5 SS / -85.4 FF,-,-,15515,0.820,90828,0.036,5ba93fa + uncommitted RTL and flow,top-timing.rst
+r01,vcache_slice,place,291.6x168.48,-223.7,-736.5,-10.4 (ideal clock),-,-,14162,0.607,100949,0.104,5b41d63 + uncommitted RTL,slice-rtl-timing.rst
+r02,vcache_slice,place,291.6x168.48,-177.5,-778.5,-10.4 (ideal clock),-,-,14355,0.611,94296,0.064,5b41d63 + uncommitted RTL,slice-rtl-timing.rst
+r03,vcache_slice,place,291.6x168.48,-211.9,-765.7,-10.4 (ideal clock),-,-,-,-,-,-,5b41d63 + uncommitted RTL,slice-rtl-timing.rst
+r04,vcache_slice,place,291.6x168.48,-145.7,-647.7,-10.4 (ideal clock),-,-,-,-,-,-,5b41d63 + uncommitted RTL,slice-rtl-timing.rst
+r05,vcache_slice,place,291.6x168.48,-217.6,-708.7,-11.5 (ideal clock),-,-,-,-,-,-,5b41d63 + uncommitted RTL,slice-rtl-timing.rst
+r06,vcache_slice,place (failed),291.6x168.48,-,-,-,-,-,-,-,-,-,5b41d63 + uncommitted RTL,slice-rtl-timing.rst
+r07,vcache_slice,place,291.6x168.48,-166.2,-707.8,-,-,-,-,-,107386,0.039,5b41d63 + uncommitted RTL and scan stitch,slice-rtl-timing.rst
+r08,vcache_slice,place,291.6x168.48,-168.6,-542.6,-5.8 (ideal clock),-,-,12115,0.565,80811,0.039,5b41d63 + uncommitted RTL and scan stitch,slice-rtl-timing.rst

@@ -96,6 +96,9 @@ module power_x_tb;
 
   initial begin
     bit [63:0] start_seed = name_hash("power_x");
+    cam_entries = read_cam_entries("rtl/vcache_slice.sv");
+    if (cam_entries < 1)
+      fail("no default for CAM_ENTRIES found in rtl/vcache_slice.sv");
     env = new(start_seed);
     env.scoreboard.verbose = $test$plusargs("trace");
     first_reset();
