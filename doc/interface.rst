@@ -254,7 +254,7 @@ A write to ``ERROR_CLEAR`` in the same cycle as a new error leaves ``tok_error``
 Lookup and shading
 ------------------
 
-For each triangle that engine K hands over, the slice looks up its three indices in a cache of the ``CAM_ENTRIES`` most recently missed distinct indices of that engine (128 by default).
+For each triangle that engine K hands over, the slice looks up its three indices in a cache of the ``CAM_ENTRIES`` most recently missed distinct indices of that engine (72 by default).
 Lookups are made in the engine's order, each after the cache has been updated for every earlier triangle of that engine.
 
 * An index held by the cache hits: its slot is reused and no shade request is made.

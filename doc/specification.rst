@@ -36,7 +36,7 @@ Constraints and port budgets are in :doc:`timing`.
    * - supplies
      - ``VDD``, ``VDD_SW``, ``VSS``
    * - sizing parameter
-     - ``CAM_ENTRIES``, 128 by default, 32 to 128 accepted
+     - ``CAM_ENTRIES``, 72 by default, 32 to 128 accepted
 
 Operation
 ---------
@@ -97,6 +97,7 @@ Stage 2 must close in one cycle for all three corners of the triangle, and it is
 
 A slot is taken from the free queue for a miss and is freed when its count, after the cycle's increments and decrements, is zero and no CAM entry holds it.
 A lookup that would take a count past 255 waits, and with no free slot the lookup waits for a retire.
+The saturation test reads counts sampled over two cycles, so while any count of the slice is 247 or more a lookup spends three more cycles in stage 3.
 
 The position copies and the attribute macros are two groups, and each group serves reads first.
 A write half waits for a cycle in which its group is not read.
@@ -553,7 +554,31 @@ All figures in this section are estimates at ``CAM_ENTRIES`` = 128, before synth
    * - total at synthesis
      - 73,000
 
-The CAM scales with ``CAM_ENTRIES``, and at 32 entries the slice is about 50,000 cells.
+The CAM scales with ``CAM_ENTRIES``.
+Flat synthesis of the RTL at commit 67ee942 gives the counts below, and the default of 72 entries is the value that comes nearest the estimate of 73,000 cells.
+The slot table and the CAM's register copies are larger than estimated, which is why the plan's 128 entries give 89,831 cells.
+
+.. list-table:: Slice cells at synthesis by ``CAM_ENTRIES``
+   :header-rows: 1
+
+   * - entries
+     - 32
+     - 48
+     - 56
+     - 64
+     - 72
+     - 80
+     - 96
+     - 128
+   * - cells
+     - 59,177
+     - 63,752
+     - 66,843
+     - 68,040
+     - 72,869
+     - 75,395
+     - 80,167
+     - 89,831
 Hold buffers and the clock tree come on top at placement (see Floorplan).
 
 .. list-table:: Top
