@@ -10,11 +10,16 @@ TOP_FLOW_SDC ?= constraints/vcache/flow.sdc
 TOP_SDC_FILES := $(wildcard constraints/vcache/*.sdc)
 TOP_SCRIPTS := flow/top
 
+# Synthesis takes the slice as an untimed black box. Paths from the slice's registers to the engine
+# ports hold no top logic, and a miss on one of them in the slice's view would set the aim of all the
+# top's logic. The layout still times every path across the slice pins by the view.
+SLICE_VIEW :=
+
 TOP_ENV = env FLOW_LEVEL=vcache FLOW_OUT=$(TOP_DIR) FLOW_THREADS=$(FLOW_THREADS) \
   FLOW_SDC="$(TOP_FLOW_SDC)" FLOW_NETLIST=$(TOP_DIR)/synth.v MACRO_VIEW_DIR=$(VIEWS) \
   FLOW_TOP_LAYER=M7 TOP_SLICE_LEF=$(TOP_SLICE_LEF) FLOW_BLOCK_LIBS="$(TOP_SLICE_LIB)"
 
-.PHONY: top-floorplan top-pdn top-place top-picture top
+.PHONY: top-floorplan top-pdn top-place top-picture top-cts top-grt top-route top-final top-gds top
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v FORCE
 	@$(STAMP) $@ --text "$(LAYOUT_VERSION) threads=$(FLOW_THREADS)" $(TOP_DIR)/synth.stamp \
@@ -35,6 +40,7 @@ $(TOP_DIR)/pdn.odb $(TOP_DIR)/bumps.tsv $(TOP_DIR)/power_sources.toml &: $(TOP_D
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/pdn.odb FORCE
 	@$(STAMP) $@ $(TOP_DIR)/pdn.stamp $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/settings/place.tcl \
+	  $(TOP_SCRIPTS)/settings/scan.tcl $(TOP_SCRIPTS)/scan_outputs.tcl \
 	  $(FLOW_COMMON) flow/common/scan_stitch.tcl $(TOP_SDC_FILES) $(TOP_SLICE_LIB)
 
 $(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: $(TOP_DIR)/place.stamp
@@ -44,11 +50,67 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.def $(TOP_SCRIPTS)/picture.tcl
 	$(call run_stage,$(TOP_DIR),picture,env PICTURE_DEF=$(TOP_DIR)/place.def PICTURE_PNG=$@ \
 	  PICTURE_LEFS=$(TOP_SLICE_LEF) $(call picture,$(TOP_SCRIPTS)/picture.tcl))
 
+# clock tree, global route with repair, detailed route on its own thread count, then fill and the
+# final database, DEF and netlist
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/place.stamp $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/settings/cts.tcl \
+	  $(TOP_SCRIPTS)/settings/scan.tcl $(TOP_SCRIPTS)/scan_outputs.tcl flow/slice/scan_reorder.tcl
+
+$(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.stamp
+	$(call run_stage,$(TOP_DIR),cts,$(TOP_ENV) $(call layout,$(TOP_SCRIPTS)/cts.tcl))
+
+$(TOP_DIR)/grt.stamp: $(TOP_DIR)/cts.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/cts.stamp $(TOP_SCRIPTS)/global_route.tcl $(TOP_SCRIPTS)/settings/route.tcl
+
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.stamp
+	$(call run_stage,$(TOP_DIR),grt,$(TOP_ENV) $(call layout,$(TOP_SCRIPTS)/global_route.tcl))
+
+TOP_ROUTE_THREADS := 8
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/grt.odb FORCE
+	@$(STAMP) $@ --text "threads=$(TOP_ROUTE_THREADS)" $(TOP_DIR)/grt.stamp $(TOP_SCRIPTS)/route.tcl \
+	  $(TOP_SCRIPTS)/settings/route.tcl
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
+	$(call run_stage,$(TOP_DIR),route,$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
+	  $(let FLOW_THREADS,$(TOP_ROUTE_THREADS),$(call layout,$(TOP_SCRIPTS)/route.tcl)))
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/route.stamp $(TOP_SCRIPTS)/final.tcl
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/final.stamp
+	$(call run_stage,$(TOP_DIR),final,$(TOP_ENV) $(call layout,$(TOP_SCRIPTS)/final.tcl))
+
+# GDS: the routed DEF streamed with the standard-cell layouts, and the slice's own GDS merged in place of
+# its abstract; only the SRAM abstracts stay empty
+TOP_SLICE_GDS ?= $(TOP_SLICE_DIR)/final.gds
+TOP_GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM)/lef/$(macro).lef) $(TOP_SLICE_LEF)
+
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.def $(TOP_SLICE_GDS) FORCE
+	@$(STAMP) $@ --text "$(STREAM_VERSION)" $(TOP_DIR)/final.stamp $(TOP_SCRIPTS)/stream.py $(TOP_SLICE_GDS)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
+	$(call run_stage,$(TOP_DIR),gds,klayout -zz -r $(TOP_SCRIPTS)/stream.py -rd def_file=$(TOP_DIR)/final.def \
+	  -rd out=$@ -rd top=vcache -rd block=vcache_slice -rd block_gds=$(TOP_SLICE_GDS) \
+	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" \
+	  -rd gds="$(SLICE_GDS_LIBRARIES)" -rd empty="fake(ram|regfile)_.*")
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.def $(TOP_SCRIPTS)/picture.tcl
+	$(call run_stage,$(TOP_DIR),final_picture,env PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$@ \
+	  PICTURE_LEFS=$(TOP_SLICE_LEF) $(call picture,$(TOP_SCRIPTS)/picture.tcl))
+
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_DIR)/place.odb $(TOP_DIR)/place.png
 top-picture: $(TOP_DIR)/place.png
-top: top-place
+top-cts: $(TOP_DIR)/cts.odb
+top-grt: $(TOP_DIR)/grt.odb
+top-route: $(TOP_DIR)/route.odb
+top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.png
+top-gds: $(TOP_DIR)/final.gds
+top: top-final top-gds
 
 # the committed feed points for sign-off follow the grid
 signoff/vcache.power.toml: $(TOP_DIR)/power_sources.toml

@@ -1,9 +1,8 @@
 # global placement
 set place_density   0.60
 
-# top scan chains, south to north
-set top_chain_first 64
-set top_chain_count 24
+# depth of the strip under the north edge that holds the attribute port registers
+set attr_port_depth 10.0
 
 # reports
 set report_paths    20
