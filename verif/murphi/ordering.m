@@ -141,7 +141,7 @@ var
   reference: array [0..REF_DEPTH-1] of engine_t;
   reference_count: 0..REF_DEPTH;
 
--- helpers
+-- functions
 
 function slice_enabled(k: engine_t): boolean;
 begin

@@ -69,7 +69,7 @@ var
   ideal: array [entry_t] of index_t;
   ideal_count: 0..ENTRIES;
 
--- helpers
+-- functions
 
 function held(s: slot_t): boolean;
 begin
