@@ -46,3 +46,5 @@ r05,vcache_slice,place,291.6x168.48,-217.6,-708.7,-11.5 (ideal clock),-,-,-,-,-,
 r06,vcache_slice,place (failed),291.6x168.48,-,-,-,-,-,-,-,-,-,5b41d63 + uncommitted RTL,slice-rtl-timing.rst
 r07,vcache_slice,place,291.6x168.48,-166.2,-707.8,-,-,-,-,-,107386,0.039,5b41d63 + uncommitted RTL and scan stitch,slice-rtl-timing.rst
 r08,vcache_slice,place,291.6x168.48,-168.6,-542.6,-5.8 (ideal clock),-,-,12115,0.565,80811,0.039,5b41d63 + uncommitted RTL and scan stitch,slice-rtl-timing.rst
+s26,vcache_slice,final,291.6x168.48,-39.3 SS / +121.6 FF,-0.4,21.6 SS / 7.1 FF,7,0,12616,0.576,85918,0.096,aea557e,ci-build.rst
+t15,vcache,place,726.34x363.17,-10.7,-0.17,22.6 (ideal clock),-,-,15275,0.819,90297,0.048,aea557e,ci-build.rst
