@@ -69,7 +69,7 @@ The result column gives the state at commit 59a4606 and the runs named in it.
      - serious
      - Only control state and output registers are reset, and hold buffers are counted. The slice is about 292 x 162 um and the die about 700 x 350 um, and the outline is set from the first placed area.
      - CI floorplan check (utilization after placement and after routing)
-     - fails: 65.5% after routing (run s25)
+     - floorplan check passes: 57.6% after routing (run s26)
    * - R10
      - The kit's SRAM Liberty charges 1.345 pJ per clock edge. Each two-port macro drew 7.5 mW against 1.5 or 2 mW, 52.7 mW at the fetch-ahead buffer, and the power check adds the specified figure on top.
      - serious
@@ -117,7 +117,7 @@ The result column gives the state at commit 59a4606 and the runs named in it.
      - minor
      - Top chains of at most 1,000 flops, 24 in all.
      - scan shift simulation, CI scan target check
-     - slice chains flushed on run s25; top chains not yet stitched
+     - slice chains flushed on run s25; top chains of 903 to 904 flops (run t15) not yet flushed
    * - S1
      - A triangle that reached the merge before its ordering token was dropped, and its run ended one short with three slot references leaked. Tokens and triangles are not ordered between the two channels.
      - serious
@@ -144,4 +144,4 @@ The result column gives the state at commit 59a4606 and the runs named in it.
      - bench passes at 59a4606; Murphi models pass
 
 The review also recomputed and found sound the SRAM power of 188.5 mW, the IR split of 0.6% and 1.8% (3% at 1.25 times peak), the bus widths (1,152 bits, 1,408 bits, and 448-bit buffer entries of which 410 are used), the count of 52 macros, the eight-stage attribute latency, count saturation at 255 against about 245 references in flight, slot exhaustion without deadlock, one token decoded a cycle, boundary hold at the fast corner with the clamp gate, and the tag match at about 660 ps with low-threshold cells.
-The layout does not bear out the last of these yet: the stage 2 path into the slot table misses the clock by 144 ps after routing (run s25).
+The layout does not bear out the last of these yet: the tag match into result_slot still misses the clock after routing (run s26), behind a late inner-edge input at -39 ps.
