@@ -111,17 +111,17 @@ $(SLICE)/grt.odb: $(SLICE)/grt.stamp
 	$(call run_stage,$(SLICE),grt,$(SLICE_ENV) $(call layout,flow/slice/global_route.tcl))
 
 $(SLICE)/route.stamp: $(SLICE)/grt.odb FORCE
-	@$(STAMP) $@ --text "threads=$(ROUTE_THREADS)" $(SLICE)/grt.stamp flow/slice/route.tcl
+	@$(STAMP) $@ --text "threads=$(ROUTE_THREADS)" $(SLICE)/grt.stamp flow/common/route.tcl
 
 $(SLICE)/route.odb: $(SLICE)/route.stamp
 	$(call run_stage,$(SLICE),route,$(SLICE_ENV) FLOW_THREADS=$(ROUTE_THREADS) \
-	  $(let FLOW_THREADS,$(ROUTE_THREADS),$(call layout,flow/slice/route.tcl)))
+	  $(let FLOW_THREADS,$(ROUTE_THREADS),$(call layout,flow/common/route.tcl)))
 
 $(SLICE)/final.stamp: $(SLICE)/route.odb FORCE
-	@$(STAMP) $@ $(SLICE)/route.stamp flow/slice/final.tcl
+	@$(STAMP) $@ $(SLICE)/route.stamp flow/common/final.tcl
 
 $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(SLICE)/final.stamp
-	$(call run_stage,$(SLICE),final,$(SLICE_ENV) $(call layout,flow/slice/final.tcl))
+	$(call run_stage,$(SLICE),final,$(SLICE_ENV) $(call layout,flow/common/final.tcl))
 
 # GDS: the DEF streamed by KLayout with the platform's layer map and the
 # standard-cell layouts; the SRAM abstracts have no layout and stay empty

@@ -68,18 +68,18 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.stamp
 TOP_ROUTE_THREADS := 8
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/grt.odb FORCE
-	@$(STAMP) $@ --text "threads=$(TOP_ROUTE_THREADS)" $(TOP_DIR)/grt.stamp $(TOP_SCRIPTS)/route.tcl \
+	@$(STAMP) $@ --text "threads=$(TOP_ROUTE_THREADS)" $(TOP_DIR)/grt.stamp flow/common/route.tcl \
 	  $(TOP_SCRIPTS)/settings/route.tcl
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(call run_stage,$(TOP_DIR),route,$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
-	  $(let FLOW_THREADS,$(TOP_ROUTE_THREADS),$(call layout,$(TOP_SCRIPTS)/route.tcl)))
+	  $(let FLOW_THREADS,$(TOP_ROUTE_THREADS),$(call layout,flow/common/route.tcl)))
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb FORCE
-	@$(STAMP) $@ $(TOP_DIR)/route.stamp $(TOP_SCRIPTS)/final.tcl
+	@$(STAMP) $@ $(TOP_DIR)/route.stamp flow/common/final.tcl
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/final.stamp
-	$(call run_stage,$(TOP_DIR),final,$(TOP_ENV) $(call layout,$(TOP_SCRIPTS)/final.tcl))
+	$(call run_stage,$(TOP_DIR),final,$(TOP_ENV) $(call layout,flow/common/final.tcl))
 
 # GDS: the routed DEF streamed with the standard-cell layouts, and the slice's own GDS merged in place of
 # its abstract; only the SRAM abstracts stay empty

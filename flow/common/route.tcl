@@ -1,7 +1,7 @@
 set stage_input $::env(FLOW_OUT)/grt.odb
 set corners {SS FF}
 set ::clock_tree_built 1
-source [file dirname [info script]]/../common/load.tcl
+source [file dirname [info script]]/load.tcl
 set_propagated_clock [all_clocks]
 set reports $out/reports
 file mkdir $reports
@@ -10,7 +10,8 @@ set drc_report $reports/route_drc.rpt
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -verbose 1
 
-# The router writes the report also when it is clean, so a missing one is a failure.
+# the router's markers, one a violation; the router writes the file also
+# when it is clean, so a missing one is a failure
 if {![file exists $drc_report]} {
   error "detailed route wrote no violation report"
 }
