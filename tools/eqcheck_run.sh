@@ -1,0 +1,109 @@
+#!/usr/bin/env bash
+set -eEuo pipefail
+
+# A failure before the checker runs exits 5, as the checker does when it can't run, so that it never
+# reads as a verdict.
+trap 'echo "equivalence: setup failed at line $LINENO of $0"; exit 5' ERR
+
+blackbox=()
+drop=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --out) out=$2 ;;
+    --top) top=$2 ;;
+    --netlist) netlist=$2 ;;
+    --stages) stages=$2 ;;
+    --drop-output) drop+=(--drop-output "$2") ;;
+    --blackbox) blackbox+=(--blackbox "$2") ;;
+    --libs) libs=$2 ;;
+    --rtl) rtl=$2 ;;
+    --wall) wall=$2 ;;
+    --memory) memory=$2 ;;
+    --threads) threads=$2 ;;
+    *) echo "equivalence: unknown option $1"; exit 5 ;;
+  esac
+  shift 2
+done
+
+for file in "$netlist" "$stages/hints.lec" "$stages/ladder.txt" $libs $rtl; do
+  if [ ! -f "$file" ]; then
+    echo "equivalence: $file is missing"
+    exit 5
+  fi
+done
+
+# The checker refuses paths through a symbolic link and inputs in its working folder.
+out=$(realpath -m "$out")
+tools=$(realpath "$(dirname "$0")")
+netlist=$(realpath "$netlist")
+stages=$(realpath "$stages")
+rm -rf "$out"
+mkdir -p "$out/in/stages"
+sha256sum "$netlist" > "$out/inputs.txt"
+
+# reference
+lib_options=()
+lib_list=()
+for lib in $libs; do
+  lib_options+=(--lib "$(realpath "$lib")")
+  lib_list+=("'$(realpath "$lib")'")
+done
+gatesyn ref --top "$top" "${lib_options[@]}" "${blackbox[@]}" -o "$out/in/ref_full.v" \
+  --findings "$out/in/ref.findings" $rtl > "$out/ref.log" 2>&1
+mv "$out/in/ref_full.v.boxes" "$out/in/boxes.v"
+
+# scan outputs off both designs and off the synthesis stages
+python3 "$tools/eqcheck_netlist.py" --top "$top" "${drop[@]}" "$out/in/ref_full.v" "$out/in/ref.v"
+python3 "$tools/eqcheck_netlist.py" --top "$top" "${drop[@]}" "$netlist" "$out/in/net.v"
+cp "$stages/hints.lec" "$stages/ladder.txt" "$out/in/stages/"
+for stage in $(awk -F '\t' '$1 == "stage" {print $3}' "$stages/ladder.txt"); do
+  python3 "$tools/eqcheck_netlist.py" --top "$top" "${drop[@]}" "$stages/$stage" "$out/in/stages/$stage"
+done
+
+# job
+lib_line=$(printf "%s, " "${lib_list[@]}")
+lib_line=${lib_line%, }
+cat > "$out/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/boxes.v']
+  - ['in/net.v', 'in/boxes.v']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [$lib_line]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+hints: ['in/stages']
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+threads: $threads
+budget_wall_s: $wall
+budget_rss_gb: $memory
+EOF
+
+# check
+trap - ERR
+set +e
+cd "$out"
+timeout -k 30 $((wall + 300)) eqcheck --config job.yaml > eqcheck.out 2>&1
+status=$?
+echo "$status" > status
+grep -h "Verdict:" eqcheck.out | cut -c 1-2000 || echo "equivalence: the checker printed no verdict, exit $status"
+python3 - "$top" "$status" <<'EOF' | tee summary.txt
+import json
+import sys
+
+top, status = sys.argv[1], sys.argv[2]
+try:
+    report = json.load(open("report.json"))
+except (OSError, ValueError) as error:
+    print(f"{top}: exit {status}, no report ({error})")
+    sys.exit()
+resources = report.get("resources") or {}
+wall = resources.get("wall_s") or 0
+memory = (resources.get("peak_rss_mb") or 0) / 1024
+print(f"{top}: {report.get('verdict')} (exit {status}) in {wall:.0f} s, {memory:.1f} GB peak")
+EOF
+exit "$status"

@@ -1,0 +1,42 @@
+# Target names use only BUILD, because the Makefile includes this file before it defines its own
+# folders.
+
+EQ_ROOT := $(shell realpath -m $(BUILD))/eqcheck
+EQ_WALL_S ?= 1200
+EQ_MEMORY_GB ?= 8
+EQ_THREADS ?= 4
+
+SLICE_EQ_NETLIST ?= $(BUILD)/vcache_slice/final.v
+TOP_EQ_NETLIST ?= $(BUILD)/vcache/final.v
+
+EQ_VIEWS = $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(BUILD)/flow/views/$(macro).lib)
+eq_libraries = $(shell echo 'source flow/common/platform.tcl; puts [cell_libraries SS]' | tclsh) $(EQ_VIEWS)
+eq_options = --libs "$(eq_libraries)" --wall $(EQ_WALL_S) --memory $(EQ_MEMORY_GB) --threads $(EQ_THREADS)
+
+# Scan flops are stitched into chains in the layout, so every scan output of the slice and the top's
+# own 24 (ports 64 to 87) leave both designs, and scan_en is held 0.
+SLICE_EQ_OPTIONS = --top vcache_slice --rtl "$(shell python3 scripts/design_files.py designs/vcache_slice.json)" \
+  --stages $(BUILD)/vcache_slice/stages --drop-output scan_out $(eq_options)
+TOP_EQ_OPTIONS = --top vcache --rtl "$(shell python3 scripts/design_files.py design.json)" \
+  --stages $(BUILD)/vcache/stages --drop-output 'scan_out[87:64]' --blackbox vcache_slice $(eq_options)
+
+.PHONY: eqcheck slice-eqcheck top-eqcheck eqcheck-bad-case
+eqcheck: slice-eqcheck top-eqcheck
+
+slice-eqcheck: $(SLICE_EQ_NETLIST) $(EQ_VIEWS)
+	tools/eqcheck_run.sh --out $(EQ_ROOT)/vcache_slice --netlist $(SLICE_EQ_NETLIST) $(SLICE_EQ_OPTIONS)
+
+top-eqcheck: $(TOP_EQ_NETLIST) $(EQ_VIEWS)
+	tools/eqcheck_run.sh --out $(EQ_ROOT)/vcache --netlist $(TOP_EQ_NETLIST) $(TOP_EQ_OPTIONS)
+
+# the slice with one AND gate of the read path swapped for an OR must be found not equivalent
+EQ_BAD := $(EQ_ROOT)/bad_case
+
+eqcheck-bad-case: $(SLICE_EQ_NETLIST) $(EQ_VIEWS) tests/cases/eqcheck_swap_gate.py
+	mkdir -p $(EQ_BAD)
+	python3 tests/cases/eqcheck_swap_gate.py $(SLICE_EQ_NETLIST) $(EQ_BAD)/swapped.v
+	status=0; tools/eqcheck_run.sh --out $(EQ_BAD)/check --netlist $(EQ_BAD)/swapped.v $(SLICE_EQ_OPTIONS) || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "Verdict: NOT-EQUIVALENT" $(EQ_BAD)/check/eqcheck.out; then \
+	  echo "eqcheck-bad-case: the changed netlist was not found different (exit $$status)"; exit 1; \
+	fi
+	@echo "eqcheck-bad-case: the changed netlist was found different, as it must be"
