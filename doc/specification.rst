@@ -265,6 +265,9 @@ The top has 24 chains of at most 1,000 flops (about 19,000 flops, half of them i
 On ``scan_in`` and ``scan_out`` bits 16K+15 to 16K belong to slice K and bits 87 to 64 to the top.
 Shift runs at 100 MHz, and loading a chain of 1,000 flops takes 10 us.
 Clock gates (``ICGx1``, with SE tied to ``scan_en``) enable the wide registers: the vertex write register, the return registers, the boundary registers and the attribute output register.
+A gate's enable comes from registers alone and never from an input port, because the clock tree clocks a gate 100 to 150 ps ahead of the registers behind it and the enable loses that time.
+The vertex write entries are therefore clocked whenever ``eng_vtx_ready`` is high, valid or not, and their pending flags follow the accepted vertices.
+The triangle queue lands each position read in a ring of three registers, and ``tri_*`` is the oldest entry through a select, so ``tri_ready`` moves only the count and the read pointer.
 The scan outputs of slices 2 and 3 pass a clamp like their other outputs, but that clamp is released while ``scan_en`` is high, because the clamp bits are on a top chain and change while it shifts.
 
 Power intent

@@ -69,12 +69,11 @@ module vc_tri_queue
   logic [LANDING-1:0]                   held_valid;
   logic [LANDING-1:0]                   valid_above;
   logic [LANDING-1:0]                   valid_below;
-  logic [LANDING-1:0]                   load;
-  logic [LANDING-1:1][TRI_SLOT_BITS-1:0] skid_slot;
-  logic [LANDING-1:1][TRI_POS_BITS-1:0]  skid_position;
-  logic                                 output_clk;
-  logic                                 near_clk;
-  logic                                 far_clk;
+  logic [1:0]                           write_entry;
+  logic [1:0]                           read_entry;
+  logic [LANDING-1:0][TRI_SLOT_BITS-1:0] landing_slot;
+  logic [LANDING-1:0][TRI_POS_BITS-1:0]  landing_position;
+  logic [LANDING-1:0]                   landing_clk;
 
   // A queue with one-hot pointers, then a front register and the head register. The front register lets the
   // slot table look up next cycle's head from a flop, whichever way the head moves.
@@ -252,10 +251,11 @@ module vc_tri_queue
     end
   end
 
-  // output register and two skid registers in order, each loaded from the macros in the cycle after the read
+  // Three landing registers in a ring. A read lands in the entry after the last one written, and the
+  // triangle output is the oldest entry through a select. tri_ready moves only the count and the read
+  // entry, so the landing registers' clock gates never wait for it.
   assign valid_above = {1'b0, held_valid[LANDING-1:1]};
   assign valid_below = {held_valid[LANDING-2:0], 1'b1};
-  assign load = depart ? (held_valid & (valid_above | {LANDING{read_valid}})) : ({LANDING{read_valid}} & ~held_valid & valid_below);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -267,56 +267,44 @@ module vc_tri_queue
     end
   end
 
-  assign tri_valid = held_valid[0];
-
-  vc_clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (load[0] | reset),
-    .scan_en   (scan_en),
-    .gated_clk (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
-      tri_slot <= '0;
-      tri_position <= '0;
-    end else if (held_valid[1]) begin
-      tri_slot <= skid_slot[1];
-      tri_position <= skid_position[1];
-    end else begin
-      tri_slot <= read_slot;
-      tri_position <= read_position;
+      write_entry <= '0;
+    end else if (read_valid) begin
+      write_entry <= (write_entry == 2'(LANDING - 1)) ? '0 : write_entry + 1'b1;
     end
   end
 
-  vc_clock_gate u_near_gate (
-    .clk       (clk),
-    .enable    (load[1]),
-    .scan_en   (scan_en),
-    .gated_clk (near_clk)
-  );
-
-  always_ff @(posedge near_clk) begin
-    if (held_valid[2]) begin
-      skid_slot[1] <= skid_slot[2];
-      skid_position[1] <= skid_position[2];
-    end else begin
-      skid_slot[1] <= read_slot;
-      skid_position[1] <= read_position;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_entry <= '0;
+    end else if (depart) begin
+      read_entry <= (read_entry == 2'(LANDING - 1)) ? '0 : read_entry + 1'b1;
     end
   end
 
-  vc_clock_gate u_far_gate (
-    .clk       (clk),
-    .enable    (load[2]),
-    .scan_en   (scan_en),
-    .gated_clk (far_clk)
-  );
+  for (genvar k = 0; k < LANDING; k++) begin : g_landing
+    vc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((read_valid & (write_entry == 2'(k))) | reset),
+      .scan_en   (scan_en),
+      .gated_clk (landing_clk[k])
+    );
 
-  always_ff @(posedge far_clk) begin
-    skid_slot[2] <= read_slot;
-    skid_position[2] <= read_position;
+    always_ff @(posedge landing_clk[k]) begin
+      if (reset) begin
+        landing_slot[k] <= '0;
+        landing_position[k] <= '0;
+      end else begin
+        landing_slot[k] <= read_slot;
+        landing_position[k] <= read_position;
+      end
+    end
   end
+
+  assign tri_valid = held_valid[0];
+  assign tri_slot = landing_slot[read_entry];
+  assign tri_position = landing_position[read_entry];
 
   // a read in flight always has a register to land in
   always_ff @(posedge clk) begin

@@ -37,8 +37,10 @@ module vc_vertex_write
   logic                     attr_free;
   logic                     position_skid_load;
   logic                     attr_skid_load;
-  logic                     position_head_load;
-  logic                     attr_head_load;
+  logic                     position_head_clock;
+  logic                     attr_head_clock;
+  logic                     position_skid_clock;
+  logic                     attr_skid_clock;
   logic                     position_head_clk;
   logic                     position_skid_clk;
   logic                     attr_head_clk;
@@ -79,8 +81,13 @@ module vc_vertex_write
   assign attr_free = ~attr_pending | attr_write;
   assign position_skid_load = accept & ~position_free;
   assign attr_skid_load = accept & ~attr_free;
-  assign position_head_load = position_free & (position_skid_valid | accept);
-  assign attr_head_load = attr_free & (attr_skid_valid | accept);
+  // The entries' clock gates open whenever ready is high, without eng_vtx_valid, because an engine input
+  // into a gate's enable would have to arrive before the gate's early clock. Data taken without a vertex
+  // stays unused, since the pending and skid flags follow accept.
+  assign position_head_clock = position_free & (position_skid_valid | eng_vtx_ready);
+  assign attr_head_clock = attr_free & (attr_skid_valid | eng_vtx_ready);
+  assign position_skid_clock = eng_vtx_ready & ~position_free;
+  assign attr_skid_clock = eng_vtx_ready & ~attr_free;
   assign position_skid_next = position_skid_load | (position_skid_valid & ~position_free);
   assign attr_skid_next = attr_skid_load | (attr_skid_valid & ~attr_free);
 
@@ -100,7 +107,7 @@ module vc_vertex_write
 
   vc_clock_gate u_position_head_gate (
     .clk       (clk),
-    .enable    (position_head_load),
+    .enable    (position_head_clock),
     .scan_en   (scan_en),
     .gated_clk (position_head_clk)
   );
@@ -117,7 +124,7 @@ module vc_vertex_write
 
   vc_clock_gate u_position_skid_gate (
     .clk       (clk),
-    .enable    (position_skid_load),
+    .enable    (position_skid_clock),
     .scan_en   (scan_en),
     .gated_clk (position_skid_clk)
   );
@@ -129,7 +136,7 @@ module vc_vertex_write
 
   vc_clock_gate u_attr_head_gate (
     .clk       (clk),
-    .enable    (attr_head_load),
+    .enable    (attr_head_clock),
     .scan_en   (scan_en),
     .gated_clk (attr_head_clk)
   );
@@ -146,7 +153,7 @@ module vc_vertex_write
 
   vc_clock_gate u_attr_skid_gate (
     .clk       (clk),
-    .enable    (attr_skid_load),
+    .enable    (attr_skid_clock),
     .scan_en   (scan_en),
     .gated_clk (attr_skid_clk)
   );

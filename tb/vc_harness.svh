@@ -137,6 +137,14 @@
     forever #(period_ns / 2.0 * 1ns) clk = ~clk;
   end
 
+  // The design's own assertions hold once the first chip reset has reached every unit, RESET_SETTLE
+  // cycles through the synchronizer and the reset tree. Before that a random start state breaks them.
+  initial begin
+    $assertoff(0, dut);
+    repeat (RESET_SETTLE + 1) @(negedge clk);
+    $asserton(0, dut);
+  end
+
   initial begin
     tok_valid = 0;
     tok_data = '0;
