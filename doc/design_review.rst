@@ -103,9 +103,9 @@ The result column gives the state at commit 59a4606 and the runs named in it.
    * - R15
      - The macro row blocked M1 to M4 over the lowest 84 um of both slice edges, leaving 718 M4 pin positions for 1,480 pins. The spine's north edge needs 1,478 pins.
      - minor
-     - The row ends 25 um from both edges, slice edge pins are on M4 and M6, and north pins on M5 and M7.
-     - CI floorplan check (pin sides and layers)
-     - floorplan check passes on runs s25 and t07
+     - The row ends at least 15 um from both edges (25 um until the outline was set for 62% utilization), slice edge pins are on M4 and M6, and north pins on M5 and M7.
+     - CI floorplan check (pin sides and layers), detailed route
+     - floorplan check passes on runs s25 and t07 at 25 um; at 15 um the router left no violation on run s31
    * - R16
      - A slice height of 153 um is not a whole number of 0.27 um rows.
      - minor

@@ -171,7 +171,7 @@ Slice abstract
    * - item
      - value
    * - outline
-     - 291.6 x 162.0 um (5,400 sites by 600 rows, an estimate until set from the first placed area)
+     - 272.16 x 168.48 um (5,040 sites by 624 rows), set at RTL freeze for 62% utilization after routing
    * - placement in the top
      - ``u_slice0`` and ``u_slice1`` in R0 on the west, ``u_slice2`` and ``u_slice3`` in MY on the east
    * - outer edge

@@ -303,9 +303,9 @@ Slice outline
 
 Slice utilization is 62% of its core, macros included, after routing.
 The core fills the outline.
-The outline is derived from the cell estimate with the cells that placement and the clock tree add, and is set again from the first placed area.
+The outline was first derived from the cell estimate below and is now set from the area of the routed slice.
 
-.. list-table:: Slice area, estimate
+.. list-table:: Slice area, estimate before synthesis
    :header-rows: 1
    :widths: 60 20 20
 
@@ -337,11 +337,29 @@ The outline is derived from the cell estimate with the cells that placement and 
      -
      - 28,680
 
-At 62% the total needs 46,260 um² of core.
-The macro row sets the width (see below).
-It needs about 287 um with pin channels of 8 um and is rounded up to 291.6 um, 5,400 sites of 0.054 um, and the area then needs 158.6 um of height.
-The height is rounded up to 600 rows of 0.27 um, 162.0 um, which gives an outline of 291.6 x 162.0 um and 60.7% utilization at this estimate.
-The 1.3 points below 62% cover the spread of timing repair, which is the least certain item.
+The first outline, 291.6 x 168.48 um, gave 57.6% after routing.
+The routed slice at the frozen RTL holds 12,630 to 12,700 um² of standard cells without fill, 211 um² of tap and end cells and 15,449 um² of macros, 28,290 to 28,360 um² in all.
+At 62% this needs 45,630 to 45,740 um² of core.
+The height stays at 624 rows of 0.27 um (168.48 um), so the width needs 270.8 to 271.5 um.
+It is rounded up to 5,040 sites of 0.054 um, 272.16 um, which gives a core of 45,854 um² and 61.7% to 61.8% utilization after routing.
+The macro row fits the narrower slice with 15 um at each end instead of 25 um.
+
+.. list-table:: Outlines
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - outline
+     - um
+     - derived from
+   * - slice
+     - 272.16 x 168.48
+     - 62% utilization after routing, macros included
+   * - die
+     - 726.336 x 363.168
+     - two slice heights, the 10.08 um channel and 8 um margins, at 2:1
+   * - spine
+     - 164.736 wide
+     - the die width less two slices and the margins
 
 Macro row
 ~~~~~~~~~
@@ -350,7 +368,7 @@ The eleven macros stand in one row along the slice's south edge.
 Their pins are on one long edge on M4, on the west in R0 and on the east in MY.
 They form five facing pairs and one single macro, and each pair shares one pin channel, in which the hold buffers and the macro output registers are placed.
 The three position copies are at the outer end, where the first two form a pair and the third has a channel of its own, and the eight attribute macros form four pairs toward the inner end, next to the return registers.
-The row ends 25 um from both edges to leave M4 and M6 free for the edge pins along the full height.
+The row ends 15 um from both edges to leave M4 and M6 free for the edge pins along the full height.
 
 .. list-table:: Macro row width
    :header-rows: 1
@@ -360,14 +378,14 @@ The row ends 25 um from both edges to leave M4 and M6 free for the edge pins alo
      - um
    * - eleven macros of 16.72 um, with up to 0.432 um each for snapping to the site and M5 grid
      - 188.7
-   * - six pin channels of 8.8 um
-     - 52.9
-   * - clearance to the inner and outer edges, 2 x 25 um
-     - 50.0
+   * - six pin channels of 8.9 um
+     - 53.5
+   * - clearance to the inner and outer edges, 2 x 15 um
+     - 30.0
    * - slice width
-     - 291.6
+     - 272.16
 
-A pair's channel holds about 1,300 hold buffers and 256 output registers, some 185 um² over 8.8 x 84 um, which keeps it below 30% density.
+A pair's channel holds about 1,300 hold buffers and 256 output registers, some 185 um² over 8.9 x 84 um, which keeps it below 30% density.
 The CAM, the slot table and the queues fill the 78 um strip above the row, near the outer edge.
 The return registers lie along the inner edge.
 
@@ -383,26 +401,30 @@ At one pin every second track, M5 (0.048 um pitch) gives 10.4 pins a micron and 
 The return paths need more.
 At a cut across the spine just north of the merge, about 3,400 wires run north and south, mainly the attribute beats of the two south slices (2 x 1,029) on their way to the response buffer, the triangles of the two north slices (2 x 409) on their way to the merge, and the merged triangle (411) on its way to ``tri_*``.
 A 100 um spine has 6,420 vertical tracks on M3, M5 and M7, of which this takes about 53%, or about 60% beside the fetch-ahead buffer, whose macros block M3 over 27 um of the width.
-The spine is 100 um wide, which leaves room at the cut for the power straps and for the local routing of the spine's logic.
+The spine was first planned at 100 um, which leaves room at the cut for the power straps and for the local routing of the spine's logic.
+With the slice set to 62% utilization the 2:1 die leaves it 164.7 um, which the routed top needs for the fetch-ahead buffer's 20 um pin channel and the 4.3 um halos around the register files.
 
-The die is two slices wide plus the spine and two slices high plus one channel, with an edge margin of about 8 um.
+The die is two slices high plus one channel, with an edge margin of about 8 um, and twice as wide as it is high.
 
-.. list-table:: Die, estimate
+.. list-table:: Die
    :header-rows: 1
    :widths: 40 30 30
 
    * - dimension
      - derivation
      - um
-   * - width
-     - 8 + 291.6 + 100 + 291.6 + 8
-     - about 700
    * - height
-     - 8 + 162 + 10 + 162 + 8
-     - about 350
+     - 8.064 + 168.48 + 10.08 + 168.48 + 8.064
+     - 363.168
+   * - width
+     - twice the height
+     - 726.336
+   * - spine
+     - 726.336 - 2 x (8.64 + 272.16)
+     - 164.736
 
-The channel between the north and south slices is 10 um, within the 12 um that the specification allows.
-The floorplan script snaps the slices to a grid on which rows and tracks line up, which gives a die of 704.16 x 352.08 um, a spine of 103.68 um and a channel of 10.8 um.
+The channel between the north and south slices is 10.08 um, within the 12 um that the specification allows.
+The floorplan script snaps the slices to a grid on which rows and tracks line up (0.192 um in y, 1.728 um in x), which sets the margins.
 
 Pins and layers
 ~~~~~~~~~~~~~~~

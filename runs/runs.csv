@@ -48,3 +48,13 @@ r07,vcache_slice,place,291.6x168.48,-166.2,-707.8,-,-,-,-,-,107386,0.039,5b41d63
 r08,vcache_slice,place,291.6x168.48,-168.6,-542.6,-5.8 (ideal clock),-,-,12115,0.565,80811,0.039,5b41d63 + uncommitted RTL and scan stitch,slice-rtl-timing.rst
 s26,vcache_slice,final,291.6x168.48,-39.3 SS / +121.6 FF,-0.4,21.6 SS / 7.1 FF,7,0,12616,0.576,85918,0.096,aea557e,ci-build.rst
 t15,vcache,place,726.34x363.17,-10.7,-0.17,22.6 (ideal clock),-,-,15275,0.819,90297,0.048,aea557e,ci-build.rst
+s27,vcache_slice,final and whole sign-off,291.6x168.48,-39.3 SS (sign-off -38.9),-0.4,21.6 SS / 7.1 FF,7,0,12616,0.576,85918,0.096,6f162dc,first-signoff.rst
+s28,vcache_slice,final,272.16x168.48,-70.0,-48.18,29.9 SS / -5.0 FF,-,0,-,0.625,-,0.102,6f162dc + uncommitted RTL and flow,slice-rtl-freeze.rst
+s29,vcache_slice,final,272.16x168.48,-115.7,-7.16,22.6 SS / 2.7 FF,-,0,-,0.617,-,-,6f162dc + uncommitted flow,slice-rtl-freeze.rst
+s30,vcache_slice,final,272.16x168.48,-102.9,-4.37,21.3 SS / 5.3 FF,-,0,-,0.619,-,-,6f162dc + uncommitted flow,slice-rtl-freeze.rst
+s31,vcache_slice,final,272.16x168.48,21.4,0.0,19.6 SS / 7.2 FF,-,0,12626,0.617,85784,0.140,680810b + uncommitted flow,slice-rtl-freeze.rst
+s32,vcache_slice,final,272.16x168.48,19.6,0.0,20.3 SS / 6.2 FF,7,0,12698,0.618,86384,0.158,680810b + uncommitted flow,slice-rtl-freeze.rst
+s33,vcache_slice,final,272.16x168.48,13.9,0.0,-,-,0,12659,0.618,85073,0.160,680810b + uncommitted flow,slice-rtl-freeze.rst
+t16,vcache,route (final failed),726.34x363.17,-207.5 (global route),-129.9,19.0 SS / -59.9 FF,195,642,16726,0.824,106403,0.103,6f162dc,top-routing.rst
+t17,vcache,final,726.34x363.17,-187.2,-148.53,25.1 SS / -85.3 FF,36,0,16656,-,103833,-,680810b + uncommitted flow,top-routing.rst
+t18,vcache,final,726.34x363.17,-160.9,-147.02,25.6 SS / -78.3 FF,16,0,16844,0.775,107958,0.097,680810b + uncommitted flow,top-routing.rst

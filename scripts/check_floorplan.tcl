@@ -25,7 +25,7 @@ foreach file [concat [list $def_file] $extra_lefs] {
 set utilization_max 62.0
 set slvt_share_max 32.0
 set keepout_min 1.0
-set row_margin_min 25.0
+set row_margin_min 15.0
 set pin_channel_min 2.0
 set channel_max 12.0
 set aspect_target 2.0

@@ -2,13 +2,14 @@ include = ["signoff/vcache.limits.toml", "signoff/vcache.power.toml"]
 design = "design.json"
 
 [vars]
-macro_views = "build/flow/views"
-slice = "build/vcache_slice"
+build = "build"
+macro_views = "$build/flow/views"
+slice = "$build/vcache_slice"
 
 [files]
-synth = "build/vcache/synth.v"
-def = "build/vcache/final.def"
-gds = "build/vcache/final.gds"
+synth = "$build/vcache/synth.v"
+def = "$build/vcache/final.def"
+gds = "$build/vcache/final.gds"
 
 [[mode]]
 name = "func"
@@ -87,4 +88,4 @@ load_ff = 5.0
 # the feed points are generated with the grid and committed, so the configuration reads on a clean checkout
 [[rebuilt]]
 committed = "signoff/vcache.power.toml"
-built = "build/vcache/power_sources.toml"
+built = "$build/vcache/power_sources.toml"

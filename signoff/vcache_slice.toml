@@ -2,12 +2,13 @@ include = "signoff/vcache_slice.limits.toml"
 design = "designs/vcache_slice.json"
 
 [vars]
-macro_views = "build/flow/views"
+build = "build"
+macro_views = "$build/flow/views"
 
 [files]
-synth = "build/vcache_slice/synth.v"
-def = "build/vcache_slice/final.def"
-gds = "build/vcache_slice/final.gds"
+synth = "$build/vcache_slice/synth.v"
+def = "$build/vcache_slice/final.def"
+gds = "$build/vcache_slice/final.gds"
 
 [[mode]]
 name = "func"

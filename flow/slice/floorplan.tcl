@@ -1,7 +1,7 @@
 source [file dirname [info script]]/../common/load.tcl
 
-# outline: 5,400 sites by 624 rows
-set die_width 291.6
+# outline: 5,040 sites by 624 rows
+set die_width 272.16
 set die_height 168.48
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site $site
 source $platform_dir/openRoad/make_tracks.tcl
@@ -32,7 +32,7 @@ if {[llength $positions] != 3 || [llength $attributes] != 8} {
 # Pins are on the macro's west edge in R0 and on its east edge in MY. Each
 # pair faces one channel, and the third position copy has a channel of its
 # own, so no channel mixes position and attribute traffic.
-set row_margin 25.0
+set row_margin 15.0
 set macro_width 16.72
 set row [list \
   [list [lindex $positions 0] MY] channel [list [lindex $positions 1] R0] \

@@ -32,17 +32,29 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# ungated clock nets, from the port through the tree's buffers and never through a clock gate
+set ungated [dict create [$clock_net getName] 1]
+set frontier [list $clock_net]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ![dict exists $ungated [$output getName]]} {
+      dict set ungated [$output getName] 1
+      lappend frontier $output
+    }
+  }
+}
+
 set register_leaves {}
 foreach inst [$block getInsts] {
   if {![regexp {^S?DF} [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+  if {$net ne "NULL" && $net ne $clock_net && [dict exists $ungated [$net getName]]} {
     lappend register_leaves [concat [list $net] [centre [$inst getBBox]]]
   }
 }

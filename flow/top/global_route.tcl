@@ -42,6 +42,10 @@ repair_timing -setup
 unset_dont_use $hold_cells
 set_hold_only [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 5
+
+# Hold buffers are the weakest cells and can be left on a long net: their slew and load again, with margin
+# for the routed wires.
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement
 global_connect

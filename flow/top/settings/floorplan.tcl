@@ -11,12 +11,12 @@ set slice_grid_x    1.728
 
 # keep-outs
 set slice_halo      1.08
-set macro_halo      1.08
+set macro_halo      4.32
 set tap_distance    25
 
 # spine macros
 set fab_master      fakeregfile_64x64
-set fab_channel     10.0
+set fab_channel     20.0
 set fab_gap         1.08
 set token_master    fakeregfile_128x64
 set token_y         12.96
