@@ -9,11 +9,13 @@ STAMP := python3 scripts/stamp.py
 
 .DEFAULT_GOAL := all
 include tools/tools.mk
+include tools/equivalence.mk
 
 # fragments of the testbench, the models and the top's layout
 -include tb/bench.mk
 -include verif/murphi/model.mk
 -include flow/top/top.mk
+-include flow/flat.mk
 -include .ci/checks.mk
 
 .PHONY: all ci slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-picture \
@@ -144,33 +146,46 @@ $(SLICE)/final.png: $(SLICE)/final.def flow/slice/picture.tcl
 	  $(call picture,flow/slice/picture.tcl))
 
 # Scan shift: a flush through every chain of the routed netlist (or of
-# FLUSH_NETLIST), and once more with one chain broken, which must fail. The
-# kit's cell models come in RVT alone, so the run-time copy adds each module
-# again for LVT and SLVT.
+# FLUSH_NETLIST), and once more with one chain broken, which must fail on
+# that chain alone. The kit's cell models come in RVT alone, so the run-time
+# copy adds each module again for LVT and SLVT.
 FLUSH := $(SLICE)/scan_flush
 CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
   $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v)
 FLUSH_NETLIST ?= $(SLICE)/final.v
 FLUSH_SOURCES = -nospecify $(FLUSH)/cells.v sim/fakeram_256x128.v $(FLUSH_NETLIST)
+FLUSH_TIMEOUT := 1800
+FLUSH_BREAK := 7
 
-$(FLUSH)/cells.v: $(CELL_MODELS)
+define cell_models
 	@test -n "$(CELL_MODELS)" || { echo "no ASAP7 cell models under FLOW_HOME"; exit 1; }
-	@mkdir -p $(FLUSH)
-	cat $(CELL_MODELS) > $@
+	@mkdir -p $(dir $(1))
+	cat $(CELL_MODELS) > $(1)
 	for vt in L SL; do \
 	  awk '/^module/ {keep = 1} keep {print} /^endmodule/ {keep = 0}' $(CELL_MODELS) | \
-	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" >> $@; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" >> $(1); \
 	done
+endef
 
-slice-scan-flush: $(FLUSH_NETLIST) $(FLUSH)/cells.v flow/slice/scan_flush.py
-	python3 flow/slice/scan_flush.py $(SLICE)/reports/scan_chains.tsv $(FLUSH)/scan_flush_tb.sv
-	python3 flow/slice/scan_flush.py --break 7 $(SLICE)/reports/scan_chains.tsv $(FLUSH)/broken/scan_flush_tb.sv
-	$(call simulate,$(FLUSH_SOURCES) $(FLUSH)/scan_flush_tb.sv --top scan_flush_tb) > $(FLUSH)/flush.log 2>&1 || \
-	  { tail -n 20 $(FLUSH)/flush.log; echo "scan flush failed, see $(FLUSH)/flush.log"; exit 1; }
-	grep "scan flush passed" $(FLUSH)/flush.log
-	if $(call simulate,$(FLUSH_SOURCES) $(FLUSH)/broken/scan_flush_tb.sv --top scan_flush_tb) \
-	  > $(FLUSH)/broken.log 2>&1; then echo "the flush passed a broken chain, see $(FLUSH)/broken.log"; exit 1; fi
-	grep "scan flush failed" $(FLUSH)/broken.log
+# both benches of a flush: $(1) folder, $(2) sources, $(3) broken chain
+define scan_flush_benches
+	timeout $(FLUSH_TIMEOUT) $(call simulate,$(2) $(1)/scan_flush_tb.sv --top scan_flush_tb) > $(1)/flush.log 2>&1 || \
+	  { tail -n 20 $(1)/flush.log; echo "scan flush failed, see $(1)/flush.log"; exit 1; }
+	grep "scan flush passed" $(1)/flush.log
+	if timeout $(FLUSH_TIMEOUT) $(call simulate,$(2) $(1)/broken/scan_flush_tb.sv --top scan_flush_tb) \
+	  > $(1)/broken.log 2>&1; then echo "the flush passed a broken chain, see $(1)/broken.log"; exit 1; fi
+	grep "scan flush failed" $(1)/broken.log
+	test "$$(grep -c '^chain ' $(1)/broken.log)" = 1 && grep '^chain $(3):' $(1)/broken.log || \
+	  { echo "the broken bench did not fail on chain $(3) alone, see $(1)/broken.log"; exit 1; }
+endef
+
+$(FLUSH)/cells.v: $(CELL_MODELS)
+	$(call cell_models,$@)
+
+slice-scan-flush: $(FLUSH_NETLIST) $(FLUSH)/cells.v flow/common/scan_flush.py
+	python3 flow/common/scan_flush.py $(FLUSH)/scan_flush_tb.sv --chains $(SLICE)/reports/scan_chains.tsv
+	python3 flow/common/scan_flush.py $(FLUSH)/broken/scan_flush_tb.sv --break $(FLUSH_BREAK) --chains $(SLICE)/reports/scan_chains.tsv
+	$(call scan_flush_benches,$(FLUSH),$(FLUSH_SOURCES),$(FLUSH_BREAK))
 
 # Views for the top, from the routed slice, or from an earlier stage by
 # SLICE_VIEW_SOURCE. The views are written from views.sdc alone, without the
@@ -264,9 +279,10 @@ tools-check:
 # CI: the full-size flow at every level, as far as it goes
 CI_TARGETS += tools-check slice-place slice-cts slice-final slice-views top-synth
 ifneq ($(wildcard flow/top/top.mk),)
-CI_TARGETS += top-place
+CI_TARGETS += top-place top-final top-gds
 endif
 ci: $(CI_TARGETS)
-	$(MAKE) -k ci-sources ci-early ci-floorplan ci-flow
+	$(MAKE) -k ci-sources ci-early ci-floorplan ci-flow ci-supplies eqcheck eqcheck-bad-case \
+	  slice-scan-flush top-scan-flush four-state-netlist power-x-netlist four-state-netlist-broken power-x-netlist-broken
 
 FORCE:

@@ -7,7 +7,7 @@ latest_layout = $(call first_file,$(1),final.def route.def cts.def place.def)
 .PHONY: ci-sources ci-early ci-floorplan
 ci-sources:
 	@for level in $(CI_LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/$$level.sources || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/$$level.sources || exit 1; \
 	done
 
 ci-early:
@@ -34,5 +34,17 @@ ci-flow:
 	@status=0; \
 	for level in $(CI_LEVELS); do \
 	  scripts/check_flow.sh $$level $(BUILD)/$$level || status=1; \
+	done; \
+	exit $$status
+
+# supply ties, unconnected supplies and unrouted nets on the latest database of each level
+.PHONY: ci-supplies
+ci-supplies:
+	@status=0; \
+	for level in $(CI_LEVELS); do \
+	  database=$(call first_file,$(BUILD)/$$level,final.odb route.odb cts.odb place.odb); \
+	  if [ -z "$$database" ]; then echo "$$level has no placed database"; status=1; continue; fi; \
+	  case $$database in *final.odb|*route.odb) state=routed ;; *) state=placed ;; esac; \
+	  scripts/check_supplies.sh $$level $$state $$database || status=1; \
 	done; \
 	exit $$status

@@ -38,7 +38,7 @@ $(TOP_DIR)/pdn.odb $(TOP_DIR)/bumps.tsv $(TOP_DIR)/power_sources.toml &: $(TOP_D
 	$(call run_stage,$(TOP_DIR),pdn,$(TOP_ENV) $(call layout,$(TOP_SCRIPTS)/pdn.tcl))
 	$(call run_stage,$(TOP_DIR),bumps,$(TOP_ENV) $(call layout,scripts/top_bumps.tcl))
 
-$(TOP_DIR)/place.stamp: $(TOP_DIR)/pdn.odb FORCE
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/pdn.odb $(TOP_SLICE_LIB) FORCE
 	@$(STAMP) $@ $(TOP_DIR)/pdn.stamp $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/settings/place.tcl \
 	  $(TOP_SCRIPTS)/settings/scan.tcl $(TOP_SCRIPTS)/scan_outputs.tcl \
 	  $(FLOW_COMMON) flow/common/scan_stitch.tcl $(TOP_SDC_FILES) $(TOP_SLICE_LIB)
@@ -117,3 +117,26 @@ signoff/vcache.power.toml: $(TOP_DIR)/power_sources.toml
 	cp $< $@
 power-sources: signoff/vcache.power.toml
 .PHONY: power-sources
+
+# Scan shift at the top: a flush through the top's own chains and through the chains of the four
+# slices, with the slices as their routed netlist, on the top's final netlist (or TOP_FLUSH_NETLIST).
+# Slice K's chains use scan ports 16K to 16K+15. The broken bench breaks chain 40, in u_slice2 on the
+# switched rail, whose scan outputs pass a clamp.
+TOP_FLUSH ?= $(TOP_DIR)/scan_flush
+TOP_FLUSH_NETLIST ?= $(TOP_DIR)/final.v
+TOP_FLUSH_SLICE_NETLIST ?= $(TOP_SLICE_DIR)/final.v
+TOP_FLUSH_BREAK := 40
+TOP_FLUSH_CHAINS = --chains $(TOP_DIR)/reports/scan_chains.tsv \
+  --block u_slice0 0 $(TOP_SLICE_DIR)/reports/scan_chains.tsv \
+  --block u_slice1 16 $(TOP_SLICE_DIR)/reports/scan_chains.tsv \
+  --block u_slice2 32 $(TOP_SLICE_DIR)/reports/scan_chains.tsv \
+  --block u_slice3 48 $(TOP_SLICE_DIR)/reports/scan_chains.tsv
+TOP_FLUSH_SOURCES = -nospecify $(TOP_FLUSH)/cells.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v \
+  sim/fakeregfile_64x64.v $(TOP_FLUSH_SLICE_NETLIST) $(TOP_FLUSH_NETLIST)
+
+.PHONY: top-scan-flush
+top-scan-flush: $(TOP_FLUSH_NETLIST) $(TOP_FLUSH_SLICE_NETLIST) flow/common/scan_flush.py
+	$(call cell_models,$(TOP_FLUSH)/cells.v)
+	python3 flow/common/scan_flush.py $(TOP_FLUSH)/scan_flush_tb.sv --top vcache $(TOP_FLUSH_CHAINS)
+	python3 flow/common/scan_flush.py $(TOP_FLUSH)/broken/scan_flush_tb.sv --top vcache --break $(TOP_FLUSH_BREAK) $(TOP_FLUSH_CHAINS)
+	$(call scan_flush_benches,$(TOP_FLUSH),$(TOP_FLUSH_SOURCES),$(TOP_FLUSH_BREAK))
