@@ -285,4 +285,16 @@ ci: $(CI_TARGETS)
 	$(MAKE) -k ci-sources ci-early ci-floorplan ci-flow ci-supplies eqcheck eqcheck-bad-case \
 	  slice-scan-flush top-scan-flush four-state-netlist power-x-netlist four-state-netlist-broken power-x-netlist-broken
 
+# sign-off: both levels rebuilt through GDS, the whole sign-off run at each, slice
+# first, then the project's own scripts; an OPEN verdict exits 0
+SIGNOFF_SCRIPTS := ci-supplies eqcheck slice-scan-flush top-scan-flush four-state-netlist power-x-netlist flat-timing
+
+.PHONY: signoff
+signoff: slice-final slice-gds slice-views top-final top-gds
+	status=0; \
+	signoff run signoff/vcache_slice.toml -j 4 --record || status=1; \
+	signoff run signoff/vcache.toml -j 4 --record || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
+	exit $$status
+
 FORCE:

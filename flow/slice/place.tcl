@@ -76,39 +76,49 @@ set strip [odb::dbBlockage_create $block 0 0 [expr {$row_west - 2 * $dbu}] $row_
 $strip setSoft
 
 # port buffers
-# Sign-off wants a buffer between each port and the logic behind it. An input
-# whose net reaches a gate directly gets one, set dont_touch so that repair
-# keeps it. The stitch buffers the scan outputs.
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+# Sign-off wants a buffer between each port and the logic behind it. A port
+# whose net meets a gate directly gets one, set dont_touch so that repair
+# keeps it. The stitch buffers the scan outputs. Outputs get a stronger
+# buffer, because dont_touch keeps repair from sizing it and the output
+# budgets leave the select behind tri_position little time.
+set input_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set output_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 set buffered 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
-  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in {clk scan_en}} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in {clk scan_en}} {
     continue
   }
-  set loads [$net getITerms]
+  set direction [$port getIoType]
+  set pins [$net getITerms]
   set gates 0
-  foreach iterm $loads {
+  foreach iterm $pins {
     set inst [$iterm getInst]
     if {![[$inst getMaster] isBlock] && ![regexp {^(BUF|INV|SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
       incr gates
     }
   }
-  if {!$gates} {
+  if {!$gates || $direction ni {INPUT OUTPUT}} {
     continue
   }
-  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$buffered]
+  set master [expr {$direction eq "INPUT" ? $input_buffer : $output_buffer}]
+  set buffer [odb::dbInst_create $block $master port_buffer_$buffered]
   set inner [odb::dbNet_create $block port_buffer_${buffered}_net]
-  foreach iterm $loads {
+  foreach iterm $pins {
     $iterm disconnect
     $iterm connect $inner
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
+  if {$direction eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
   $buffer setDoNotTouch 1
   incr buffered
 }
-puts "port buffers: $buffered inputs"
+puts "port buffers: $buffered ports"
 
 global_placement -timing_driven -density 0.65
 
