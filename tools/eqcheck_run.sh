@@ -7,6 +7,7 @@ trap 'echo "equivalence: setup failed at line $LINENO of $0"; exit 5' ERR
 
 blackbox=()
 drop=()
+golden_x=free
 while [ $# -gt 0 ]; do
   case $1 in
     --out) out=$2 ;;
@@ -20,10 +21,16 @@ while [ $# -gt 0 ]; do
     --wall) wall=$2 ;;
     --memory) memory=$2 ;;
     --threads) threads=$2 ;;
+    --golden-x) golden_x=$2 ;;
     *) echo "equivalence: unknown option $1"; exit 5 ;;
   esac
   shift 2
 done
+
+case $golden_x in
+  free|dont_care) ;;
+  *) echo "equivalence: --golden-x takes free or dont_care, not $golden_x"; exit 5 ;;
+esac
 
 for file in "$netlist" "$stages/hints.lec" "$stages/ladder.txt" $libs $rtl; do
   if [ ! -f "$file" ]; then
@@ -52,6 +59,9 @@ gatesyn ref --top "$top" "${lib_options[@]}" "${blackbox[@]}" -o "$out/in/ref_fu
   --findings "$out/in/ref.findings" $rtl > "$out/ref.log" 2>&1
 mv "$out/in/ref_full.v.boxes" "$out/in/boxes.v"
 
+# Where the reference holds x, dont_care lets the netlist take any value, so the places go on record.
+grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$out/in/ref.findings" > "$out/x_places.txt" || true
+
 # scan outputs off both designs and off the synthesis stages
 python3 "$tools/eqcheck_netlist.py" --top "$top" "${drop[@]}" "$out/in/ref_full.v" "$out/in/ref.v"
 python3 "$tools/eqcheck_netlist.py" --top "$top" "${drop[@]}" "$netlist" "$out/in/net.v"
@@ -71,7 +81,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$lib_line]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
@@ -91,11 +101,11 @@ timeout -k 30 $((wall + 300)) eqcheck --config job.yaml > eqcheck.out 2>&1
 status=$?
 echo "$status" > status
 grep -h "Verdict:" eqcheck.out | cut -c 1-2000 || echo "equivalence: the checker printed no verdict, exit $status"
-python3 - "$top" "$status" <<'EOF' | tee summary.txt
+python3 - "$top" "$status" "$golden_x" <<'EOF' | tee summary.txt
 import json
 import sys
 
-top, status = sys.argv[1], sys.argv[2]
+top, status, golden_x = sys.argv[1:4]
 try:
     report = json.load(open("report.json"))
 except (OSError, ValueError) as error:
@@ -105,5 +115,10 @@ resources = report.get("resources") or {}
 wall = resources.get("wall_s") or 0
 memory = (resources.get("peak_rss_mb") or 0) / 1024
 print(f"{top}: {report.get('verdict')} (exit {status}) in {wall:.0f} s, {memory:.1f} GB peak")
+if golden_x == "dont_care":
+    places = [line.rstrip() for line in open("x_places.txt")]
+    print(f"golden_x dont_care, over {len(places)} findings of the reference (x_places.txt):")
+    for line in places:
+        print(f"  {line[:160]}")
 EOF
 exit "$status"
