@@ -54,16 +54,16 @@ Modes
      - ``scan_en`` = 0
    * - ``func_sw_off`` (top only)
      - ``core_clk``
-     - ``scan_en`` = 0, and the clamp registers of slices 2 and 3 set
+     - ``scan_en`` = 0, and the paths from slices 2 and 3 into the top false
    * - ``scan_shift``
      - ``shift_clk``
      - ``scan_en`` = 1
 
-In ``func_sw_off`` slices 2 and 3 are switched off and ``vc_config`` holds their clamp registers set.
-Each clamp register drives its QN pin, which is 0 while the clamp is set, into the clamp gates in front of the boundary registers.
-The case analysis is placed on those QN pins, ``u_config.g_engine[2].u_state.clamp$_DFF_P_/QN`` and the same for engine 3, so that every output of the two slices reaches the top as a constant and its paths are not timed.
-The register names are those that synthesis gives, and the layout keeps them.
-If synthesis renames the registers, the pin names no longer match and the sign-off fails on the unmatched name, so the SDC must then be changed with it.
+In ``func_sw_off`` slices 2 and 3 are switched off and ``vc_config`` holds their clamps set, so their outputs reach the boundary registers only as idle values.
+Every path through an output pin of ``u_slice2`` or ``u_slice3`` other than the engine outputs is false in this mode.
+The clamp registers, the boundary registers and the boundary clock gates stay timed, and the engine outputs, which pass no clamp, keep their budgets.
+A case analysis on the clamp registers would be closer to the hardware, but it stops the boundary clock gates and leaves their 2,919 registers unclocked, which sign-off counts as unconstrained endpoints.
+The false path is checked by the power-cycling netlist bench (``make power-x-netlist``), which reports an error in any cycle in which an unknown from a switched slice reaches an always-on register, clock gate or scan output while the slice is off or drained.
 Paths into slices 2 and 3 stay timed in this mode.
 
 The flow optimizes with a separate file for each level (``flow.sdc``).
