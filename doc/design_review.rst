@@ -57,7 +57,7 @@ The result column gives the state at commit 59a4606 and the runs named in it.
      - serious
      - ``vc_config`` sets the clamp and the slice reset itself after the drain and only then raises ``tok_drained[K]``. Power-up starts from the enable packet.
      - bench run test=power (full token queue, outputs unknown only after ``tok_drained``), power-cycling simulation
-     - bench passes at 59a4606; netlist run not yet run
+     - bench passes at 59a4606; ``make power-x-netlist`` passes on the final netlists of runs s32 and t18, with every register of the switched slices unknown while off
    * - R8
      - A slice reset packet in mid-traffic wiped triangles 500 to 503 of engine 2, the output pointer stopped at 500 and the cluster deadlocked. A stray engine 2 triangle left in a boundary register survived a power cycle and took the first new API number.
      - serious
@@ -69,13 +69,13 @@ The result column gives the state at commit 59a4606 and the runs named in it.
      - serious
      - Only control state and output registers are reset, and hold buffers are counted. The slice is about 292 x 162 um and the die about 700 x 350 um, and the outline is set from the first placed area.
      - CI floorplan check (utilization after placement and after routing)
-     - floorplan check passes: 57.6% after routing (run s26)
+     - floorplan check passes: 57.6% after routing at 291.6 um (run s26), 61.8% at the final 272.16 x 168.48 um (runs s32 and s34)
    * - R10
      - The kit's SRAM Liberty charges 1.345 pJ per clock edge. Each two-port macro drew 7.5 mW against 1.5 or 2 mW, 52.7 mW at the fetch-ahead buffer, and the power check adds the specified figure on top.
      - serious
      - Run-time views without the placeholder internal power, the specified figure added to each instance, and a bump pair over the fetch-ahead buffer.
      - sign-off power report per instance, sign-off IR check on bench run test=peak
-     - not yet run
+     - slice power and IR pass in the whole sign-off of run s32 (0.71% before the M5 pitch was halved, run s27); top in its whole sign-off run
    * - R11
      - A window of "within 64" let triangle P+64 overwrite buffer entry P while ``tri_ready`` was low.
      - minor
@@ -93,13 +93,13 @@ The result column gives the state at commit 59a4606 and the runs named in it.
      - minor
      - The project's own models stand behind the wrappers, and macro outputs are registered in the cycle after a read.
      - bench run test=reuse (first reuse of a slot), the netlist bench runs of sign-off
-     - bench passes at 59a4606; gate simulation not yet run
+     - bench passes at 59a4606; sign-off's netlist runs (gatesim) pass on run s32
    * - R14
      - A slice reset timed from its assertion had already run out during power-down, so power-up released it at once. After a chip reset, clamps reset open would pass unknowns.
      - minor
      - The minimum length is counted from the enable packet, and engines 2 and 3 leave chip reset disabled, clamped and in reset.
      - bench runs test=resets and test=power at the minimum length, power-cycling simulation, four-state reset simulation
-     - RTL runs pass at 59a4606; netlist run not yet run
+     - RTL runs pass at 59a4606; ``make four-state-netlist`` and ``make power-x-netlist`` pass on runs s32 and t18
    * - R15
      - The macro row blocked M1 to M4 over the lowest 84 um of both slice edges, leaving 718 M4 pin positions for 1,480 pins. The spine's north edge needs 1,478 pins.
      - minor
@@ -117,7 +117,7 @@ The result column gives the state at commit 59a4606 and the runs named in it.
      - minor
      - Top chains of at most 1,000 flops, 24 in all.
      - scan shift simulation, CI scan target check
-     - slice chains flushed on run s25; top chains of 903 to 904 flops (run t15) not yet flushed
+     - slice chains flushed on run s25; all 88 chains through the top (24 of 903 to 904 flops and the slices' 64) flushed on run t18
    * - S1
      - A triangle that reached the merge before its ordering token was dropped, and its run ended one short with three slot references leaked. Tokens and triangles are not ordered between the two channels.
      - serious
@@ -144,4 +144,59 @@ The result column gives the state at commit 59a4606 and the runs named in it.
      - bench passes at 59a4606; Murphi models pass
 
 The review also recomputed and found sound the SRAM power of 188.5 mW, the IR split of 0.6% and 1.8% (3% at 1.25 times peak), the bus widths (1,152 bits, 1,408 bits, and 448-bit buffer entries of which 410 are used), the count of 52 macros, the eight-stage attribute latency, count saturation at 255 against about 245 references in flight, slot exhaustion without deadlock, one token decoded a cycle, boundary hold at the fast corner with the clamp gate, and the tag match at about 660 ps with low-threshold cells.
-The layout does not bear out the last of these yet: the tag match into result_slot still misses the clock after routing (run s26), behind a late inner-edge input at -39 ps.
+The layout bears out the last of these: the slice meets setup at SS after routing (+21.1 ps in the whole sign-off of run s34).
+
+Changes at RTL freeze
+---------------------
+
+The changes made at RTL freeze were reviewed in the same way, from the requirements, the documents and the changes alone: the triangle queue's ring of landing registers and the vertex write entries clocked on ``eng_vtx_ready`` (commit 680810b), the slice outline for 62%, the false paths of ``func_sw_off`` and the top's clock leaves for the register files.
+The review ran the ten bench runs with a shadow check that held data stays stable and that every macro write is the oldest accepted vertex, traced the cone of the false paths in the final top netlist, and read the flat timing of runs s32 and t18.
+It found the ring, the vertex write, the outline arithmetic and the false paths sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - F1
+     - The register files' clock pins hang on the nearest ungated leaf after the tree is built, and nothing buffers that leaf again. One ``BUFx12f`` leaf drives four registers and six register file pins 38 to 40 um away, so the pins see 86 ps of wire and 242 ps of slew at SS, hold repair put seven buffers in front of the fetch-ahead buffer's write data, and those buffers lie on the top's worst setup path (run t18).
+     - serious
+     - a leaf buffer of its own beside each register file, or the register files balanced as sinks of the tree, then hold repair again
+     - the top's whole sign-off (clocks and slack)
+     - open
+   * - F2
+     - The boundary registers are not held at the slices' inner edges. A head register of slice 1 sits 147 um from its pin and a response register 190 um, and flat timing misses by 19.3 ps from ``u_slice1`` into ``g_boundary[1].head`` at SS (run t18).
+     - serious
+     - regions along each inner edge for the boundary registers, as for the attribute port registers
+     - ``make flat-timing`` with no negative slack across a slice edge
+     - open
+   * - F3
+     - ``tri_*`` now leaves the slice through the landing select, which takes 242 ps from ``read_entry`` to the pin, but the interface and timing documents still describe a flop-driven output with a 160 ps need.
+     - minor
+     - state the select and its budget
+     - slice output budgets in sign-off
+     - documents corrected
+   * - F4
+     - ``landing_slot[read_entry]`` reads past the three entries when ``read_entry`` is 3. Reset and the wrap from 2 to 0 never reach it, but the RTL leaves the value unknown and the slice's equivalence check compares with the reference's unknowns as don't care.
+     - minor
+     - a select that covers every index
+     - equivalence check with unknowns free
+     - open (RTL frozen)
+   * - F5
+     - The exceptions table still named the case analysis on the clamp registers for ``func_sw_off`` and said that no path between registers has a false-path exception.
+     - minor
+     - describe the false paths and their bench
+     - sign-off exceptions check
+     - documents corrected
+   * - F6
+     - The enable of ``vc_index_in``'s skid gate contains ``eng_idx_valid``, against the rule that no input port reaches a gate's enable (it meets timing by 61.6 ps), and the grid and pin-count figures in the specification were those of the first outline.
+     - minor
+     - state the exception, and correct the figures
+     - documents
+     - documents corrected
+

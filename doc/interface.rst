@@ -348,7 +348,7 @@ Slice ports
 
 ``vcache_slice`` is placed four times as ``u_slice0`` to ``u_slice3``.
 Its engine ports (``eng_*``) connect to ``engK_*`` of the top unchanged.
-Its other ports connect to the top's boundary, and every output is driven from a flop.
+Its other ports connect to the top's boundary, and every output is driven from a flop through a port buffer, except ``tri_slot`` and ``tri_position``, which leave the oldest landing register through a three-way select.
 
 .. list-table::
    :header-rows: 1

@@ -265,9 +265,10 @@ The top has 24 chains of at most 1,000 flops (about 19,000 flops, half of them i
 On ``scan_in`` and ``scan_out`` bits 16K+15 to 16K belong to slice K and bits 87 to 64 to the top.
 Shift runs at 100 MHz, and loading a chain of 1,000 flops takes 10 us.
 Clock gates (``ICGx1``, with SE tied to ``scan_en``) enable the wide registers: the vertex write register, the return registers, the boundary registers and the attribute output register.
-A gate's enable comes from registers alone and never from an input port, because the clock tree clocks a gate 100 to 150 ps ahead of the registers behind it and the enable loses that time.
+A gate's enable comes from registers and not from an input port, because the clock tree clocks a gate 100 to 150 ps ahead of the registers behind it and the enable loses that time.
 The vertex write entries are therefore clocked whenever ``eng_vtx_ready`` is high, valid or not, and their pending flags follow the accepted vertices.
 The triangle queue lands each position read in a ring of three registers, and ``tri_*`` is the oldest entry through a select, so ``tri_ready`` moves only the count and the read pointer.
+The one exception is the index input's skid gate, whose enable includes ``eng_idx_valid`` and meets timing with 60 ps to spare.
 The scan outputs of slices 2 and 3 pass a clamp like their other outputs, but that clamp is released while ``scan_en`` is high, because the clamp bits are on a top chain and change while it shifts.
 
 Power intent
@@ -461,7 +462,7 @@ Pins and layers
      - over the slice
      - M6
 
-A 162 um slice edge has 2,950 pin positions on M4 and M6 at one pin every second track, and the inner edge is half full.
+A 168.48 um slice edge has about 3,070 pin positions on M4 and M6 at one pin every second track, and the inner edge is half full.
 Slices route signals on M1 to M6, and the top on M1 to M7, over the slices on M7 only.
 M8 and M9 carry only power.
 
@@ -475,7 +476,7 @@ Power grid
    * - level
      - grid
    * - slice
-     - M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, supply pins on the M6 straps. The macros' M4 rails join the M5 straps that cross them.
+     - M1 and M2 rails, M5 straps on a 2.7 um pitch and M6 straps on a 5.4 um pitch, supply pins on the M6 straps. The macros' M4 rails join the M5 straps that cross them.
    * - top
      - M7 straps that land on the slice pins, and an M8 and M9 mesh fed from the bumps
    * - bumps

@@ -229,8 +229,8 @@ The slice takes an input and an output delay of 357 ps on the inner edge in ``fu
      - needs
      - has
    * - slice output register to boundary register
-     - slice: clock to QN 100, output buffer 60
-     - 160 ps
+     - slice: clock to QN 100, output buffer 60; ``tri_*`` also passes the landing select, 242 ps from ``read_entry`` to the pin in run s32
+     - 160 ps (``tri_*`` about 250 ps)
      - 336 ps
    * -
      - top: wire 10, clamp 30, setup 40, balance 20
@@ -250,7 +250,7 @@ The attribute request crosses the spine in a stage of its own before it reaches 
 Exceptions
 ----------
 
-No path has a multicycle or false-path exception on data between registers.
+No path has a multicycle exception, and only ``func_sw_off`` has false paths on data between registers, those through the outputs of the switched-off slices.
 
 .. list-table::
    :header-rows: 1
@@ -265,9 +265,9 @@ No path has a multicycle or false-path exception on data between registers.
    * - ``set_case_analysis 1`` on ``scan_en``
      - ``scan_shift``
      - ``scan_en`` is high throughout the shift
-   * - ``set_case_analysis 0`` on the QN pins of the clamp registers of engines 2 and 3
+   * - ``set_false_path -through`` the output pins of ``u_slice2`` and ``u_slice3`` other than the engine outputs
      - ``func_sw_off``
-     - slices 2 and 3 are off and clamped, so their outputs are constant at the boundary
+     - slices 2 and 3 are off and clamped, so no path through their outputs into the top carries data; checked by ``make power-x-netlist``
    * - ``set_max_delay 714`` and ``set_false_path -hold`` from ``rst_n``
      - all
      - ``rst_n`` is asynchronous and is synchronized by two flops
