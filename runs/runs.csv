@@ -59,4 +59,4 @@ t16,vcache,route (final failed),726.34x363.17,-207.5 (global route),-129.9,19.0 
 t17,vcache,final,726.34x363.17,-187.2,-148.53,25.1 SS / -85.3 FF,36,0,16656,-,103833,-,680810b + uncommitted flow,top-routing.rst
 t18,vcache,final,726.34x363.17,-160.9,-147.02,25.6 SS / -78.3 FF,16,0,16844,0.775,107958,0.097,680810b + uncommitted flow,top-routing.rst
 s34,vcache_slice,final and whole sign-off,272.16x168.48,15.6,0.0,18.0 SS / 3.7 FF,7,0,12687,0.618,85633,0.135,f838d2d,slice-signoff.rst
-t19,vcache,final and whole sign-off,726.34x363.17,-95.4,-89.27,14.0 SS / -65.3 FF (two corners in one session),52,0,16916,0.775,107411,0.089,f838d2d,top-routing.rst
+t19,vcache,final and whole sign-off,726.34x363.17,-95.4,-89.27,14.0 SS / -65.3 FF (two corners in one session),52,0,16916,0.775,107411,0.089,f838d2d,top-signoff.rst
