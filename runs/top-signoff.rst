@@ -6,8 +6,10 @@ hardened block. ``signoff run signoff/vcache.toml -j 6 --record`` started at
 18:54 on this machine. After 78 minutes every check but the constraint
 audits (sdc, constrained, exceptions and clocks, which run after timing) and
 the IR, routing, macro and level checks had given its verdict, and the audit
-of ``func_sw_off`` at SS was still running 60 minutes later, when this record
-was written. The checks below are those that had ended.
+of ``func_sw_off`` at SS was still running 83 minutes after it started, when
+this record was written; the other modes' audits had ended. That mode alone
+holds the false paths through the 2,908 output pins of the switched slices,
+which is the likely cause, and the next whole run should time it apart. The checks below are those that had ended.
 
 Slack fails at three places, each listed in ``signoff/pending``:
 
