@@ -22,23 +22,23 @@ SLICE_EQ_OPTIONS = --top vcache_slice --rtl "$(shell python3 scripts/design_file
 TOP_EQ_OPTIONS = --top vcache --rtl "$(shell python3 scripts/design_files.py design.json)" \
   --stages $(BUILD)/vcache/stages --drop-output 'scan_out[87:64]' --blackbox vcache_slice $(eq_options)
 
-.PHONY: eqcheck slice-eqcheck top-eqcheck eqcheck-bad-case
-eqcheck: slice-eqcheck top-eqcheck
+.PHONY: equivalence slice-equivalence top-equivalence equivalence-bad-case
+equivalence: slice-equivalence top-equivalence
 
-slice-eqcheck: $(SLICE_EQ_NETLIST) $(EQ_VIEWS)
+slice-equivalence: $(SLICE_EQ_NETLIST) $(EQ_VIEWS)
 	tools/eqcheck_run.sh --out $(EQ_ROOT)/vcache_slice --netlist $(SLICE_EQ_NETLIST) $(SLICE_EQ_OPTIONS)
 
-top-eqcheck: $(TOP_EQ_NETLIST) $(EQ_VIEWS)
+top-equivalence: $(TOP_EQ_NETLIST) $(EQ_VIEWS)
 	tools/eqcheck_run.sh --out $(EQ_ROOT)/vcache --netlist $(TOP_EQ_NETLIST) $(TOP_EQ_OPTIONS)
 
 # the slice with one AND gate of the read path swapped for an OR must be found not equivalent
 EQ_BAD := $(EQ_ROOT)/bad_case
 
-eqcheck-bad-case: $(SLICE_EQ_NETLIST) $(EQ_VIEWS) tests/cases/eqcheck_swap_gate.py
+equivalence-bad-case: $(SLICE_EQ_NETLIST) $(EQ_VIEWS) tests/cases/equivalence_swap_gate.py
 	mkdir -p $(EQ_BAD)
-	python3 tests/cases/eqcheck_swap_gate.py $(SLICE_EQ_NETLIST) $(EQ_BAD)/swapped.v
+	python3 tests/cases/equivalence_swap_gate.py $(SLICE_EQ_NETLIST) $(EQ_BAD)/swapped.v
 	status=0; tools/eqcheck_run.sh --out $(EQ_BAD)/check --netlist $(EQ_BAD)/swapped.v $(SLICE_EQ_OPTIONS) || status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -q "Verdict: NOT-EQUIVALENT" $(EQ_BAD)/check/eqcheck.out; then \
-	  echo "eqcheck-bad-case: the changed netlist was not found different (exit $$status)"; exit 1; \
+	  echo "equivalence-bad-case: the changed netlist was not found different (exit $$status)"; exit 1; \
 	fi
-	@echo "eqcheck-bad-case: the changed netlist was found different, as it must be"
+	@echo "equivalence-bad-case: the changed netlist was found different, as it must be"
