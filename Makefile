@@ -282,12 +282,12 @@ ifneq ($(wildcard flow/top/top.mk),)
 CI_TARGETS += top-place top-final top-gds
 endif
 ci: $(CI_TARGETS)
-	$(MAKE) -k ci-sources ci-early ci-floorplan ci-flow ci-supplies eqcheck eqcheck-bad-case \
+	$(MAKE) -k ci-sources ci-early ci-floorplan ci-flow ci-supplies equivalence equivalence-bad-case \
 	  slice-scan-flush top-scan-flush four-state-netlist power-x-netlist four-state-netlist-broken power-x-netlist-broken
 
 # sign-off: both levels rebuilt through GDS, the whole sign-off run at each, slice
 # first, then the project's own scripts; an OPEN verdict exits 0
-SIGNOFF_SCRIPTS := ci-supplies eqcheck slice-scan-flush top-scan-flush four-state-netlist power-x-netlist flat-timing
+SIGNOFF_SCRIPTS := ci-supplies equivalence slice-scan-flush top-scan-flush four-state-netlist power-x-netlist flat-timing
 
 .PHONY: signoff
 signoff: slice-final slice-gds slice-views top-final top-gds
