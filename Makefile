@@ -73,7 +73,7 @@ $(SLICE)/synth.v: $(SLICE)/synth.stamp
 
 $(SLICE)/floorplan.stamp: $(SLICE)/synth.v FORCE
 	@$(STAMP) $@ --text "$(LAYOUT_VERSION) threads=$(FLOW_THREADS)" $(SLICE)/synth.stamp \
-	  flow/slice/floorplan.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_SDC_FILES)
+	  flow/slice/floorplan.tcl flow/slice/settings/grid.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_SDC_FILES)
 
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
 	$(call run_stage,$(SLICE),floorplan,$(SLICE_ENV) $(call layout,flow/slice/floorplan.tcl))
@@ -85,7 +85,7 @@ $(SLICE)/scan.odb: $(SLICE)/scan.stamp
 	$(call run_stage,$(SLICE),scan,$(SLICE_ENV) $(call layout,flow/slice/scan.tcl))
 
 $(SLICE)/pdn.stamp: $(SLICE)/scan.odb FORCE
-	@$(STAMP) $@ $(SLICE)/scan.stamp flow/slice/pdn.tcl flow/slice/pins.tcl
+	@$(STAMP) $@ $(SLICE)/scan.stamp flow/slice/pdn.tcl flow/slice/settings/grid.tcl flow/slice/pins.tcl
 
 $(SLICE)/pdn.odb: $(SLICE)/pdn.stamp
 	$(call run_stage,$(SLICE),pdn,$(SLICE_ENV) $(call layout,flow/slice/pdn.tcl))

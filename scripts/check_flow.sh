@@ -48,11 +48,15 @@ hold_ff=$(value hold_wns_ps_FF "$summary")
 # placement reports the slow corner alone
 judge hold "$(printf '%s\n' $hold_ss $hold_ff | sort -g | head -n 1)" "x >= 0"
 
-# router violations and antennas, once the level is routed
-if [ -f "$dir/reports/route_summary.txt" ]; then
-  judge router_drc "$(value drc_violations "$dir/reports/route_summary.txt")" "x == 0"
-  judge antenna "$(value antenna_violations "$dir/reports/route_summary.txt")" "x == 0"
-fi
+# router violations and antennas, once the level is routed, and again after
+# an ECO stage's routing where the level has one
+for routed in route eco; do
+  if [ -f "$dir/reports/${routed}_summary.txt" ]; then
+    prefix=$([ "$routed" = eco ] && echo eco_)
+    judge "${prefix}router_drc" "$(value drc_violations "$dir/reports/${routed}_summary.txt")" "x == 0"
+    judge "${prefix}antenna" "$(value antenna_violations "$dir/reports/${routed}_summary.txt")" "x == 0"
+  fi
+done
 
 status=0
 listed=$(grep -oE "^flow/$level/[a-z_]+" "$pending" 2> /dev/null | sed "s|^flow/$level/||")

@@ -1,4 +1,5 @@
-set stage_input $::env(FLOW_OUT)/route.odb
+# the routed database, or the one that a level's ECO stage made from it
+set stage_input $::env(FLOW_OUT)/[expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "route"}].odb
 set corners {SS FF}
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
@@ -27,6 +28,7 @@ write_spef $out/final.spef
 foreach corner $corners {
   read_spef -corner $corner $out/final.spef
 }
+reread_constraints
 
 set stage final
 source [file dirname [info script]]/summary.tcl

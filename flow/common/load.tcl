@@ -19,9 +19,11 @@ foreach corner $corners {
   foreach master $macro_masters {
     read_liberty {*}$corner_option [macro_liberty $master]
   }
+  # hardened blocks: FLOW_BLOCK_LIBS names each view with CORNER in place of
+  # the corner, so that every corner reads its own view
   if {[info exists ::env(FLOW_BLOCK_LIBS)]} {
     foreach lib $::env(FLOW_BLOCK_LIBS) {
-      read_liberty {*}$corner_option $lib
+      read_liberty {*}$corner_option [string map [list CORNER $corner] $lib]
     }
   }
 }
@@ -42,6 +44,19 @@ if {[info exists stage_input]} {
 
 foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc
+}
+
+# Port budgets count from the register whose clock arrival lies nearest the
+# mean, and the SDC picks it when it is read, by the parasitics then in force.
+# Sign-off reads the SDC after the extracted parasitics, so a stage that has
+# new parasitics reads it again before it repairs or reports.
+proc reread_constraints {} {
+  foreach sdc $::env(FLOW_SDC) {
+    read_sdc $sdc
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # wire values: the platform's fit for signals, M5 for clock nets, which are routed high

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/load.tcl
+source [file dirname [info script]]/settings/grid.tcl
 
 # outline: 5,040 sites by 624 rows
 set die_width 272.16
@@ -42,6 +43,28 @@ set row [list \
   channel [list [lindex $attributes 5] R0] [list [lindex $attributes 6] MY] \
   channel [list [lindex $attributes 7] R0]]
 
+# The SRAM's signal pins end 24 nm inside its pin edge and its M4 rails begin
+# 48 nm inside it. A strap that crosses the rails' ends puts its via's M4
+# within 40 nm of the wires on the pins, which breaks M4.S.2 (horizontal M4
+# spacing). A pin edge is clear when no strap edge lies within 0.17 um of it,
+# which leaves a whole via's width between them.
+proc pin_edge_clear {x orientation} {
+  set edge [expr {$orientation eq "R0" ? $x : $x + $::macro_width}]
+  foreach strap [list $::m5_offset [expr {$::m5_offset + $::m5_width + $::m5_spacing}]] {
+    set left [expr {$strap - $::m5_width / 2.0}]
+    foreach strap_edge [list $left [expr {$left + $::m5_width}]] {
+      set gap [expr {fmod($edge - $strap_edge, $::m5_pitch)}]
+      if {$gap < 0} {
+        set gap [expr {$gap + $::m5_pitch}]
+      }
+      if {$gap < 0.17 || $gap > $::m5_pitch - 0.17} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # x snapped to the least common multiple of the site (0.054) and M5 (0.048) pitches
 set snap 0.432
 set channels [llength [lsearch -all $row channel]]
@@ -54,6 +77,9 @@ foreach item $row {
   }
   lassign $item name orientation
   set x [expr {ceil($x / $snap - 1e-6) * $snap}]
+  while {![pin_edge_clear $x $orientation]} {
+    set x [expr {$x + $snap}]
+  }
   place_macro -macro_name $name -location "$x 0" -orientation $orientation
   set x [expr {$x + $macro_width}]
 }

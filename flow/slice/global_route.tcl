@@ -90,6 +90,7 @@ if {[catch {global_route -congestion_report_file $reports/grt_congestion.rpt -ve
 
 # repair on global routes
 estimate_parasitics -global_routing
+reread_constraints
 global_route -start_incremental
 repair_design
 repair_timing -setup

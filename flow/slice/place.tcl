@@ -76,17 +76,21 @@ set strip [odb::dbBlockage_create $block 0 0 [expr {$row_west - 2 * $dbu}] $row_
 $strip setSoft
 
 # port buffers
-# Sign-off wants a buffer between each port and the logic behind it. A port
-# whose net meets a gate directly gets one, set dont_touch so that repair
-# keeps it. The stitch buffers the scan outputs. Outputs get a stronger
-# buffer, because dont_touch keeps repair from sizing it and the output
-# budgets leave the select behind tri_position little time.
+# Sign-off wants a buffer between each port and the logic behind it. An input
+# whose net meets a gate directly gets one, and so does every output that a
+# register does not drive directly, since repair may later put logic on a net
+# that a synthesis buffer drives now (tri_position[383] on run s34). They are
+# set dont_touch so that repair keeps them. The stitch buffers the scan
+# outputs. Outputs get a stronger buffer, because dont_touch keeps repair from
+# sizing it and the output budgets leave the select behind tri_position little
+# time.
 set input_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set output_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 set buffered 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in {clk scan_en}} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in {clk scan_en}
+      || [string match {scan_out*} [$port getName]]} {
     continue
   }
   set direction [$port getIoType]
@@ -94,7 +98,15 @@ foreach port [$block getBTerms] {
   set gates 0
   foreach iterm $pins {
     set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock] && ![regexp {^(BUF|INV|SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+      if {![regexp {^(SDF|DFF)} $master] && ![$inst isDoNotTouch]} {
+        incr gates
+      }
+    } elseif {![regexp {^(BUF|INV|SDF|DFF|ICG)} $master]} {
       incr gates
     }
   }

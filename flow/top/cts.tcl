@@ -8,7 +8,10 @@ set block [ord::get_db_block]
 # register files off the macro tree
 # The tree builder gives macros a tree of their own and clocks them well ahead of the registers around
 # them, which costs hold buffers on every macro input. The register files' clock pins leave the clock
-# net while the tree is built and then join the leaf net of the nearest register that has no clock gate.
+# net while the tree is built. Each register file then gets a leaf buffer of its own beside its clock
+# pins, a copy of the nearest ungated leaf buffer and driven from the same net, so that it is clocked
+# with the registers around it. Hung on a register leaf directly, as on run t19, the register files
+# came 40 to 90 ps after the registers' mean at the slow corner, with the registers on those leaves.
 set clock_net [[$block findBTerm clk] getNet]
 set macro_clocks {}
 foreach iterm [$clock_net getITerms] {
@@ -25,7 +28,8 @@ puts "clock tree: [llength $macro_clocks] register file clock pins held off the 
 # The slices' clock pins are sinks with the insertion delay of their views, so the tree reaches them
 # early by that much. The skew limit keeps the builder from spending skew on data paths.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -max_sink_slew $clock_max_sink_slew
 set_propagated_clock [all_clocks]
 
 proc centre {box} {
@@ -50,30 +54,74 @@ while {[llength $frontier]} {
   }
 }
 
-set register_leaves {}
+# leaf buffers: tree buffers on ungated nets whose output clocks registers
+set leaf_buffers {}
 foreach inst [$block getInsts] {
-  if {![regexp {^S?DF} [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {$net ne "NULL" && $net ne $clock_net && [dict exists $ungated [$net getName]]} {
-    lappend register_leaves [concat [list $net] [centre [$inst getBBox]]]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || ![dict exists $ungated [$input getName]]} continue
+  set registers 0
+  foreach iterm [$output getITerms] {
+    if {[regexp {^S?DF} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers} {
+    lappend leaf_buffers [concat [list $inst] [centre [$inst getBBox]]]
   }
 }
+
+# one leaf buffer for each register file, at its clock pins
+set register_files {}
 foreach iterm $macro_clocks {
-  lassign [centre [$iterm getBBox]] x y
+  dict lappend register_files [[$iterm getInst] getName] $iterm
+}
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+dict for {name iterms} $register_files {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [centre [$iterm getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
   set best ""
   set best_distance 0
-  foreach leaf $register_leaves {
-    lassign $leaf net leaf_x leaf_y
+  foreach leaf $leaf_buffers {
+    lassign $leaf inst leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $inst
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "clock tree: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  if {$best eq ""} {
+    puts "Error: no ungated leaf buffer for $name"
+    exit 1
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] regfile_clock_buffer_$count]
+  set net [odb::dbNet_create $block regfile_clock_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  # beside the pins, on the logic's side of the macro; detailed placement makes it legal
+  set macro_box [[[lindex $iterms 0] getInst] getBBox]
+  set side [expr {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax]) ? -1 : 1}]
+  set bx [expr {$side < 0 ? [$macro_box xMin] - 2 * $dbu : [$macro_box xMax] + 2 * $dbu}]
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s on %s, a copy of %s %.1f um away" $name [$net getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+  incr count
 }
+global_connect
 
 # Chains again, leaf by leaf, with the slice's reorder, since the top's chains follow the same bands.
 # Neighbours in a band often sit behind different clock gates of the response buffer, and a shift
@@ -87,10 +135,8 @@ source [file dirname [info script]]/scan_outputs.tcl
 
 # port budgets count from the mean clock arrival once the tree stands
 set ::clock_tree_built 1
-foreach sdc $::env(FLOW_SDC) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+reread_constraints
 
 # Engine ports reach their slice pins through a port buffer alone, and their hold at those pins is the
 # slice's own budget. Padding them in the top took 16,900 hold buffers and cost their setup 250 ps, so

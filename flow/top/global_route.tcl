@@ -35,13 +35,14 @@ if {[catch {global_route -congestion_report_file $reports/grt_congestion.rpt -ve
 }
 
 # repair on global routes
+# Hold is left to the clock tree's stage and to the ECO on the routed database: the global routes
+# estimate the clock wires about a third slower than the extraction does, and hold repair on them
+# padded the register files' inputs 60 to 80 ps too much at the fast corner (run t20).
 estimate_parasitics -global_routing
+reread_constraints
 global_route -start_incremental
 repair_design
 repair_timing -setup
-unset_dont_use $hold_cells
-set_hold_only [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin 5
 
 # Hold buffers are the weakest cells and can be left on a long net: their slew and load again, with margin
 # for the routed wires.

@@ -25,7 +25,9 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $m9_offset -nets {VDD VSS} \
   -spacing [expr {$mesh_pitch / 3.0 - $mesh_width}]
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The via arrays at the M7 straps need the cut pitch that the spacing rules accept (V6.S.1-2-3 on run
+# t19, 85,362 markers without it).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 

@@ -5,7 +5,10 @@
 TOP_DIR := $(BUILD)/vcache
 TOP_SLICE_DIR := $(BUILD)/vcache_slice
 TOP_SLICE_LEF ?= $(TOP_SLICE_DIR)/vcache_slice.lef
-TOP_SLICE_LIB ?= $(TOP_SLICE_DIR)/vcache_slice_SS.lib
+# the slice's timing views, one a corner; the layout reads each corner's own, with CORNER in the name
+# standing for the corner
+TOP_SLICE_LIB ?= $(TOP_SLICE_DIR)/vcache_slice_CORNER.lib
+TOP_SLICE_LIBS := $(foreach corner,SS FF,$(subst CORNER,$(corner),$(TOP_SLICE_LIB)))
 TOP_FLOW_SDC ?= constraints/vcache/flow.sdc
 TOP_SDC_FILES := $(wildcard constraints/vcache/*.sdc)
 TOP_SCRIPTS := flow/top
@@ -19,7 +22,7 @@ TOP_ENV = env FLOW_LEVEL=vcache FLOW_OUT=$(TOP_DIR) FLOW_THREADS=$(FLOW_THREADS)
   FLOW_SDC="$(TOP_FLOW_SDC)" FLOW_NETLIST=$(TOP_DIR)/synth.v MACRO_VIEW_DIR=$(VIEWS) \
   FLOW_TOP_LAYER=M7 TOP_SLICE_LEF=$(TOP_SLICE_LEF) FLOW_BLOCK_LIBS="$(TOP_SLICE_LIB)"
 
-.PHONY: top-floorplan top-pdn top-place top-picture top-cts top-grt top-route top-final top-gds top
+.PHONY: top-floorplan top-pdn top-place top-picture top-cts top-grt top-route top-eco top-final top-gds top
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v FORCE
 	@$(STAMP) $@ --text "$(LAYOUT_VERSION) threads=$(FLOW_THREADS)" $(TOP_DIR)/synth.stamp \
@@ -38,10 +41,10 @@ $(TOP_DIR)/pdn.odb $(TOP_DIR)/bumps.tsv $(TOP_DIR)/power_sources.toml &: $(TOP_D
 	$(call run_stage,$(TOP_DIR),pdn,$(TOP_ENV) $(call layout,$(TOP_SCRIPTS)/pdn.tcl))
 	$(call run_stage,$(TOP_DIR),bumps,$(TOP_ENV) $(call layout,scripts/top_bumps.tcl))
 
-$(TOP_DIR)/place.stamp: $(TOP_DIR)/pdn.odb $(TOP_SLICE_LIB) FORCE
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/pdn.odb $(TOP_SLICE_LIBS) FORCE
 	@$(STAMP) $@ $(TOP_DIR)/pdn.stamp $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/settings/place.tcl \
 	  $(TOP_SCRIPTS)/settings/scan.tcl $(TOP_SCRIPTS)/scan_outputs.tcl \
-	  $(FLOW_COMMON) flow/common/scan_stitch.tcl $(TOP_SDC_FILES) $(TOP_SLICE_LIB)
+	  $(FLOW_COMMON) flow/common/scan_stitch.tcl $(TOP_SDC_FILES) $(TOP_SLICE_LIBS)
 
 $(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: $(TOP_DIR)/place.stamp
 	$(call run_stage,$(TOP_DIR),place,$(TOP_ENV) $(call layout,$(TOP_SCRIPTS)/place.tcl))
@@ -75,11 +78,20 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(call run_stage,$(TOP_DIR),route,$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
 	  $(let FLOW_THREADS,$(TOP_ROUTE_THREADS),$(call layout,flow/common/route.tcl)))
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb FORCE
-	@$(STAMP) $@ $(TOP_DIR)/route.stamp flow/common/final.tcl
+# ECO on the routed database: repair read from the extraction, and the touched nets routed again
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
+	@$(STAMP) $@ --text "threads=$(TOP_ROUTE_THREADS)" $(TOP_DIR)/route.stamp $(TOP_SCRIPTS)/eco.tcl \
+	  $(TOP_SCRIPTS)/settings/cts.tcl
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
+	$(call run_stage,$(TOP_DIR),eco,$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
+	  $(let FLOW_THREADS,$(TOP_ROUTE_THREADS),$(call layout,$(TOP_SCRIPTS)/eco.tcl)))
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/eco.stamp flow/common/final.tcl
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/final.stamp
-	$(call run_stage,$(TOP_DIR),final,$(TOP_ENV) $(call layout,flow/common/final.tcl))
+	$(call run_stage,$(TOP_DIR),final,$(TOP_ENV) FLOW_FINAL_FROM=eco $(call layout,flow/common/final.tcl))
 
 # GDS: the routed DEF streamed with the standard-cell layouts, and the slice's own GDS merged in place of
 # its abstract; only the SRAM abstracts stay empty
@@ -108,6 +120,7 @@ top-picture: $(TOP_DIR)/place.png
 top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb
 top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.png
 top-gds: $(TOP_DIR)/final.gds
 top: top-final top-gds

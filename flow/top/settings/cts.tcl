@@ -3,6 +3,12 @@
 set clock_buffers     {BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew    30
+# sink slew limit at the slow corner, where the builder works; sign-off holds clock pins to 60 ps at
+# the typical one
+set clock_max_sink_slew 75
 
 # hold repair aims this far past zero
 set hold_margin       5
+
+# setup slack that the routed database's ECO aims for, past zero
+set eco_setup_margin  5

@@ -1,0 +1,113 @@
+# ECO on the routed database: hold and setup repair read from the extracted wires
+# The global routes estimate the top's clock wires about a third slower than the extraction, so hold
+# repair on them padded the register files' inputs 60 to 80 ps more than they need at the fast corner
+# (run t20). This stage repairs on the extraction instead, moves only the cells that it adds or
+# resizes, and routes again the nets that those touch.
+source [file dirname [info script]]/settings/cts.tcl
+set stage_input $::env(FLOW_OUT)/route.odb
+set corners {SS FF}
+set ::clock_tree_built 1
+source [file dirname [info script]]/../common/load.tcl
+set_propagated_clock [all_clocks]
+set reports $out/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/eco_input.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/eco_input.spef
+}
+reread_constraints
+
+proc slacks {when} {
+  set line $when
+  foreach corner $::corners {
+    append line [format " setup_%s %.1f hold_%s %.1f" $corner [sta::worst_slack -corner $corner -max] \
+      $corner [sta::worst_slack -corner $corner -min]]
+  }
+  puts "eco: $line"
+  return $line
+}
+set before [slacks before]
+
+# where each cell stands and what it is, to find what the repair changes
+set standing [dict create]
+foreach inst [$block getInsts] {
+  dict set standing [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $hold_cells
+set_hold_only [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move while they are made legal.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $standing $name] || [lindex [dict get $standing $name] 1] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+global_connect
+
+# Nets on a new, resized or moved cell lose their wires and are routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $standing $name] && [dict get $standing $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
+global_route -end_incremental
+
+set drc_report $reports/eco_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+if {![file exists $drc_report]} {
+  error "detailed route wrote no violation report"
+}
+set violations 0
+set report [open $drc_report]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $report
+set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+puts "eco: detailed route: $violations violations, $antennas antenna violations"
+
+set summary [open $reports/eco_summary.txt w]
+puts $summary "changed_cells [llength $changed]"
+puts $summary "rerouted_nets [dict size $touched]"
+puts $summary "drc_violations $violations"
+puts $summary "antenna_violations $antennas"
+puts $summary "before $before"
+close $summary
+
+write_db $out/eco.odb
