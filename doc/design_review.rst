@@ -200,3 +200,68 @@ It found the ring, the vertex write, the outline arithmetic and the false paths 
      - documents
      - documents corrected
 
+
+Closure of the first full pass
+------------------------------
+
+The layouts of runs t19 to t22 were read after the first whole sign-off: their timing one corner at a time with the final SPEF, the stream's logs and the placements in the top's GDS, and KLayout's deck on a clip of the top's GDS round the M4 markers of run t19.
+The readings are in ``runs/top-closure.rst``; F1 is closed by C3 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - C1
+     - The top's GDS placed slices 2 and 3 272.16 um west of their DEF place, over the spine and slices 0 and 1, on runs t18 to t21. The stream named the slice's LEF by a relative path, which KLayout resolves from the DEF's folder, and made a dummy macro of no size for it, about whose west edge the FN instances were mirrored; the log held only a warning. Sign-off's DRC and LVS items that hold the GDS to the database passed on that GDS in run t19.
+     - serious
+     - LEFs by full path, and the stream compares each block and macro placement in the GDS with the DEF's place, orientation and LEF size
+     - the stream without the slice's LEF stops with an error; run t22's GDS: 12 placements agree
+     - fixed
+   * - C2
+     - KLayout ends a script with status 0 and prints nothing on ``sys.exit`` with a message, so the stream scripts' own error exits passed make.
+     - serious
+     - print and exit with 1
+     - the case of C1 fails make
+     - fixed in the top's stream; the slice's stream keeps one such exit (a DEF without its top cell) until the slice is streamed again after its whole sign-off of run s35
+   * - C3
+     - F1 measured: the register files hung on register leaves came 40 to 90 ps after the registers' mean at SS on run t19, and the registers on those leaves 24 to 43 ps late with them.
+     - serious
+     - a leaf buffer of its own beside each register file, driven from the net of the nearest ungated leaf buffer
+     - run t22: register files 11 to 25 ps after the registers' mean at SS
+     - fixed
+   * - C4
+     - The top's layout stages read the slice's slow view at the fast corner as well.
+     - serious
+     - each corner reads its own view
+     - run t21: hold at FF into ``u_attr.ready[7]`` reads +54.4 ps with both corners loaded and +55.7 ps with the fast one alone
+     - fixed
+   * - C5
+     - The global routes estimate the top's clock wires about a third slower than the extraction (a register file's clock at FF: 440.9 ps against 375.1), so hold repair on them padded data paths 60 to 80 ps more than they need, and the pads lay on the worst setup paths.
+     - serious
+     - no hold repair on the global routes at the top; an ECO stage repairs setup and hold on the extracted routed database
+     - runs t21 and t22: setup -126.5 to -66.9 to -48.8 ps with hold met in the flow
+     - fixed; setup still misses (``signoff/pending``)
+   * - C6
+     - The SDC picks the reference register of the port budgets when it is read, by the parasitics then in force; the stages read it before any, sign-off after the extraction.
+     - minor
+     - every stage reads the SDC again once its parasitics are in force
+     - runs s35 and t21
+     - fixed
+   * - C7
+     - An M5 strap that crosses the end of an SRAM's M4 rail puts its via 37 nm from the router's wire on the neighbouring pin, under M4.S.2's 40 nm (slice 0 of run t19, one SRAM of eleven).
+     - serious
+     - the floorplan keeps every SRAM pin edge 0.17 um from every strap edge
+     - the slice's DRC in its whole sign-off of run s35
+     - fixed
+   * - C8
+     - The top grid's M2-to-M7 via stacks had no cut pitch, and their V6 cuts stood closer than 45 nm (85,362 markers in run t19).
+     - serious
+     - the cut pitch that the spacing rules accept on that connection
+     - the top's DRC in its next whole sign-off
+     - fixed in the flow, to be confirmed there

@@ -94,8 +94,8 @@ The registers' own tree is 15 to 18 levels deep with the slices taken off it, so
 delay does not set the depth. SLVT cells took the most off, and the skew limit stayed at 30 ps, since
 sign-off holds port registers to 30 ps (5% of the period) of the mean.
 
-Run t22 (commit a449782): the top's tree of SLVT BUFx12f. Mean register arrival at SS 481.5 ps
-(581.6 on run t21), setup after the ECO -48.8 ps with 33.9 ns of total negative slack, hold +1.8 ps at
+Run t22 (commit a449782): the top's tree of SLVT BUFx12f. Mean register arrival at SS after routing
+510.0 ps (581.6 on run t21), the register files 11 to 25 ps after it, setup after the ECO -48.8 ps with 33.9 ns of total negative slack, hold +1.8 ps at
 FF and +21.2 ps at SS, 103,309 cells, 0 router violations. A second and a third pass of the ECO on this
 database changed 450 and 78 cells and left setup at -49.1 ps, so the ECO runs once.
 
@@ -117,7 +117,7 @@ Where run t22 still misses setup at SS, single-corner reading, worst slack and e
 ``attr_rsp_ready`` enters at (375.5, 363.1) um on the north edge and reaches 1,024 response registers
 spread along that edge, 76 um away at the farthest, through an input buffer, an OA21 and three levels of
 buffers: about 190 ps of the 250 that its 464 ps input budget leaves, before uncertainty, setup and the
-derates on 480 ps of clock.
+derates on 510 ps of clock.
 
 Slice
 -----

@@ -1,7 +1,7 @@
 # clock tree
 # A BUFx12 tree, which the clock wire setting prices on M5 and above. Its cells are SLVT: the top's
-# tree is some 17 levels deep, and the slow corner's mean register arrival fell from 581.6 to 481.5 ps
-# with them (runs t21 and t22), which takes a tenth of that off what the 5% derates cost each port path.
+# tree is some 17 levels deep, and with them the slow corner's mean register arrival after routing fell
+# from 581.6 to 510.0 ps (runs t21 and t22); each port path pays the 5% derates on all of it.
 set clock_buffers     {BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew    30
