@@ -60,7 +60,7 @@ t17,vcache,final,726.34x363.17,-187.2,-148.53,25.1 SS / -85.3 FF,36,0,16656,-,10
 t18,vcache,final,726.34x363.17,-160.9,-147.02,25.6 SS / -78.3 FF,16,0,16844,0.775,107958,0.097,680810b + uncommitted flow,top-routing.rst
 s34,vcache_slice,final and whole sign-off,272.16x168.48,15.6,0.0,18.0 SS / 3.7 FF,7,0,12687,0.618,85633,0.135,f838d2d,slice-signoff.rst
 t19,vcache,final and whole sign-off,726.34x363.17,-95.4,-89.27,14.0 SS / -65.3 FF (two corners in one session),52,0,16916,0.775,107411,0.089,f838d2d,top-signoff.rst
-s35,vcache_slice,final,272.16x168.48,8.5,0.0,19.7 SS / 3.7 FF,39,0,12765,0.620,86630,0.131,0904512,top-closure.rst
+s35,vcache_slice,final and whole sign-off,272.16x168.48,8.5,0.0,19.7 SS / 3.7 FF,39,0,12765,0.620,86630,0.131,0904512,slice-signoff.rst
 t20,vcache,final,726.34x363.17,-126.5,-103.58,20.5 SS / 7.2 FF,-,0,-,-,-,-,0904512 before its ECO stage,top-closure.rst
 t21,vcache,final after ECO,726.34x363.17,-66.9,-50.94,11.5 SS / 4.3 FF,-,0,-,-,-,-,0904512,top-closure.rst
 t22,vcache,final after ECO,726.34x363.17,-48.8,-33.95,21.2 SS / 1.8 FF,22,0,16531,0.774,103309,0.105,a449782,top-closure.rst
