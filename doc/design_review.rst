@@ -168,7 +168,7 @@ It found the ring, the vertex write, the outline arithmetic and the false paths 
      - serious
      - a leaf buffer of its own beside each register file, or the register files balanced as sinks of the tree, then hold repair again
      - the top's whole sign-off (clocks and slack)
-     - open
+     - fixed by the first of these (C3 below, run t22)
    * - F2
      - The boundary registers are not held at the slices' inner edges. A head register of slice 1 sits 147 um from its pin and a response register 190 um, and flat timing misses by 19.3 ps from ``u_slice1`` into ``g_boundary[1].head`` at SS (run t18).
      - serious
