@@ -283,7 +283,8 @@ CI_TARGETS += top-place top-final top-gds
 endif
 ci: $(CI_TARGETS)
 	$(MAKE) -k ci-sources ci-early ci-floorplan ci-flow ci-supplies equivalence equivalence-bad-case \
-	  slice-scan-flush top-scan-flush four-state-netlist power-x-netlist four-state-netlist-broken power-x-netlist-broken
+	  slice-scan-flush top-scan-flush four-state-netlist power-x-netlist four-state-netlist-broken power-x-netlist-broken \
+	  top-stream-bad-case
 
 # sign-off: both levels rebuilt through GDS, the whole sign-off run at each, slice
 # first, then the project's own scripts; an OPEN verdict exits 0

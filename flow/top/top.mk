@@ -109,6 +109,21 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
 	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" \
 	  -rd gds="$(SLICE_GDS_LIBRARIES)" -rd empty="fake(ram|regfile)_.*")
 
+# The stream must stop when a block's LEF is missing, rather than place a dummy macro of no size and
+# mirror the flipped slices about the wrong edge.
+.PHONY: top-stream-bad-case
+top-stream-bad-case: $(TOP_DIR)/final.def $(TOP_SLICE_GDS)
+	@mkdir -p $(TOP_DIR)/cases
+	@if klayout -zz -r $(TOP_SCRIPTS)/stream.py -rd def_file=$(TOP_DIR)/final.def \
+	  -rd out=$(TOP_DIR)/cases/no_block_lef.gds -rd top=vcache -rd block=vcache_slice -rd block_gds=$(TOP_SLICE_GDS) \
+	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(filter-out $(TOP_SLICE_LEF),$(TOP_GDS_LEFS))" \
+	  -rd gds="$(SLICE_GDS_LIBRARIES)" -rd empty="fake(ram|regfile)_.*" > $(TOP_DIR)/cases/no_block_lef.log 2>&1; then \
+	  echo "the stream passed without the slice's LEF, see $(TOP_DIR)/cases/no_block_lef.log"; exit 1; \
+	fi
+	@grep -q "no LEF gives the size of vcache_slice" $(TOP_DIR)/cases/no_block_lef.log || \
+	  { tail -n 5 $(TOP_DIR)/cases/no_block_lef.log; echo "the stream failed without its message"; exit 1; }
+	@echo "top-stream-bad-case: $$(grep -m 1 'no LEF gives' $(TOP_DIR)/cases/no_block_lef.log)"
+
 $(TOP_DIR)/final.png: $(TOP_DIR)/final.def $(TOP_SCRIPTS)/picture.tcl
 	$(call run_stage,$(TOP_DIR),final_picture,env PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$@ \
 	  PICTURE_LEFS=$(TOP_SLICE_LEF) $(call picture,$(TOP_SCRIPTS)/picture.tcl))
