@@ -265,3 +265,9 @@ The readings are in ``runs/top-closure.rst``; F1 is closed by C3 below.
      - the cut pitch that the spacing rules accept on that connection
      - the top's DRC in its next whole sign-off
      - fixed in the flow, to be confirmed there
+   * - C9
+     - ``attr_rsp_ready`` enters at one pin on the north edge and reaches all 1,024 response registers, which lie along that edge next to their ``attr_rsp_data`` pins. Its 464 ps input budget leaves 250 ps, and the buffer tree to the farthest register takes about 190 ps of it before uncertainty, setup and the derates on some 500 ps of clock: -49.4 ps at SS on run t22. The same registers drive ``attr_rsp_data`` with 9.7 ps to spare, so useful skew on them can't pay for it.
+     - serious
+     - a register stage on the ready with a skid entry (an RTL change), or port budgets that give the ready more of the cycle
+     - the top's slack in sign-off
+     - open
