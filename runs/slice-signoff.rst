@@ -68,8 +68,10 @@ of ``signoff/pending`` needed. Runs s27, s32 and s34 are earlier whole runs of t
 
 Run s35 passes with little to spare: setup by 3.0 ps at SS, hold by 1.6 ps at FF, the clock slew at TT
 by 2.6 ps and IR drop by 0.025 points. The IR drop rose from 0.345% on run s34 with the same straps and
-much the same power (75.57 against 75.52 mW); the SRAMs moved by up to 1.728 um against the straps, and
-the cause was not traced further. The seven surviving mutants, five of them in the slot table's reference
+much the same power (75.57 against 75.52 mW). The worst point of run s35 is VSS at the clock leaf buffer
+``clkbuf_leaf_63_clk``, at (104.0, 83.2) um, the north end of the 9.2 um channel between two attribute
+SRAMs, whose positions moved by up to 1.728 um against the straps; VDD's worst is 0.38%, at the
+neighbouring leaf buffer. Why that spot rose was not traced further. The seven surviving mutants, five of them in the slot table's reference
 counts, still need sharper tests.
 
 The command's own lines (survivor notes of the mutants check left out; they are those of run s34)::
