@@ -60,7 +60,8 @@
       "+test=config",
       "+test=resets",
       "+test=power",
-      "+test=reuse"
+      "+test=reuse",
+      "+test=slots"
     ]
   },
   "spec": "doc/specification.rst",

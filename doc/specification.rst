@@ -659,7 +659,7 @@ The testbench uses the project's own models behind the wrappers instead.
    * - ``+test=stalls +seed=1``, ``+seed=2``
      - random stalls on all valid and ready signals, including ``tri_ready`` and ``attr_rsp_ready``
    * - ``+test=order``
-     - triangles before their tokens with a full token queue, all-hit triangles behind misses, strips and meshes for the CAM bypass and masking, ``tri_ready`` low at the window edge, and runs of more than 64 triangles on one engine with their rate printed
+     - triangles before their tokens with a full token queue, all-hit triangles behind misses, strips and meshes for the CAM bypass and masking, ``tri_ready`` low at the window edge, runs of more than 64 triangles on one engine with their rate printed, and eight runs of one triangle, which must enter the index port as fast as one run of eight
    * - ``+test=errors``
      - each cause of ``tok_error`` and its clearing
    * - ``+test=config``
@@ -670,6 +670,8 @@ The testbench uses the project's own models behind the wrappers instead.
      - slices 2 and 3 powered down and up under traffic, with late retires and attribute requests, a full token queue, tokens right after the enable packet, and the slice outputs forced unknown from ``tok_drained`` until the enable
    * - ``+test=reuse``
      - slot reuse and the first reuse of each slot, and a mesh as wide as ``CAM_ENTRIES``
+   * - ``+test=slots``
+     - reference counts on engine 0 with retires held. A count reaches 255 in slots 16, 181 and 230 (where the design hands out the lowest free slot), and a lookup that names the vertex in one corner alone must wait, in each corner in turn. A vertex retired while the cache holds it keeps its slot through later misses. Every slot then holds a count of six that falls to zero, after which all 256 slots must be usable at once.
 
 Sign-off runs the testbench on the RTL and on the netlists, with coverage and mutants.
 The checks that sign-off does not make are scripts of the project.

@@ -8,7 +8,7 @@ BENCH_RTL = rtl/vc_pkg.sv $(filter-out rtl/vc_pkg.sv,$(sort $(wildcard rtl/*.sv)
 BENCH_MODELS = $(sort $(wildcard sim/*.v))
 BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) -f tb/bench.f
 BENCH_RUNS := test=workload test=peak test=stalls,seed=1 test=stalls,seed=2 test=order test=errors \
-  test=config test=resets test=power test=reuse
+  test=config test=resets test=power test=reuse test=slots
 BENCH_BINARY := $(BENCH_DIR)/verilator/vcache_tb
 
 .PHONY: bench bench-build bench-cam32 bench-sim four-state power-x

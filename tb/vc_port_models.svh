@@ -199,6 +199,7 @@ class vc_rasterizer;
   bit hold;
 
   vc_retire pending[$];
+  vc_retire released[$];
   vc_retire presented;
   longint last_accept;
 
@@ -219,11 +220,23 @@ class vc_rasterizer;
     end
     hold = 0;
     pending.delete();
+    released.delete();
     presented = null;
   endfunction
 
   function bit busy();
-    return pending.size() != 0 || ret_valid;
+    return pending.size() != 0 || released.size() != 0 || ret_valid;
+  endfunction
+
+  // one triangle's retire sent out of turn, even while the others are held
+  function bit retire_early(vc_triangle triangle);
+    foreach (pending[i])
+      if (pending[i].triangle == triangle) begin
+        released.push_back(pending[i]);
+        pending.delete(i);
+        return 1;
+      end
+    return 0;
   endfunction
 
   function void insert(vc_retire retire);
@@ -260,7 +273,12 @@ class vc_rasterizer;
   endfunction
 
   function void step();
-    if (!ret_valid && !hold && pending.size() != 0 && pending[0].due <= scoreboard.cycle + 1 && !random.chance(gap)) begin
+    if (!ret_valid && released.size() != 0) begin
+      presented = released.pop_front();
+      ret_valid = 1;
+      ret_vertex = presented.handle;
+    end else if (!ret_valid && !hold && pending.size() != 0 && pending[0].due <= scoreboard.cycle + 1 &&
+                 !random.chance(gap)) begin
       presented = pending.pop_front();
       ret_valid = 1;
       ret_vertex = presented.handle;

@@ -298,7 +298,44 @@ module vcache_tb;
     env.engine[0].hold = 0;
     wait_idle(4000, "full token queue");
 
+    grant_spacing(0);
+    grant_spacing(3);
     forced_write(2);
+  endtask
+
+  // Eight runs of one triangle, decoded one a cycle, must enter the index port
+  // as fast as one run of eight, because a triangle waits only for its own
+  // token. The engine presents its triangles before the tokens arrive.
+  task automatic grant_spacing(int k);
+    bit [31:0] corner[3];
+    longint span[2];
+    int first;
+
+    for (int c = 0; c < 3; c++)
+      corner[c] = env.fresh_index(k);
+    void'(env.add_triangle(k, corner[0], corner[1], corner[2]));
+    env.order(k, 1);
+    wait_idle(1000, "grant spacing setup");
+    for (int trial = 0; trial < 2; trial++) begin
+      first = env.scoreboard.triangles[k].size();
+      for (int i = 0; i < 8; i++)
+        void'(env.add_triangle(k, corner[i % 3], corner[(i + 1) % 3], corner[(i + 2) % 3]));
+      cycles(4);
+      if (trial == 0)
+        env.order(k, 8);
+      else
+        for (int i = 0; i < 8; i++)
+          env.order(k, 1);
+      wait_idle(1000, "grant spacing");
+      if (env.scoreboard.failed)
+        return;
+      span[trial] = env.scoreboard.triangles[k][first + 7].accept_cycle - env.scoreboard.triangles[k][first].accept_cycle;
+    end
+    $display("engine %0d index port: eight triangles in %0d cycles from one run, in %0d from eight runs of one", k,
+             span[0] + 1, span[1] + 1);
+    if (span[1] != span[0])
+      fail($sformatf("engine %0d took eight runs of one triangle in %0d cycles, one run of eight in %0d", k,
+                     span[1] + 1, span[0] + 1));
   endtask
 
   // one error cause: tok_error rises, holds and clears
@@ -979,6 +1016,182 @@ module vcache_tb;
     exhaust(2, "every slot of engine 2 in use after slot pressure");
   endtask
 
+  // until every triangle of engine k has left on tri_*
+  task automatic wait_out(int k, int limit, string what);
+    int waited = 0;
+    while (env.scoreboard.output_count[k] < env.scoreboard.triangles[k].size() && waited < limit &&
+           !env.scoreboard.failed) begin
+      cycles(1);
+      waited++;
+    end
+    if (env.scoreboard.output_count[k] < env.scoreboard.triangles[k].size())
+      fail($sformatf("%s: %0d triangles of engine %0d did not leave within %0d cycles", what,
+                     env.scoreboard.triangles[k].size() - env.scoreboard.output_count[k], k, limit));
+  endtask
+
+  // retires of the listed triangles, sent while all others stay held
+  task automatic retire_now(vc_triangle list[$], string what);
+    int waited;
+    foreach (list[i]) begin
+      waited = 0;
+      while (!env.rasterizer.retire_early(list[i])) begin
+        if (waited == 1000) begin
+          fail($sformatf("%s: engine %0d triangle %0d never became ready to retire", what, list[i].engine,
+                         list[i].number));
+          return;
+        end
+        cycles(1);
+        waited++;
+      end
+    end
+    waited = 0;
+    while (env.rasterizer.released.size() != 0 || env.rasterizer.ret_valid) begin
+      cycles(1);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%s: retires not taken", what));
+        return;
+      end
+    end
+  endtask
+
+  // Fresh vertices, one a triangle, until the model holds every slot below the
+  // target. The design hands out the lowest free slot, so the next miss takes
+  // the target; another order passes as well but reaches other slots.
+  task automatic fill_below(int k, int target);
+    int free;
+    int rounds = 0;
+    bit [31:0] index;
+
+    do begin
+      free = 0;
+      for (int s = 0; s < target; s++)
+        if (env.scoreboard.slot_owner[k][s] == null)
+          free++;
+      for (int i = 0; i < free; i++) begin
+        index = env.fresh_index(k);
+        void'(env.add_triangle(k, index, index, index));
+      end
+      if (free > 0) begin
+        env.order(k, free);
+        wait_out(k, 4000, $sformatf("fill below slot %0d", target));
+      end
+      rounds++;
+    end while (free > 0 && rounds < 8 && !env.scoreboard.failed);
+  endtask
+
+  // A new vertex taken to 255 references, then hit once in each corner alone.
+  // Each such lookup must wait until a retire lowers the count, because the
+  // saturation check is made per corner and only a lone corner shows a fault
+  // in one corner's select.
+  task automatic saturate(int k, string what);
+    bit [31:0] hot = env.fresh_index(k);
+    bit [31:0] first = env.recent[k][env.recent[k].size() - 2];
+    bit [31:0] second = env.recent[k][env.recent[k].size() - 3];
+    vc_triangle full[$];
+    vc_triangle taken[$];
+    vc_triangle probe;
+    vc_triangle top;
+    vc_vertex vertex;
+
+    for (int i = 0; i < MAX_REFS / 3; i++)
+      full.push_back(env.add_triangle(k, hot, hot, hot));
+    env.order(k, full.size());
+    wait_out(k, 3000, what);
+    if (env.scoreboard.failed)
+      return;
+    vertex = full[0].vertex[0];
+    $display("%s: index %h in slot %0d with %0d references", what, hot, vertex.slot, vertex.output_refs);
+    if (vertex.output_refs != MAX_REFS)
+      fail($sformatf("%s: %0d references instead of %0d", what, vertex.output_refs, MAX_REFS));
+
+    for (int c = 0; c < 3; c++) begin
+      case (c)
+        0: probe = env.add_triangle(k, hot, first, second);
+        1: probe = env.add_triangle(k, first, hot, second);
+        default: probe = env.add_triangle(k, first, second, hot);
+      endcase
+      env.order(k, 1);
+      cycles(64);
+      if (env.scoreboard.failed)
+        return;
+
+      // one retire of three references lets the probe go, and a corner pair brings the count back to 255
+      taken.delete();
+      taken.push_back(full.pop_front());
+      retire_now(taken, what);
+      wait_out(k, 500, $sformatf("%s, corner %0d after a retire", what, c));
+      if (c < 2) begin
+        top = env.add_triangle(k, hot, hot, first);
+        env.order(k, 1);
+        wait_out(k, 500, $sformatf("%s, back to 255 after corner %0d", what, c));
+        full.push_back(top);
+      end
+      full.push_back(probe);
+      if (env.scoreboard.failed)
+        return;
+    end
+    retire_now(full, what);
+  endtask
+
+  // Slot reference counts on engine 0, which the slot table keeps as a low
+  // pair of bits and a high part that steps on their carry and borrow.
+  task automatic test_slots();
+    bit [31:0] index;
+    vc_triangle alone;
+    vc_triangle list[$];
+    int slot;
+
+    env.engine[0].shade_min = 4;
+    env.engine[0].shade_max = 16;
+    env.rasterizer.hold = 1;
+
+    // saturation in groups 1, 11 and 14 of sixteen slots, with the slots below held
+    fill_below(0, 16);
+    saturate(0, "count at 255 above 16 held slots");
+
+    // a vertex that is retired while the cache still holds it keeps its slot
+    fill_below(0, 135);
+    index = env.fresh_index(0);
+    alone = env.add_triangle(0, index, index, index);
+    env.order(0, 1);
+    wait_out(0, 500, "vertex retired while cached");
+    list = {alone};
+    retire_now(list, "vertex retired while cached");
+    slot = alone.vertex[0].slot;
+    for (int i = 0; i < 8; i++)
+      env.make_triangle(0, PATTERN_FRESH);
+    void'(env.add_triangle(0, index, index, index));
+    env.order(0, 9);
+    wait_out(0, 1000, "misses after a vertex retired while cached");
+    $display("slot %0d kept its vertex through a retire and 24 misses while cached", slot);
+
+    fill_below(0, 181);
+    saturate(0, "count at 255 above 181 held slots");
+    fill_below(0, 230);
+    saturate(0, "count at 255 above 230 held slots");
+    $display("up to %0d slots of engine 0 in use", env.scoreboard.max_slots_in_use);
+    env.rasterizer.hold = 0;
+    wait_idle(6000, "retires after saturation");
+
+    // every slot holds a vertex whose count steps 0, 3, 6, 3, 0, then every slot must be free again
+    env.rasterizer.hold = 1;
+    for (int i = 0; i < SLOTS; i++) begin
+      index = env.fresh_index(0);
+      void'(env.add_triangle(0, index, index, index));
+      void'(env.add_triangle(0, index, index, index));
+    end
+    env.order(0, MAX_RUN);
+    env.order(0, MAX_RUN);
+    wait_out(0, 6000, "counts of six on every slot");
+    $display("%0d slots of engine 0 in use at a count of six", env.scoreboard.slots_in_use[0]);
+    if (env.scoreboard.slots_in_use[0] != SLOTS)
+      fail($sformatf("%0d slots in use at a count of six, expected %0d", env.scoreboard.slots_in_use[0], SLOTS));
+    env.rasterizer.hold = 0;
+    wait_idle(6000, "retires of counts of six");
+    exhaust(0, "every slot of engine 0 in use after counts of six");
+  endtask
+
   initial begin
     bit [63:0] start_seed;
     void'($value$plusargs("test=%s", test));
@@ -1003,6 +1216,7 @@ module vcache_tb;
       "resets": test_resets();
       "power": test_power();
       "reuse": test_reuse();
+      "slots": test_slots();
       default: fail($sformatf("no test named %s", test));
     endcase
     finish_run();
