@@ -659,19 +659,19 @@ The testbench uses the project's own models behind the wrappers instead.
    * - ``+test=stalls +seed=1``, ``+seed=2``
      - random stalls on all valid and ready signals, including ``tri_ready`` and ``attr_rsp_ready``
    * - ``+test=order``
-     - triangles before their tokens with a full token queue, all-hit triangles behind misses, strips and meshes for the CAM bypass and masking, ``tri_ready`` low at the window edge, runs of more than 64 triangles on one engine with their rate printed, and eight runs of one triangle, which must enter the index port as fast as one run of eight
+     - triangles before their tokens with a full token queue, all-hit triangles behind misses, strips and meshes for the CAM bypass and masking, ``tri_ready`` low at the window edge, runs of more than 64 triangles on one engine with their rate printed, eight runs of one triangle, which must enter the index port as fast as one run of eight, and twelve all-hit triangles, which must enter as fast with 1,030 triangles granted on engine 1 as with their own run alone
    * - ``+test=errors``
-     - each cause of ``tok_error`` and its clearing
+     - each cause of ``tok_error`` and its clearing. With ``attr_rsp_ready`` low the response buffer must take a tenth request after a pause with nine held, and then no more. Ten requests for a drained engine, one in each response buffer entry, must return zeros over the real beats that the entries held.
    * - ``+test=config``
      - configuration packets in mid-traffic, and engines 0 and 1 disabled in the middle of a run and enabled again
    * - ``+test=resets``
      - the chip reset at its minimum length in mid-traffic, from a random start state and with an access in the first cycle that the ports accept, and the resets of slices 2 and 3 through their sequences
    * - ``+test=power``
-     - slices 2 and 3 powered down and up under traffic, with late retires and attribute requests, a full token queue, tokens right after the enable packet, and the slice outputs forced unknown from ``tok_drained`` until the enable
+     - slices 2 and 3 powered down and up under traffic, with late retires and attribute requests, a full token queue, tokens right after the enable packet, and the slice outputs forced unknown from ``tok_drained`` until the enable. Drains of engines 1 and 3 that end on a retire, taken at an even and at an odd cycle from the last power-up, must raise ``tok_drained`` a fixed number of cycles after it, two more for engine 3 than for engine 1.
    * - ``+test=reuse``
      - slot reuse and the first reuse of each slot, and a mesh as wide as ``CAM_ENTRIES``
    * - ``+test=slots``
-     - reference counts on engine 0 with retires held. A count reaches 255 in slots 16, 181 and 230 (where the design hands out the lowest free slot), and a lookup that names the vertex in one corner alone must wait, in each corner in turn. A vertex retired while the cache holds it keeps its slot through later misses. Every slot then holds a count of six that falls to zero, after which all 256 slots must be usable at once.
+     - reference counts with retires held. On engine 0 a count reaches 255 in slots 16, 181 and 230 (where the design hands out the lowest free slot), and a lookup that names the vertex in one corner alone must wait, in each corner in turn. A vertex retired while the cache holds it keeps its slot through later misses. Every slot of every engine then holds a count of nine that falls to zero, after which all 256 slots of each engine must be usable at once.
 
 Sign-off runs the testbench on the RTL and on the netlists, with coverage and mutants.
 The checks that sign-off does not make are scripts of the project.

@@ -5,6 +5,7 @@ package vc_tb_pkg;
   localparam int SLOTS = 256;
   localparam int MAX_REFS = 255;
   localparam int ATTR_LATENCY = 8;
+  localparam int RESPONSE_ENTRIES = 10;
   localparam int TOKEN_QUEUE = 128;
   localparam int RUNS_IN_FLIGHT = 8;
   localparam int MAX_RUN = 256;

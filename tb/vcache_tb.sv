@@ -300,7 +300,52 @@ module vcache_tb;
 
     grant_spacing(0);
     grant_spacing(3);
+    grant_depth(1);
     forced_write(2);
+  endtask
+
+  // The index port takes a triangle a cycle however much grant is left, up
+  // to eight runs of 256. Twelve all-hit triangles enter once with only their
+  // own run granted and once with 1,030 triangles granted before the engine
+  // presents the first.
+  task automatic grant_depth(int k);
+    bit [31:0] corner[3];
+    longint span[2];
+    int first;
+
+    for (int c = 0; c < 3; c++)
+      corner[c] = env.fresh_index(k);
+    void'(env.add_triangle(k, corner[0], corner[1], corner[2]));
+    env.order(k, 1);
+    wait_idle(1000, "grant depth setup");
+    for (int trial = 0; trial < 2; trial++) begin
+      first = env.scoreboard.triangles[k].size();
+      env.engine[k].hold = 1;
+      for (int i = 0; i < 12; i++)
+        void'(env.add_triangle(k, corner[i % 3], corner[(i + 1) % 3], corner[(i + 2) % 3]));
+      if (trial == 0) begin
+        env.order(k, 12);
+      end else begin
+        for (int i = 12; i < 4 * MAX_RUN + 6; i++)
+          env.make_triangle(k, PATTERN_REUSE);
+        for (int i = 0; i < 4; i++)
+          env.order(k, MAX_RUN);
+        env.order(k, 6);
+      end
+      while (env.tokens.queue.size() != 0 && !env.scoreboard.failed)
+        cycles(1);
+      cycles(16);
+      env.engine[k].hold = 0;
+      wait_idle(6000, "grant depth");
+      if (env.scoreboard.failed)
+        return;
+      span[trial] = env.scoreboard.triangles[k][first + 11].accept_cycle - env.scoreboard.triangles[k][first].accept_cycle;
+    end
+    $display("engine %0d index port: twelve triangles in %0d cycles with 12 granted, in %0d with 1030 granted", k,
+             span[0] + 1, span[1] + 1);
+    if (span[1] != span[0])
+      fail($sformatf("engine %0d took twelve triangles in %0d cycles with 1030 granted, in %0d with 12 granted", k,
+                     span[1] + 1, span[0] + 1));
   endtask
 
   // Eight runs of one triangle, decoded one a cycle, must enter the index port
@@ -356,6 +401,42 @@ module vcache_tb;
     env.scoreboard.error_causes = 0;
   endtask
 
+  // Ten real beats of engine k fill the response buffer while attr_rsp_ready
+  // is low, the tenth request after a pause with nine held. Ten requests for
+  // the drained engine then pass through every entry, each holding a real
+  // beat, and must come back as zeros.
+  task automatic response_buffer(int k, int drained);
+    int waited = 0;
+
+    env.interpolator.hold = 1;
+    env.batch(k, 12, PATTERN_REUSE);
+    wait_out(k, 1000, "response buffer");
+    env.interpolator.rsp_stall = 100;
+    env.interpolator.hold = 0;
+    while (env.scoreboard.beats.size() < RESPONSE_ENTRIES - 2 && waited < 100 && !env.scoreboard.failed) begin
+      cycles(1);
+      waited++;
+    end
+    env.interpolator.hold = 1;
+    cycles(4);
+    if (env.scoreboard.beats.size() != RESPONSE_ENTRIES - 1 || attr_req_ready !== 1'b1)
+      fail($sformatf("with %0d beats held and attr_rsp_ready low attr_req_ready is %b, expected %0d held and room for one more",
+                     env.scoreboard.beats.size(), attr_req_ready, RESPONSE_ENTRIES - 1));
+    env.interpolator.hold = 0;
+    cycles(12);
+    $display("response buffer: %0d requests held with attr_rsp_ready low, attr_req_ready %b",
+             env.scoreboard.beats.size(), attr_req_ready);
+    if (env.scoreboard.beats.size() != RESPONSE_ENTRIES || attr_req_ready !== 1'b0 || !env.interpolator.req_valid)
+      fail($sformatf("%0d requests held with attr_rsp_ready low and attr_req_ready %b, expected %0d and 0",
+                     env.scoreboard.beats.size(), attr_req_ready, RESPONSE_ENTRIES));
+    env.interpolator.rsp_stall = 0;
+    wait_idle(1000, "beats from a full response buffer");
+
+    for (int i = 0; i < RESPONSE_ENTRIES; i++)
+      env.interpolator.zero_request(drained, 16 * i + 3, cycle + 1);
+    expect_error($sformatf("ten attribute requests for drained engine %0d", drained));
+  endtask
+
   task automatic test_errors();
     bit [63:0] token;
     longint clear_at;
@@ -400,6 +481,7 @@ module vcache_tb;
     env.setup.stall = 0;
     env.rasterizer.stray({2'd1, 24'h00_0000}, cycle + 1, "retire for engine 1, which has no triangle out");
     expect_error("retire for engine 1 with no triangle out");
+    response_buffer(1, 3);
 
     // an attribute request and a retire for an engine that is enabling
     write_enable(4'h7);
@@ -624,6 +706,7 @@ module vcache_tb;
     int previous;
     int count;
     longint start;
+    int latency[ENGINES][2];
 
     enable_engines(4'hf);
 
@@ -708,6 +791,48 @@ module vcache_tb;
       if (rate < 1.0)
         fail($sformatf("after the power-up the output gives %0.4f triangles a cycle, not one", rate));
     end
+
+    // drains that end on a retire at either cycle parity, engine 1 as the reference
+    for (int k = 1; k < ENGINES; k += 2)
+      for (int parity = 0; parity < 2; parity++)
+        drain_after_retire(k, parity, latency[k][parity]);
+    $display("tok_drained rose %0d and %0d cycles after the last retire for engine 1, %0d and %0d for engine 3",
+             latency[1][0], latency[1][1], latency[3][0], latency[3][1]);
+    if (latency[1][0] != latency[1][1] || latency[3][0] != latency[1][0] + 2 || latency[3][1] != latency[1][0] + 2)
+      fail($sformatf("tok_drained rose %0d and %0d cycles after the last retire for engine 3, expected %0d in both, two more than for engine 1",
+                     latency[3][0], latency[3][1], latency[1][0] + 2));
+  endtask
+
+  // A drain held open by the retires of four triangles alone, released so that
+  // the last retire is taken at the given parity of cycles from the engine's
+  // last power-up. Returns the cycles from that retire to the rise of tok_drained.
+  task automatic drain_after_retire(int k, int parity, output int latency);
+    bit [3:0] enable = env.scoreboard.enable_stream;
+    int waited = 0;
+
+    env.rasterizer.latency_min[k] = 4;
+    env.rasterizer.latency_max[k] = 4;
+    env.rasterizer.hold = 1;
+    env.batch(k, 4, PATTERN_REUSE);
+    wait_out(k, 1000, "drain after a retire");
+    while ((env.interpolator.busy() || env.scoreboard.requests_open[k] != 0) && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (env.interpolator.busy())
+      fail($sformatf("engine %0d beats still outstanding before its drain", k));
+    write_enable(enable & ~(4'(1) << k));
+    cycles(32);
+    if (!env.scoreboard.draining[k] || tok_drained[k] !== 1'b0)
+      fail($sformatf("engine %0d is not draining on its held retires", k));
+    while ((cycle - env.scoreboard.drained_fall[k]) % 2 != parity)
+      cycles(1);
+    env.rasterizer.hold = 0;
+    wait_drained(k, 1, 1000, "drain after a retire");
+    latency = int'(env.scoreboard.drained_rise[k] - env.rasterizer.last_accept);
+    env.rasterizer.latency_min[k] = 64;
+    env.rasterizer.latency_max[k] = 256;
+    enable_engines(enable);
   endtask
 
   // every slot of engine k in use: lookups wait for retires, then all resume
@@ -1134,8 +1259,8 @@ module vcache_tb;
     retire_now(full, what);
   endtask
 
-  // Slot reference counts on engine 0, which the slot table keeps as a low
-  // pair of bits and a high part that steps on their carry and borrow.
+  // Slot reference counts, which the slot table keeps as a low pair of bits
+  // and a high part that steps on their carry and borrow.
   task automatic test_slots();
     bit [31:0] index;
     vc_triangle alone;
@@ -1174,22 +1299,32 @@ module vcache_tb;
     env.rasterizer.hold = 0;
     wait_idle(6000, "retires after saturation");
 
-    // every slot holds a vertex whose count steps 0, 3, 6, 3, 0, then every slot must be free again
+    // Every slot of every engine holds a vertex whose count steps 0, 3, 6, 9,
+    // 6, 3, 0, then every slot must be free again. The runs of the engines
+    // alternate, so that the slices fill side by side.
+    enable_engines(4'hf);
     env.rasterizer.hold = 1;
-    for (int i = 0; i < SLOTS; i++) begin
-      index = env.fresh_index(0);
-      void'(env.add_triangle(0, index, index, index));
-      void'(env.add_triangle(0, index, index, index));
-    end
-    env.order(0, MAX_RUN);
-    env.order(0, MAX_RUN);
-    wait_out(0, 6000, "counts of six on every slot");
-    $display("%0d slots of engine 0 in use at a count of six", env.scoreboard.slots_in_use[0]);
-    if (env.scoreboard.slots_in_use[0] != SLOTS)
-      fail($sformatf("%0d slots in use at a count of six, expected %0d", env.scoreboard.slots_in_use[0], SLOTS));
+    for (int k = 0; k < ENGINES; k++)
+      for (int i = 0; i < SLOTS; i++) begin
+        index = env.fresh_index(k);
+        for (int j = 0; j < 3; j++)
+          void'(env.add_triangle(k, index, index, index));
+      end
+    for (int run = 0; run < 3 * SLOTS / 32; run++)
+      for (int k = 0; k < ENGINES; k++)
+        env.order(k, 32);
+    for (int k = 0; k < ENGINES; k++)
+      wait_out(k, 8000, "counts of nine on every slot");
+    $display("slots in use at a count of nine: %0d, %0d, %0d and %0d", env.scoreboard.slots_in_use[0],
+             env.scoreboard.slots_in_use[1], env.scoreboard.slots_in_use[2], env.scoreboard.slots_in_use[3]);
+    for (int k = 0; k < ENGINES; k++)
+      if (env.scoreboard.slots_in_use[k] != SLOTS)
+        fail($sformatf("%0d slots of engine %0d in use at a count of nine, expected %0d",
+                       env.scoreboard.slots_in_use[k], k, SLOTS));
     env.rasterizer.hold = 0;
-    wait_idle(6000, "retires of counts of six");
-    exhaust(0, "every slot of engine 0 in use after counts of six");
+    wait_idle(12000, "retires of counts of nine");
+    for (int k = 0; k < ENGINES; k++)
+      exhaust(k, $sformatf("every slot of engine %0d in use after counts of nine", k));
   endtask
 
   initial begin
