@@ -288,7 +288,8 @@ ci: $(CI_TARGETS)
 
 # sign-off: both levels rebuilt through GDS, the whole sign-off run at each, slice
 # first, then the project's own scripts; an OPEN verdict exits 0
-SIGNOFF_SCRIPTS := ci-supplies equivalence slice-scan-flush top-scan-flush four-state-netlist power-x-netlist flat-timing
+SIGNOFF_SCRIPTS := ci-supplies equivalence slice-scan-flush top-scan-flush four-state-netlist power-x-netlist flat-timing \
+  top-port-clocks
 
 .PHONY: signoff
 signoff: slice-final slice-gds slice-views top-final top-gds

@@ -63,4 +63,4 @@ t19,vcache,final and whole sign-off,726.34x363.17,-95.4,-89.27,14.0 SS / -65.3 F
 s35,vcache_slice,final and whole sign-off,272.16x168.48,8.5,0.0,19.7 SS / 3.7 FF,39,0,12765,0.620,86630,0.131,0904512,slice-signoff.rst
 t20,vcache,final,726.34x363.17,-126.5,-103.58,20.5 SS / 7.2 FF,-,0,-,-,-,-,0904512 before its ECO stage,top-closure.rst
 t21,vcache,final after ECO,726.34x363.17,-66.9,-50.94,11.5 SS / 4.3 FF,-,0,-,-,-,-,0904512,top-closure.rst
-t22,vcache,final after ECO,726.34x363.17,-48.8,-33.95,21.2 SS / 1.8 FF,22,0,16531,0.774,103309,0.105,a449782,top-closure.rst
+t22,vcache,final after ECO and whole sign-off (stopped in the audits),726.34x363.17,-48.8,-33.95,21.2 SS / 1.8 FF,22,0,16531,0.774,103309,0.105,a449782,top-signoff-t22.rst

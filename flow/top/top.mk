@@ -109,6 +109,20 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
 	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" \
 	  -rd gds="$(SLICE_GDS_LIBRARIES)" -rd empty="fake(ram|regfile)_.*")
 
+# Port registers' clock arrival against the mean of the top's registers, and the clock pin slew, at each
+# corner in mode func. This stands in for sign-off's clock check, whose run does not end within a
+# session at the top.
+.PHONY: top-port-clocks
+top-port-clocks: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef
+	@status=0; \
+	for corner in SS FF TT; do \
+	  log=$(TOP_DIR)/port_clocks/$$corner.log; mkdir -p $(TOP_DIR)/port_clocks; \
+	  $(TOP_ENV) FLOW_SDC=constraints/vcache/func.sdc PORT_CLOCKS_CORNER=$$corner \
+	    PORT_CLOCKS_OUT=$(TOP_DIR)/port_clocks/$$corner $(call layout,scripts/port_clocks.tcl) > $$log 2>&1 || status=1; \
+	  grep "^port clocks" $$log || { tail -n 5 $$log; echo "port clocks $$corner: no verdict, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
 # The stream must stop when a block's LEF is missing, rather than place a dummy macro of no size and
 # mirror the flipped slices about the wrong edge.
 .PHONY: top-stream-bad-case
