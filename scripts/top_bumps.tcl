@@ -1,4 +1,4 @@
-source [file dirname [info script]]/../flow/top/settings/pdn.tcl
+source [file dirname [info script]]/../flow/top/settings/bumps.tcl
 
 set out $::env(FLOW_OUT)
 read_db $out/pdn.odb
@@ -70,7 +70,7 @@ foreach bump $bumps {
     if {$strap_x1 < $x - $half || $strap_x0 > $x + $half} continue
     set strap_xc [expr {($strap_x0 + $strap_x1) / 2.0}]
     if {abs($strap_xc - $x) > $half} continue
-    for {set dy [expr {-$bump_point_step}]} {$dy <= $bump_point_step} {set dy [expr {$dy + $bump_point_step}]} {
+    for {set dy [expr {$bump_point_step / 2.0 - $half}]} {$dy < $half} {set dy [expr {$dy + $bump_point_step}]} {
       set point_y [expr {$y + $dy}]
       if {$point_y < $strap_y0 || $point_y > $strap_y1} continue
       lappend points($net) [format {["M9", %.3f, %.3f]} $strap_xc $point_y]

@@ -32,13 +32,18 @@ $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v FORCE
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	$(call run_stage,$(TOP_DIR),floorplan,$(TOP_ENV) $(call layout,$(TOP_SCRIPTS)/floorplan.tcl))
 
-# the grid, then the bump plan and the sign-off feed points read from it
+# the grid
 $(TOP_DIR)/pdn.stamp: $(TOP_DIR)/floorplan.odb FORCE
-	@$(STAMP) $@ $(TOP_DIR)/floorplan.stamp $(TOP_SCRIPTS)/pdn.tcl $(TOP_SCRIPTS)/settings/pdn.tcl \
-	  scripts/top_bumps.tcl
+	@$(STAMP) $@ $(TOP_DIR)/floorplan.stamp $(TOP_SCRIPTS)/pdn.tcl $(TOP_SCRIPTS)/settings/pdn.tcl
 
-$(TOP_DIR)/pdn.odb $(TOP_DIR)/bumps.tsv $(TOP_DIR)/power_sources.toml &: $(TOP_DIR)/pdn.stamp
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.stamp
 	$(call run_stage,$(TOP_DIR),pdn,$(TOP_ENV) $(call layout,$(TOP_SCRIPTS)/pdn.tcl))
+
+# the bump plan and the sign-off feed points read from the grid
+$(TOP_DIR)/bumps.stamp: $(TOP_DIR)/pdn.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/pdn.stamp scripts/top_bumps.tcl $(TOP_SCRIPTS)/settings/bumps.tcl
+
+$(TOP_DIR)/bumps.tsv $(TOP_DIR)/power_sources.toml &: $(TOP_DIR)/bumps.stamp
 	$(call run_stage,$(TOP_DIR),bumps,$(TOP_ENV) $(call layout,scripts/top_bumps.tcl))
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/pdn.odb $(TOP_SLICE_LIBS) FORCE
@@ -150,7 +155,7 @@ top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
-top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.png
+top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.png $(TOP_DIR)/power_sources.toml
 top-gds: $(TOP_DIR)/final.gds
 top: top-final top-gds
 

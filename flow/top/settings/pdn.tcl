@@ -26,11 +26,3 @@ set cut_pitch_m8_m9 0.114
 
 # instances on the switched rail
 set switched_slices {^u_slice[23]$}
-
-# bumps
-set bump_pitch      50.0
-set bump_columns    13
-set bump_rows       7
-set bump_pad        16.0
-set bump_point_step 6.0
-set fab_master      fakeregfile_64x64
