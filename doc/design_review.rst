@@ -274,8 +274,8 @@ The readings are in ``runs/top-closure.rst``; F1 is closed by C3 below.
    * - C10
      - The bump array of thirteen columns, centred on the die, leaves 63 um at the west and east edges without a bump, and its feed points were three a pad on one strap: VDD dropped 3.63% at the top (1.8% allowed) along the west edge and in the spine on run t22, with the slice's own 0.575% below that.
      - serious
-     - fifteen columns on the same pitch, to within 13 um of the edges, and feed points every 2 um along each strap under a pad
-     - the top's IR drop in sign-off
+     - fifteen columns on the same pitch, to within 13 um of the edges, and feed points every 2 um along each strap under a pad; then M5 and M6 straps in the top's own grid, since its cells reach M7 from their M2 rails only through via stacks at the M7 straps, which is the likely cause of what remains (not yet measured apart)
+     - the top's IR drop in sign-off: with the wider array VDD 3.19%, VSS 2.69% and VDD_SW 2.32% (run t22's layout, IR alone)
      - open
    * - C11
      - The boundaries' ``scan_open`` registers, which gate ``scan_out`` and sit by the scan pins on the die edge, are clocked up to 54.8 ps before the registers' mean at SS. In the functional modes ``scan_out`` carries the engine ports' budget, so they count as port registers, and ``scan_out[80]`` misses output setup by 26.3 ps behind a response register of the same boundary.

@@ -37,9 +37,12 @@ name what stands in.
    * - mutants, all and control
      - pass, 9 survivors
      - pass, 9 survivors (6 caught since by sharper tests)
-   * - IR drop, VDD and VDD_SW
+   * - IR drop, VDD, VSS and VDD_SW
      - not read
-     - 3.63% and 3.01% in the command's logs (1.8% allowed); VSS not read
+     - 3.63% and 3.01% on VDD and VDD_SW in the command's logs, VSS not read; with the wider bump array 3.19%, 2.69% and 2.32% (1.8% allowed)
+   * - routing and levels
+     - not ended
+     - pass (in a run of their own)
    * - constraint audits
      - func_sw_off not ended
      - not reached
@@ -63,6 +66,25 @@ the functional modes: at SS those of ``g_boundary[2]`` and ``[3]`` are 54.8 and 
 the first 39.8 ps, at FF none is beyond 35.7 ps. The early run of the same constraints on the placed
 top, which CI makes, passes sdc, constrained and exceptions, and flat timing finds no unconstrained
 endpoint in any mode.
+
+Checks run apart
+----------------
+
+On the same build, ``signoff run signoff/vcache.toml --only routing,levels -j 4`` passed both checks
+in 19 minutes: every net routed with no open or short, and the slice's whole run of s35 passed on the
+same GDS and RTL. After the bump array was widened to fifteen columns with feed points every 2 um
+along the straps under each pad (commit d394c88, which leaves the layout as it was), ``--only ir``
+read::
+
+   OPEN  ir           0 of 3 items passed, 1418 s
+           fail drop/VDD: 3.1909 % (at most 1.8), 22.3 mV at _074900_ (368.253, 164.43)
+           fail drop/VDD_SW: 2.3233 % (at most 1.8), 16.3 mV at u_slice3 (581.616, 92.329)
+           fail drop/VSS: 2.6883 % (at most 1.8), 18.8 mV at clkbuf_11_3__f_clk (358.128, 149.58)
+
+The worst points lie in the spine, 17 um from the nearest VDD bump. There the top's cells reach M7
+from their M2 rails only through via stacks at the M7 straps; the top's grid has no M5 or M6 straps
+over its own cells, as the slice's has. That is the likely cause of what remains, and it was not
+measured apart.
 
 Surviving mutants
 -----------------
