@@ -671,7 +671,7 @@ The testbench uses the project's own models behind the wrappers instead.
    * - ``+test=reuse``
      - slot reuse and the first reuse of each slot, and a mesh as wide as ``CAM_ENTRIES``
    * - ``+test=slots``
-     - reference counts with retires held. On engine 0 a count reaches 255 in slots 16, 181 and 230 (where the design hands out the lowest free slot), and a lookup that names the vertex in one corner alone must wait, in each corner in turn. A vertex retired while the cache holds it keeps its slot through later misses. Every slot of every engine then holds a count of nine that falls to zero, after which all 256 slots of each engine must be usable at once.
+     - reference counts with retires held. On engine 0 a count reaches 255 in slots 16, 181 and 230 (where the design hands out the lowest free slot), and a lookup that names the vertex in one corner alone must wait, in each corner in turn. A vertex retired while the cache holds it keeps its slot through later misses. Every slot of engine 0 then holds a count of six, in runs of 256, and every slot of every engine a count of nine, each falling to zero, after which all 256 slots of each engine must be usable at once.
 
 Sign-off runs the testbench on the RTL and on the netlists, with coverage and mutants.
 The checks that sign-off does not make are scripts of the project.

@@ -1299,6 +1299,23 @@ module vcache_tb;
     env.rasterizer.hold = 0;
     wait_idle(6000, "retires after saturation");
 
+    // every slot of engine 0 at a count of six, in runs of 256, then free again
+    env.rasterizer.hold = 1;
+    for (int i = 0; i < SLOTS; i++) begin
+      index = env.fresh_index(0);
+      void'(env.add_triangle(0, index, index, index));
+      void'(env.add_triangle(0, index, index, index));
+    end
+    env.order(0, MAX_RUN);
+    env.order(0, MAX_RUN);
+    wait_out(0, 6000, "counts of six on every slot");
+    $display("%0d slots of engine 0 in use at a count of six", env.scoreboard.slots_in_use[0]);
+    if (env.scoreboard.slots_in_use[0] != SLOTS)
+      fail($sformatf("%0d slots in use at a count of six, expected %0d", env.scoreboard.slots_in_use[0], SLOTS));
+    env.rasterizer.hold = 0;
+    wait_idle(6000, "retires of counts of six");
+    exhaust(0, "every slot of engine 0 in use after counts of six");
+
     // Every slot of every engine holds a vertex whose count steps 0, 3, 6, 9,
     // 6, 3, 0, then every slot must be free again. The runs of the engines
     // alternate, so that the slices fill side by side.
