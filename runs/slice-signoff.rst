@@ -71,8 +71,7 @@ by 2.6 ps and IR drop by 0.025 points. The IR drop rose from 0.345% on run s34 w
 much the same power (75.57 against 75.52 mW). The worst point of run s35 is VSS at the clock leaf buffer
 ``clkbuf_leaf_63_clk``, at (104.0, 83.2) um, the north end of the 9.2 um channel between two attribute
 SRAMs, whose positions moved by up to 1.728 um against the straps; VDD's worst is 0.38%, at the
-neighbouring leaf buffer. Why that spot rose was not traced further. The seven surviving mutants, five of them in the slot table's reference
-counts, still need sharper tests.
+neighbouring leaf buffer. Why that spot rose was not traced further. The seven survivors of this run are caught by the sharper bench runs of commits 4b558bf and bdb4661: with them the checks bench, coverage and mutants alone give 30 of 30 and 20 of 20.
 
 The command's own lines (survivor notes of the mutants check left out; they are those of run s34)::
 
