@@ -304,6 +304,20 @@ module vcache_tb;
     forced_write(2);
   endtask
 
+  // three vertices of engine k, shaded and cached, for all-hit triangles
+  task automatic cached_corners(int k, ref bit [31:0] corner[3], input string what);
+    for (int c = 0; c < 3; c++)
+      corner[c] = env.fresh_index(k);
+    void'(env.add_triangle(k, corner[0], corner[1], corner[2]));
+    env.order(k, 1);
+    wait_idle(1000, what);
+  endtask
+
+  // cycles from the first to the last of count triangles entering the index port
+  function automatic longint accept_span(int k, int first, int count);
+    return env.scoreboard.triangles[k][first + count - 1].accept_cycle - env.scoreboard.triangles[k][first].accept_cycle;
+  endfunction
+
   // The index port takes a triangle a cycle however much grant is left, up
   // to eight runs of 256. Twelve all-hit triangles enter once with only their
   // own run granted and once with 1,030 triangles granted before the engine
@@ -313,11 +327,7 @@ module vcache_tb;
     longint span[2];
     int first;
 
-    for (int c = 0; c < 3; c++)
-      corner[c] = env.fresh_index(k);
-    void'(env.add_triangle(k, corner[0], corner[1], corner[2]));
-    env.order(k, 1);
-    wait_idle(1000, "grant depth setup");
+    cached_corners(k, corner, "grant depth setup");
     for (int trial = 0; trial < 2; trial++) begin
       first = env.scoreboard.triangles[k].size();
       env.engine[k].hold = 1;
@@ -339,7 +349,7 @@ module vcache_tb;
       wait_idle(6000, "grant depth");
       if (env.scoreboard.failed)
         return;
-      span[trial] = env.scoreboard.triangles[k][first + 11].accept_cycle - env.scoreboard.triangles[k][first].accept_cycle;
+      span[trial] = accept_span(k, first, 12);
     end
     $display("engine %0d index port: twelve triangles in %0d cycles with 12 granted, in %0d with 1030 granted", k,
              span[0] + 1, span[1] + 1);
@@ -356,11 +366,7 @@ module vcache_tb;
     longint span[2];
     int first;
 
-    for (int c = 0; c < 3; c++)
-      corner[c] = env.fresh_index(k);
-    void'(env.add_triangle(k, corner[0], corner[1], corner[2]));
-    env.order(k, 1);
-    wait_idle(1000, "grant spacing setup");
+    cached_corners(k, corner, "grant spacing setup");
     for (int trial = 0; trial < 2; trial++) begin
       first = env.scoreboard.triangles[k].size();
       for (int i = 0; i < 8; i++)
@@ -374,7 +380,7 @@ module vcache_tb;
       wait_idle(1000, "grant spacing");
       if (env.scoreboard.failed)
         return;
-      span[trial] = env.scoreboard.triangles[k][first + 7].accept_cycle - env.scoreboard.triangles[k][first].accept_cycle;
+      span[trial] = accept_span(k, first, 8);
     end
     $display("engine %0d index port: eight triangles in %0d cycles from one run, in %0d from eight runs of one", k,
              span[0] + 1, span[1] + 1);
