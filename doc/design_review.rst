@@ -268,9 +268,9 @@ The readings are in ``runs/top-closure.rst``; F1 is closed by C3 below.
    * - C9
      - ``attr_rsp_ready`` enters at one pin on the north edge and reaches all 1,024 response registers, which lie along that edge next to their ``attr_rsp_data`` pins. Its 464 ps input budget leaves 250 ps, and the buffer tree to the farthest register takes about 190 ps of it before uncertainty, setup and the derates on some 500 ps of clock: -49.4 ps at SS on run t22. The same registers drive ``attr_rsp_data`` with 9.7 ps to spare, so useful skew on them can't pay for it.
      - serious
-     - a register stage on the ready with a skid entry (an RTL change), or port budgets that give the ready more of the cycle
+     - a two-entry output FIFO in place of the output register, written from registered occupancy, so that the ready moves only the FIFO's valid flags, its head pointer, the 64 group copies of that pointer and ``attr_rsp_valid`` (68 flops), and each group of 32 bits selects its beat after the registers (R18)
      - the top's slack in sign-off
-     - open
+     - fixed in the RTL, to be confirmed in sign-off
    * - C10
      - The bump array of thirteen columns, centred on the die, leaves 63 um at the west and east edges without a bump, and its feed points were three a pad on one strap: VDD dropped 3.63% at the top (1.8% allowed) along the west edge and in the spine on run t22, with the slice's own 0.575% below that.
      - serious
@@ -280,6 +280,35 @@ The readings are in ``runs/top-closure.rst``; F1 is closed by C3 below.
    * - C11
      - The boundaries' ``scan_open`` registers, which gate ``scan_out`` and sit by the scan pins on the die edge, are clocked up to 54.8 ps before the registers' mean at SS. In the functional modes ``scan_out`` carries the engine ports' budget, so they count as port registers, and ``scan_out[80]`` misses output setup by 26.3 ps behind a response register of the same boundary.
      - minor
-     - their clock balanced to the mean, or the functional budget of ``scan_out`` revisited, since nothing outside samples it there
+     - every scan output is the chain's last flop ANDed with ``scan_en``, and the ``scan_open`` registers are gone, so ``scan_out`` is low in the functional modes and no timing path reaches it there. The top's own chains take the same gate when they are stitched in the layout.
      - ``make top-port-clocks`` and the top's slack in sign-off
-     - open
+     - fixed in the RTL, to be confirmed in sign-off. The gate on the top's own chains is not yet in the stitch.
+
+
+Changes after the first whole sign-off
+--------------------------------------
+
+The attribute output stage and the drain rules of attribute requests were changed after run t22, and the change was reviewed in the same way as the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - R18
+     - An output FIFO whose single read pointer selects the beat moves the fanout of 1,024 loads from the ready path to the output path: 216.5 ps of output budget (714 - 464 - 21 - 12.5 of derate) against about 264 ps of wire, tree and select, which the ready path took on run t22. A clock-gate enable on the ready instead gets its clock 80 to 100 ps before the flops, and leaves the ready about 120 ps.
+     - serious
+     - A two-entry FIFO in place of the output register, each entry written from registered occupancy. One copy of the read pointer for each group of 32 bits, placed with it and held in both polarities. Both paths budgeted in the specification (Attribute return).
+     - the top's setup and output setup in sign-off, and a bench step with ``attr_rsp_ready`` toggling every cycle and at random
+     - In the RTL, with budgets of 195 ps on the ready path and 180 ps on the output path of 216, before the clock's derates. The eleven bench runs pass. The toggling bench step and sign-off are not yet run.
+   * - R19
+     - The plan still answered requests to a disabled engine with zero beats: a triangle of engine 2 sent before the disable packet got zero attributes from the slice, which was still powered. A stray request while slice 2 is in reset would be answered and also cleared by the slice reset, and every later beat would pair with the wrong request.
+     - serious
+     - Requests are served until the engine has drained, and only a request for a drained and clamped engine gets a zero beat and sets ``tok_error``. A slice reset never touches the response buffer or the output FIFO.
+     - bench run test=power with requests after the disable packet, and a stray request during the slice reset followed by requests to other engines
+     - The RTL already served requests until the drain and kept the slice reset off the response buffer. It now also sets ``tok_error`` for a zero beat in the two cycles before ``tok_drained`` rises, and the slice reset no longer clears the spine's read register, which never held a request then. Bench step not yet run.

@@ -117,7 +117,7 @@ Ports of ``vcache``
    * - ``scan_in``, ``scan_out``
      - in, out
      - 88
-     - scan chains: bits 16K+15 to 16K in slice K, bits 87 to 64 in the top
+     - scan chains: bits 16K+15 to 16K in slice K, bits 87 to 64 in the top. Every bit of ``scan_out`` is low whenever ``scan_en`` is low.
 
 Positions and attributes are four FP32 values, X or the first component in the low 32 bits.
 The cache never reads or changes them.
@@ -291,11 +291,29 @@ Attribute requests
 ------------------
 
 ``attr_req_vertex`` names a vertex of a triangle that has left on ``tri_*`` and has not been retired.
-The cache holds ten requests from acceptance until their beats are accepted, and ``attr_req_ready`` is high while it has room for one more.
-Beats leave in request order.
+Beats leave in request order, one for each accepted request, and a new beat can be accepted in every cycle.
+A request is outstanding from the edge that accepts it until the edge that accepts its beat.
 A request accepted at a clock edge has its beat accepted eight edges later at the earliest, when ``attr_rsp_ready`` is high and earlier beats have gone.
+With ``attr_rsp_ready`` high, that bound is met by every beat that no vertex write delayed, either directly or through an earlier beat.
 A vertex write that a waiting triangle needs can take the slice's attribute macros from a request, and the beat is then one cycle later for each such write.
 A request for a slot that holds no vertex returns unknown data.
+``attr_rsp_data`` is undefined while ``attr_rsp_valid`` is low.
+
+The cache holds at most ten outstanding requests, eight in a response buffer and two in an output FIFO.
+A request takes a response buffer entry from its acceptance until its beat moves into the output FIFO.
+That happens seven edges after the acceptance at the earliest, in request order, and only into a FIFO entry that was empty in the cycle before.
+``attr_req_ready`` is registered and is high in a cycle exactly when fewer than eight requests hold a response buffer entry after the previous edge, a request accepted at that edge included.
+At the port this gives the following:
+
+* The port never holds more than ten outstanding requests.
+* ``attr_req_ready`` is high in every cycle that follows an edge after which fewer than eight requests are outstanding, and low in every cycle that follows an edge after which ten are.
+* With ``attr_rsp_ready`` held low from reset and a request offered in every cycle, the port accepts exactly ten requests, in ten consecutive cycles, and no more until a beat is accepted.
+* With ``attr_rsp_ready`` high, one request offered in every cycle and no vertex write in the way, ``attr_req_ready`` never falls and every beat is accepted eight edges after its request.
+* With eight or nine requests outstanding, ``attr_req_ready`` depends on how many of their beats have reached the output FIFO, and it may fall for a cycle after a beat was delayed by a vertex write.
+
+An attribute request for an engine that is enabled or draining is read from the engine's slice.
+One for an engine that is drained or enabling, or for engine 2 or 3 from the end of its draining, is answered in order with a beat of zeros and sets ``tok_error``.
+A chip reset empties the response buffer and the output FIFO, and a slice reset does not touch them.
 
 Where requests meet
 -------------------
@@ -339,7 +357,9 @@ After a chip reset the cache holds no index and every slot is free, so the first
 The ports accept transfers from at most 16 cycles after ``rst_n`` rises.
 
 The reset of slice 2 or 3 is never asserted alone from outside.
-It is part of the drain and power-up sequences above, and it also clears the top's state for that engine: the boundary registers, the merge's runs and the attribute requests for it.
+It is part of the drain and power-up sequences above, and it also clears the top's state for that engine: the boundary registers and the merge's runs.
+It never touches the response buffer or the output FIFO of the attribute port, and no attribute request for the engine is outstanding while it is asserted, because the drain waits until every beat of the engine has been accepted.
+A request that arrives later is answered with a zero beat by the top (see Attribute requests).
 Only control state and output registers are reset: after a slice reset the slice's cache holds no index and every slot is free, while the contents of its macros and of its tag and slot fields are undefined.
 The slice needs its reset for at least 16 cycles, and the cache holds it for 32.
 
@@ -419,5 +439,5 @@ Its other ports connect to the top's boundary, and every output is driven from a
      - 1, 16, 16
      - scan
 
-The top sends a slice at most ten attribute reads that have not returned, so the slice's read queue never overflows.
+The top sends a slice at most eight attribute reads that have not returned, and the slice's read queue holds ten, so it never overflows.
 An attribute read normally returns three cycles after the cycle in which ``attr_req_valid`` is high.

@@ -146,7 +146,7 @@ Top
    * - ``vc_merge``
      - numbers the triangles of each slice from its engine's runs. A triangle whose number is the output pointer P goes straight to ``tri_*``, and one numbered P+1 to P+63 is written to the fetch-ahead buffer (seven ``fakeregfile_64x64`` through ``vc_rf_64x64``, 448 bits an entry, of which 410 hold the positions, the engine and the three slots). Beyond P+63 the slice waits. One triangle a cycle leaves from the bypass or the buffer. The merge picks the triangle at P two cycles ahead of the output register, so a triangle written in the cycle before it becomes P is read from the buffer a cycle after its write, with no bubble and no forwarding path.
    * - ``vc_attr_return``
-     - gives each accepted ``attr_req_*`` one of ten response buffer entries in flops at the north centre, sends the read to the slice named in the handle with the entry as its tag, writes the returning beat into its entry through a 4:1 select, and sends beats in request order
+     - gives each accepted ``attr_req_*`` one of eight response buffer entries in flops at the north centre, sends the read to the slice named in the handle with the entry as its tag, writes the returning beat into its entry through a 4:1 select, and moves the beats in request order into a two-entry output FIFO, which drives ``attr_rsp_*``
    * - ``vc_boundary``
      - registers the slice outputs at the slice edge, with the AND clamp of slices 2 and 3 between the pin and the register
    * - ``vc_config``
@@ -154,7 +154,126 @@ Top
    * - ``vc_reset_sync``
      - synchronizes ``rst_n``
 
-A slice reset also clears the top's state for that slice: its boundary registers, its runs in the merge and its outstanding attribute requests.
+A slice reset also clears the top's state for that slice: its boundary registers and its runs in the merge.
+It never touches the response buffer or the output FIFO.
+Requests to an engine are served from its slice until the engine has drained, and drained means that no request for it is outstanding, so no beat of the slice is in flight when its reset is asserted.
+A request that reaches the top after that is answered with a zero beat from the top itself (see Attribute return).
+
+Attribute return
+~~~~~~~~~~~~~~~~
+
+``vc_attr_return`` holds each request from its acceptance until its beat is accepted on ``attr_rsp_*``, first in a response buffer of eight entries and then in an output FIFO of two.
+The response buffer lies at the north end of the spine, and the output FIFO, its selects and its pointer copies lie under the north edge, by the ``attr_*`` pins.
+
+An accepted request is registered at the port and takes the next response buffer entry in the following cycle, in order.
+The entry number goes to the slice with the read as its tag, and the returning beat is written into that entry through the 4:1 select from the four boundary registers.
+A request for an engine that is not served takes an entry in the same way, and a five-stage pipeline of the top marks the entry written with a beat of zeros as late as a slice read would have, so zero beats and real beats keep one order.
+Each entry has a clock gate enabled by its write, and holds the beat inverted, because the kit's scan flops have only QN.
+
+Beats leave the response buffer in request order.
+The oldest entry's beat moves into the output FIFO at edge 7 of Attribute latency, and the move frees the entry.
+A beat moves only into the FIFO entry at the fill pointer, and only if that entry was empty at the start of the cycle.
+The move, the FIFO entries' clock gates and their data therefore come from registers alone: the response buffer's ready flags, its one-hot load pointer, and the FIFO's valid flags and fill pointer.
+The load pointer is kept twice, one copy for the selects of the 1,024 data bits and one for the control, so that the control does not wait for the slow edges of that fanout.
+
+``attr_rsp_data`` is the FIFO entry at the head, selected after the registers.
+The 1,024 bits form 32 groups of 32, and each group has its own copy of the head pointer, held in both polarities (two flops) and placed with the group.
+Each bit passes one 2:1 select between the two entries, driven by its group's copy, and then the port buffer.
+``attr_rsp_valid`` is a flop.
+``attr_rsp_ready`` moves only the flops below, and reaches no load enable, clock-gate enable or data select of the data flops.
+
+.. list-table:: Flops reached by ``attr_rsp_ready``
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - flops
+     - count
+     - when a beat is accepted
+   * - FIFO valid flags
+     - 2
+     - the head entry's flag clears
+   * - head pointer
+     - 1
+     - toggles
+   * - group copies of the head pointer, two polarities each
+     - 64
+     - toggle
+   * - ``attr_rsp_valid``
+     - 1
+     - follows the FIFO's occupancy after the edge
+   * - total
+     - 68
+     -
+
+Each of these takes the ready as the select of its last gate, between two next states that are built from registers with the reset already in them.
+The flags that tell ``vc_config`` which engines have a request outstanding take the FIFO's valid flags, and so see an accepted beat one cycle late.
+This delays no drain, because the rasterizer retires a triangle only after its last beat has been accepted.
+
+Credits
+^^^^^^^
+
+``attr_req_ready`` counts response buffer entries.
+An entry counts as taken from the cycle after its request is accepted until its beat moves to the FIFO, and ``attr_req_ready`` is high in a cycle when, after the previous edge, fewer than eight entries are taken, counting a request accepted at that edge.
+Its next state comes from the count register, the registered request and the move, all registers, and the late ``attr_req_valid`` passes only its last gates.
+A request is accepted only while an entry is free, and a beat moves only into an empty FIFO entry, so every accepted request has a place until its beat is accepted.
+
+At most ten requests are outstanding, eight in the response buffer and two in the FIFO.
+With ``attr_rsp_ready`` held low from reset and a request offered in every cycle, the port accepts exactly ten requests, in ten consecutive cycles: the first two beats move into the FIFO seven edges after their requests and free their entries in time for the ninth and tenth.
+At one request a cycle with ``attr_rsp_ready`` high, a request holds its entry for seven cycles, seven of the eight entries are taken, and ``attr_req_ready`` stays high.
+A beat delayed by a vertex write holds its entry a cycle longer, and ``attr_req_ready`` can then fall for a cycle with fewer than ten requests outstanding.
+
+Path budgets
+^^^^^^^^^^^^
+
+The attribute port's input and output delay of 464 ps leaves 250 ps of the 714 ps cycle inside the cache.
+The setup uncertainty takes 21 ps and the late derate of 5% on a path of about 250 ps another 12.5 ps, which leaves 216 ps for the cells and wires of each path, with the setup of a capturing flop.
+The figures below are read from the kit's SS Liberty tables (SLVT, 0.63 V, 100 C) at the stated loads, with the platform's signal wire of 32 ohm and 0.173 fF a micron, and rounded up to 5 ps.
+The farthest group lies 76 um from the ``attr_rsp_ready`` pin, as far as the farthest response register of run t22.
+
+.. list-table:: ``attr_rsp_ready`` to the 68 flops
+   :header-rows: 1
+   :widths: 75 25
+
+   * - stage
+     - ps
+   * - the port's driver (``BUFx2`` RVT, as constrained) into the port buffer, 2.5 fF
+     - 40
+   * - port buffer (``BUFx12f``) driving the trunk along the north edge, 2 x 76 um of wire and ten leaf buffers, 32 fF
+     - 35
+   * - trunk wire to the farthest leaf, 76 um (2.46 kohm, 13.2 fF)
+     - 20
+   * - leaf buffer or inverter (``BUFx4``, ``INVx3``) to about seven flops within 10 um, 6 fF, input slew 60 ps
+     - 45
+   * - next-state select with the ready on its select input (``AO22x1``), 1.5 fF
+     - 35
+   * - setup (``SDFHx1``)
+     - 20
+   * - total, against 216
+     - 195
+
+.. list-table:: Head pointer copy to ``attr_rsp_data``
+   :header-rows: 1
+   :widths: 75 25
+
+   * - stage
+     - ps
+   * - copy's clock to QN (``SDFHx3``) into 32 select inputs and 15 um of wire, 20 fF
+     - 100
+   * - 2:1 select (``AO22x2``) into the port buffer, input slew 90 ps
+     - 45
+   * - port buffer (``BUFx4``) onto the 5 fF pin load
+     - 35
+   * - total, against 216
+     - 180
+
+The data side of the select is shorter: an entry flop's clock to QN into one select input (60 ps), the select (35 ps) and the port buffer (35 ps) take 130 ps.
+That leaves 21 ps on the ready path and 36 ps on the output path.
+Two polarities of each copy save the inverter that one flop would need before half of its selects, some 30 ps on the output path, at the cost of 32 flops on the ready's fanout.
+
+Both budgets count from the mean clock arrival and leave the clock out.
+The 5% early and late derates on the clock latency that a port flop does not share with the reference register of the budgets come on top, 10 ps for each 100 ps unshared.
+At run t22's mean latency of 510 ps, an unshared tree would cost about 50 ps, more than either margin, so the flops of both paths must share the tree with the reference register down to its last levels.
+The pointer copies end one path and start the other, so useful skew on them can move margin between the two paths but not add to it.
 
 Throughput
 ----------
@@ -171,7 +290,7 @@ The merge sends one triangle a cycle from the bypass or the fetch-ahead buffer. 
 A slice's triangle queue of 64 covers the shading latency.
 At its quarter share a slice needs about 16 queued triangles to cover 64 cycles of shading, and about 32 at its peak of one triangle every two cycles.
 The top accepts one attribute request a cycle.
-Its ten response buffer entries cover the eight cycles from request to beat at that rate and the turn of the registered ``attr_req_ready``.
+A request holds its response buffer entry for seven cycles at that rate, so the eight entries cover it with the turn of the registered ``attr_req_ready`` (see Credits).
 
 The sustained workload of the testbench measures these rates (see Verification).
 The rates fall under the conditions below.
@@ -187,7 +306,7 @@ The rates fall under the conditions below.
    * - m misses per triangle, m above one
      - a slice sustains one triangle every 1 + m cycles. The peak run, with every vertex missing, allows at most a quarter per slice and so at most one a cycle for the cluster with perfectly balanced engines.
    * - ``tri_ready`` or ``attr_rsp_ready`` low
-     - the output stops while it is low, and the response buffer holds the beats in flight
+     - the output stops while it is low, and the response buffer and the output FIFO hold the beats in flight
    * - the head of the triangle queue waiting four cycles on an unwritten vertex
      - the oldest pending write takes the attribute group, and the next beat from that slice is one cycle later
    * - no free slot, or a count at 255
@@ -234,13 +353,14 @@ The count is one register stage per edge.
      - response buffer entry, written through the 4:1 select by tag
      - ``vc_attr_return``
    * - 7
-     - output register on ``attr_rsp_data``
+     - output FIFO entry, which drives ``attr_rsp_data`` through its group's 2:1 select
      - ``vc_attr_return``
    * - 8
      - beat accepted
      -
 
-The port register and the output register are needed because the attribute port's budget leaves 250 ps inside the cache on each side.
+The port register and the output FIFO are needed because the attribute port's budget leaves 250 ps inside the cache on each side.
+A beat that finds the FIFO full waits in its response buffer entry and is later by the cycles it waits, which happens only while ``attr_rsp_ready`` is low or behind an earlier beat.
 The spine register carries the request to the south slices, more than 200 um from the north centre.
 The macro's access time in the kit's view is 218 ps, and the margin of the macro stage is an estimate because that view is typical only.
 
@@ -261,15 +381,18 @@ The minimum lengths and what each reset clears are given in :doc:`interface` (Re
 
 Scan is full scan with the kit's scan flops, stitched by location, and no chain leaves its power domain.
 The slice has 16 chains of about 940 flops.
-The top has 24 chains of at most 1,000 flops (about 19,000 flops, half of them in the response buffer).
+The top has 24 chains of at most 1,000 flops (about 20,700 flops at synthesis, 10,240 of them in the response buffer and the output FIFO).
 On ``scan_in`` and ``scan_out`` bits 16K+15 to 16K belong to slice K and bits 87 to 64 to the top.
 Shift runs at 100 MHz, and loading a chain of 1,000 flops takes 10 us.
-Clock gates (``ICGx1``, with SE tied to ``scan_en``) enable the wide registers: the vertex write register, the return registers, the boundary registers and the attribute output register.
+Clock gates (``ICGx1``, with SE tied to ``scan_en``) enable the wide registers: the vertex write register, the return registers, the boundary registers, and the entries of the response buffer and the output FIFO.
 A gate's enable comes from registers and not from an input port, because the clock tree clocks a gate 100 to 150 ps ahead of the registers behind it and the enable loses that time.
 The vertex write entries are therefore clocked whenever ``eng_vtx_ready`` is high, valid or not, and their pending flags follow the accepted vertices.
 The triangle queue lands each position read in a ring of three registers, and ``tri_*`` is the oldest entry through a select, so ``tri_ready`` moves only the count and the read pointer.
 The one exception is the index input's skid gate, whose enable includes ``eng_idx_valid`` and meets timing with 60 ps to spare.
-The scan outputs of slices 2 and 3 pass a clamp like their other outputs, but that clamp is released while ``scan_en`` is high, because the clamp bits are on a top chain and change while it shifts.
+Every scan output of the cache is the last flop of its chain ANDed with ``scan_en``, so ``scan_out`` is low whenever ``scan_en`` is low.
+For the slices' chains the gate is in ``vc_boundary``, and for the top's own chains (bits 87 to 64) it is added when the chains are stitched in the layout.
+The scan outputs of slices 2 and 3 pass no clamp, because the clamp bits are on a top chain and change while it shifts, and in the functional modes the gate holds them low whatever the slices drive.
+With ``scan_en`` held at 0 by case analysis, no functional timing path reaches ``scan_out``.
 
 Power intent
 ------------
@@ -609,31 +732,47 @@ Hold buffers and the clock tree come on top at placement (see Floorplan).
 
 .. list-table:: Top
    :header-rows: 1
-   :widths: 70 30
+   :widths: 46 18 18 18
 
    * - unit
-     - cells
-   * - boundary registers and clamps (5,750 flops, 2,900 clamps)
+     - first estimate
+     - first synthesis (64,638 flat)
+     - output FIFO (57,798 flat)
+   * - boundary registers and clamps, four boundaries
      - 9,000
-   * - attribute return with its response buffer (10 x 1,024 bits)
+     - 5,605 each
+     - 5,601 each
+   * - attribute return with its response buffer
      - 20,000
+     - 49,955 (10 x 1,024 bits and one output register)
+     - 40,791 (8 x 1,024 bits and two FIFO entries)
    * - merge and fetch-ahead control
      - 6,000
+     - 9,863
+     - 9,808
    * - token queue and decoder
      - 4,000
-   * - triangle output
-     - 600
-   * - configuration, reset and routing
+     - 597
+     - 597
+   * - retire, configuration and reset
      - 2,500
-   * - scan, clock gates and buffers
-     - 6,000
-   * - total at synthesis
-     - 48,000
+     - 689
+     - 770
+   * - triangle output, scan, clock gates and buffers
+     - 6,600
+     - in the units
+     - in the units
+   * - planned size of the top
+     - about 65,000
+     -
+     -
 
-The requirements estimate the top at 38,000 cells.
-The difference is the response buffer.
+The unit counts are from synthesis of each unit on its own, which keeps more logic than the flat synthesis of the whole top.
+The requirements estimate the top at 38,000 cells, and the plan's first estimate was 48,000.
+Neither counted the response buffer's 10,240 flops and the 4:1 select into them, so the planned size of the top is corrected to about 65,000 cells, and the cluster to about 350,000.
 ``attr_rsp_ready`` arrives 464 ps into the cycle and cannot stop the slices' registers or a macro read in the 250 ps left.
-The top must therefore hold all beats in flight, ten beats of 1,024 bits in flops.
+The top must therefore hold all beats in flight, ten beats of 1,024 bits in flops, eight in the response buffer and two in the output FIFO.
+Flat synthesis of the top gave 64,638 cells with ten response buffer entries and one output register, and gives 57,798 with eight entries and the output FIFO.
 
 Verification
 ------------
@@ -653,25 +792,29 @@ The testbench uses the project's own models behind the wrappers instead.
    * - run
      - content
    * - ``+test=workload``
-     - sustained workload. Batches of 4 to 32 triangles go to the engines in turn, with at most one miss per triangle, shading latency of 32 to 64 cycles, retire latency of 64 to 256 cycles and one attribute request per triangle. Setup and the interpolator are always ready in the steady window, over which the run prints ``FIGURE tri_per_cycle``, ``FIGURE beat_per_cycle`` and ``FIGURE attr_latency_cycles``. It gives the activity for power.
+     - sustained workload. Batches of 4 to 32 triangles go to the engines in turn, with at most one miss per triangle, shading latency of 32 to 64 cycles, retire latency of 64 to 256 cycles and one attribute request per triangle. Setup and the interpolator are always ready in the steady window, over which the run prints ``FIGURE tri_per_cycle`` and ``FIGURE beat_per_cycle``. ``FIGURE attr_latency_cycles`` is the largest latency of the run's beats that no vertex write can have delayed, directly or through an earlier beat, and a closing stream of requests with no vertex write in flight makes sure that there are such beats. It gives the activity for power.
+   * - ``+test=latency``
+     - requests one a cycle with no vertex write in flight, as a run on one slice, in rounds over the slices and in a random order. Every beat must be accepted eight cycles after its request, and the port must take a request in every cycle. The run prints ``FIGURE directed_attr_latency_cycles``.
    * - ``+test=peak``
      - every vertex missing on all four engines. It gives the activity for power and IR drop.
    * - ``+test=stalls +seed=1``, ``+seed=2``
-     - random stalls on all valid and ready signals, including ``tri_ready`` and ``attr_rsp_ready``
+     - random stalls on all valid and ready signals, including ``tri_ready`` and ``attr_rsp_ready``. Then streams of requests, each for a vertex of its own, against ``attr_rsp_ready`` toggling every cycle in either phase and low at random, with requests one a cycle and at random below the beat rate. Every request must get exactly one beat, in order.
    * - ``+test=order``
      - triangles before their tokens with a full token queue, all-hit triangles behind misses, strips and meshes for the CAM bypass and masking, ``tri_ready`` low at the window edge, runs of more than 64 triangles on one engine with their rate printed, eight runs of one triangle, which must enter the index port as fast as one run of eight, and twelve all-hit triangles, which must enter as fast with 1,030 triangles granted on engine 1 as with their own run alone
    * - ``+test=errors``
-     - each cause of ``tok_error`` and its clearing. With ``attr_rsp_ready`` low the response buffer must take a tenth request after a pause with nine held, and then no more. Ten requests for a drained engine, one in each response buffer entry, must return zeros over the real beats that the entries held.
+     - each cause of ``tok_error`` and its clearing. With ``attr_rsp_ready`` low and a request offered in every cycle the port must take exactly ten requests, in ten consecutive cycles, and every beat is checked once the ready returns. With ``attr_rsp_ready`` low it must also take a tenth request after a pause with nine held, and then no more. Ten requests for a drained engine, which pass through every entry of the response buffer and the output FIFO, must return zeros over the real beats that the entries held.
    * - ``+test=config``
      - configuration packets in mid-traffic, and engines 0 and 1 disabled in the middle of a run and enabled again
    * - ``+test=resets``
      - the chip reset at its minimum length in mid-traffic, from a random start state and with an access in the first cycle that the ports accept, and the resets of slices 2 and 3 through their sequences
    * - ``+test=power``
-     - slices 2 and 3 powered down and up under traffic, with late retires and attribute requests, a full token queue, tokens right after the enable packet, and the slice outputs forced unknown from ``tok_drained`` until the enable. Drains of engines 1 and 3 that end on a retire, taken at an even and at an odd cycle from the last power-up, must raise ``tok_drained`` a fixed number of cycles after it, two more for engine 3 than for engine 1.
+     - slices 2 and 3 powered down and up under traffic, with late retires and attribute requests, a full token queue, tokens right after the enable packet, and the slice outputs forced unknown from ``tok_drained`` until the enable. Drains of engines 1 and 3 that end on a retire, taken at an even and at an odd cycle from the last power-up, must raise ``tok_drained`` a fixed number of cycles after it, two more for engine 3 than for engine 1. Requests for engine 2 taken after its disable packet has been decoded, for triangles that left before it, must get the slice's real beats until the engine has drained. Stray requests for engine 2 while its slice is held in reset, once while it is drained and once across its power-up, must get zero beats in order among requests for vertices of the other engines, and set ``tok_error``.
    * - ``+test=reuse``
      - slot reuse and the first reuse of each slot, and a mesh as wide as ``CAM_ENTRIES``
    * - ``+test=slots``
      - reference counts with retires held. On engine 0 a count reaches 255 in slots 16, 181 and 230 (where the design hands out the lowest free slot), and a lookup that names the vertex in one corner alone must wait, in each corner in turn. A vertex retired while the cache holds it keeps its slot through later misses. Every slot of engine 0 then holds a count of six, in runs of 256, and every slot of every engine a count of nine, each falling to zero, after which all 256 slots of each engine must be usable at once.
+
+In every run, outside reset, ``attr_req_ready`` must be high while fewer than eight requests are outstanding and low while ten are, and ``scan_out[63:0]`` must be low in every cycle while ``scan_en`` is low (the testbench holds it low). Bits 87 to 64 are not checked, because they are tied low in the RTL and the top's chains are stitched in the layout.
 
 Sign-off runs the testbench on the RTL and on the netlists, with coverage and mutants.
 The checks that sign-off does not make are scripts of the project.
@@ -690,6 +833,8 @@ The checks that sign-off does not make are scripts of the project.
      - powers slices 2 and 3 down and up under traffic on the final netlist, with their outputs forced unknown while off. It must show that no unknown passes a clamp, that API order holds and that the output returns to one triangle a cycle within 50,000 cycles of power-up.
    * - flat timing
      - times the routed netlists of both levels together with their parasitics, across the hierarchy
+   * - IR drop of both levels
+     - adds the top's drop at each slice's supply terminal to the slice's own worst drop, by rail, and holds the sum to 2.4% at peak load
    * - floorplan and scan target check
      - in CI, holds the placed design and the flow settings to the utilization, keep-outs, pin sides, macro orientations, chains and routing layers above
    * - protocol models

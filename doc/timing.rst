@@ -68,7 +68,7 @@ Paths into slices 2 and 3 stay timed in this mode.
 
 The flow optimizes with a separate file for each level (``flow.sdc``).
 It holds the ``func`` constraints but leaves ``scan_en`` free with an input delay, so that repair builds the ``scan_en`` tree and fixes hold on the shift paths.
-At the top, ``scan_en`` is timed from the clock edge (input delay 0), because it opens the slice chains to ``scan_out`` through the clamp gate and the path from ``scan_en`` to ``scan_out`` would otherwise carry two budgets in one cycle.
+At the top, ``scan_en`` is timed from the clock edge (input delay 0), because it opens the slice chains to ``scan_out`` through the AND gate in ``vc_boundary`` and the path from ``scan_en`` to ``scan_out`` would otherwise carry two budgets in one cycle.
 The slice's timing views are written from ``views.sdc``, which is ``flow.sdc`` without the ``set_driving_cell`` line, because a driving cell on ``clk`` would be counted into every arc of the view.
 
 Port budgets of ``vcache``
@@ -121,7 +121,32 @@ Every input is driven by ``BUFx2_ASAP7_75t_R``, and every output is loaded with 
      - 4 ns
 
 In ``scan_shift`` the tester drives and strobes every pin at the shift clock, so the functional ports take the scan ports' budget.
-In the functional modes the scan ports sit beside the engine ports and take their budget, although nothing outside samples ``scan_out`` there.
+In the functional modes the scan ports sit beside the engine ports and take their budget.
+Every scan output is ANDed with ``scan_en``, which case analysis holds at 0 there, so no timing path reaches ``scan_out``.
+
+Attribute port
+~~~~~~~~~~~~~~
+
+The attribute port's 464 ps on each side leave 250 ps of the cycle inside the cache, and 216 ps for cells and wires once the setup uncertainty and the late derate are taken off.
+Every input of the port ends at a flop under the north edge, and every output leaves from one, so each path inside the cache is a single stage of that 216 ps.
+The budget is split by path as below, and the specification (Attribute return) derives the figures of the two longest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - ports
+     - path inside the cache
+   * - ``attr_req_valid``, ``attr_req_vertex``
+     - the port register, the registered ``attr_req_ready`` and the outstanding-request flags, each through a few gates
+   * - ``attr_rsp_ready``
+     - the port buffer, a trunk and leaf buffers (two levels) to 68 flops, namely the output FIFO's two valid flags, its head pointer, the 64 group copies of the head pointer and ``attr_rsp_valid``, and one select into each
+   * - ``attr_req_ready``, ``attr_rsp_valid``
+     - a flop and the port buffer
+   * - ``attr_rsp_data``
+     - a group copy of the head pointer or an output FIFO entry, one 2:1 select and the port buffer
+
+No clock-gate enable, load enable or data select of the output FIFO's 2,048 data flops is reached by ``attr_rsp_ready``.
 
 ``rst_n`` is asynchronous.
 It reaches only the first stage of the two-flop synchronizer in ``vc_reset_sync``, and its path there is bounded by ``set_max_delay -ignore_clock_latency 714`` with the hold check removed (``set_false_path -hold``).
@@ -175,7 +200,7 @@ Outer edge
 
 The engine and scan pins of a slice lie on its outer edge, 8 um inside the die edge, and connect to the top's ports through one port buffer of the top.
 A slice input therefore sees the top's input delay plus that buffer plus the balance allowance, and a slice output must leave the top's output delay plus the output buffer and the allowance.
-``scan_out`` also passes the clamp gate in ``vc_boundary``, which is counted for every slice because the slice is one block.
+``scan_out`` also passes the AND gate with ``scan_en`` in ``vc_boundary``, which is counted for every slice because the slice is one block.
 
 .. list-table::
    :header-rows: 1

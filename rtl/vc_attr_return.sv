@@ -1,6 +1,8 @@
 module vc_attr_return
   import vc_pkg::*;
-(
+#(
+  parameter int ENTRIES = 8
+) (
   input  logic                                    clk,
   input  logic                                    reset,
   input  logic                                    scan_en,
@@ -11,12 +13,10 @@ module vc_attr_return
   input  logic                                    attr_rsp_ready,
   output logic [ATTR_BITS-1:0]                    attr_rsp_data,
   input  logic [ENGINES-1:0]                      serve,
-  input  logic [ENGINES-1:0]                      drained,
-  input  logic [ENGINES-1:0]                      slice_rst_n,
   output logic [ENGINES-1:0]                      read_valid,
   output logic [SLOT_BITS-1:0]                    read_slot,
   output logic [RSP_TAG_BITS-1:0]                 read_tag,
-  input  logic [ENGINES-1:0][RSP_ENTRIES-1:0]     beat_select,
+  input  logic [ENGINES-1:0][ENTRIES-1:0]         beat_select,
   input  logic [ENGINES-1:0][ATTR_BITS-1:0]       beat_data,
   output logic [ENGINES-1:0]                      idle,
   output logic                                    error
@@ -25,64 +25,76 @@ module vc_attr_return
   // A zero beat waits as long as a slice read, for the spine, slice input,
   // macro read, slice output and boundary registers.
   localparam int ZERO_STAGES = 5;
-  localparam int COUNT_BITS = $clog2(RSP_ENTRIES + 1);
-  localparam logic [RSP_TAG_BITS-1:0] LAST_ENTRY = RSP_TAG_BITS'(RSP_ENTRIES - 1);
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+  localparam logic [RSP_TAG_BITS-1:0] LAST_ENTRY = RSP_TAG_BITS'(ENTRIES - 1);
+  localparam int FIFO_ENTRIES = 2;
+  localparam int GROUP_BITS = 32;
+  localparam int GROUPS = ATTR_BITS / GROUP_BITS;
 
   logic                    accept;
-  logic                    done;
-  logic                    done_late;
-  logic [COUNT_BITS-1:0]   counted;
   logic [COUNT_BITS-1:0]   held_count;
+  logic [COUNT_BITS-1:0]   held_next;
+  logic [COUNT_BITS-1:0]   taken;
+  logic                    ready_kept;
+  logic                    ready_freed;
   logic                    ready_next;
   logic                    req_valid;
   logic [HANDLE_BITS-1:0]  req_vertex;
   logic [ENGINE_BITS-1:0]  req_engine;
   logic                    req_serve;
   logic [RSP_TAG_BITS-1:0] alloc_ptr;
-  logic [RSP_TAG_BITS-1:0] free_ptr;
-  logic [RSP_TAG_BITS-1:0] free_next;
-  logic [RSP_TAG_BITS-1:0] free_after;
   logic [ENGINE_BITS-1:0]  vertex_engine;
   logic [ENGINES-1:0]      requested;
   logic [ENGINES-1:0]      idle_now;
-  logic [RSP_ENTRIES-1:0]  held;
-  logic [RSP_ENTRIES-1:0]  freeing;
-  logic [RSP_ENTRIES-1:0]  ready;
-  logic [RSP_ENTRIES-1:0]  write;
-  logic [RSP_ENTRIES-1:0]  zero_mark;
-  logic [RSP_ENTRIES-1:0]  load_select;
-  logic [ENGINE_BITS-1:0]  engine [RSP_ENTRIES];
-  logic [RSP_ENTRIES-1:0][ATTR_BITS-1:0] selected;
+  logic [ENTRIES-1:0]      held;
+  logic [ENTRIES-1:0]      ready;
+  logic [ENTRIES-1:0]      write;
+  logic [ENTRIES-1:0]      zero_mark;
+  logic [ENTRIES-1:0]      load_select;
+  logic [ENTRIES-1:0]      load_pointer;
+  logic [ENTRIES-1:0]      unload;
+  logic [ENGINE_BITS-1:0]  engine [ENTRIES];
+  logic [ENTRIES-1:0][ATTR_BITS-1:0] selected;
   logic [ZERO_STAGES-1:0]  zero_valid;
   logic [RSP_TAG_BITS-1:0] zero_tag [ZERO_STAGES];
   logic                    load;
   logic                    load_ready;
   logic [ATTR_BITS-1:0]    load_data;
-  logic [ATTR_BITS-1:0]    hold_data;
-  logic [ATTR_BITS-1:0]    out_data_n;
-  logic                    out_clk;
+  logic [ENGINE_BITS-1:0]  load_engine;
+  logic [FIFO_ENTRIES-1:0] fifo_valid;
+  logic                    valid_stay;
+  logic                    valid_leave;
+  logic                    head_stay;
+  logic                    head_leave;
+  logic [FIFO_ENTRIES-1:0] fill;
+  logic [FIFO_ENTRIES-1:0] pop;
+  logic                    fill_ptr;
+  logic                    head;
+  logic [GROUPS-1:0]       group_head;
+  logic [GROUPS-1:0]       group_head_n;
+  logic [ENGINE_BITS-1:0]  fifo_engine [FIFO_ENTRIES];
+  logic [FIFO_ENTRIES-1:0][ATTR_BITS-1:0] fifo_data_n;
 
-  // Entries are counted from acceptance until the beat is accepted. The
-  // count register takes both a cycle late, and the count of this cycle is
-  // rebuilt from it and two flops, so that the late port inputs only pass
-  // the last gates of the next ready.
+  // Credits count the response buffer entries from acceptance until the
+  // beat moves on to the output FIFO. Both ends of the count come from
+  // registers. The late attr_req_valid and the load pass only the last
+  // gates of the next ready.
   assign accept = attr_req_valid && attr_req_ready;
-  assign done = attr_rsp_valid && attr_rsp_ready;
-  assign held_count = counted + COUNT_BITS'(req_valid) - COUNT_BITS'(done_late);
-  assign ready_next = held_count < COUNT_BITS'(RSP_ENTRIES - 1) || done
-                   || (held_count == COUNT_BITS'(RSP_ENTRIES - 1) && !accept);
+  assign taken = held_count + COUNT_BITS'(req_valid);
+  assign held_next = taken - COUNT_BITS'(load);
+  assign ready_kept = taken < COUNT_BITS'(ENTRIES - 1) || (taken == COUNT_BITS'(ENTRIES - 1) && !accept);
+  assign ready_freed = taken < COUNT_BITS'(ENTRIES) || (taken == COUNT_BITS'(ENTRIES) && !accept);
+  assign ready_next = load ? ready_freed : ready_kept;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      counted <= '0;
+      held_count <= '0;
       attr_req_ready <= 1'b0;
       req_valid <= 1'b0;
-      done_late <= 1'b0;
     end else begin
-      counted <= held_count;
+      held_count <= held_next;
       attr_req_ready <= ready_next;
       req_valid <= accept;
-      done_late <= done;
     end
   end
 
@@ -94,7 +106,7 @@ module vc_attr_return
   // route to the slice, or answer with zeros
   assign req_engine = req_vertex[HANDLE_BITS-1:SLOT_BITS];
   assign req_serve = serve[req_engine];
-  assign error = req_valid && drained[req_engine];
+  assign error = req_valid && !req_serve;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -105,7 +117,7 @@ module vc_attr_return
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_spine
     always_ff @(posedge clk) begin
-      if (reset || !slice_rst_n[k])
+      if (reset)
         read_valid[k] <= 1'b0;
       else
         read_valid[k] <= req_valid && req_serve && req_engine == ENGINE_BITS'(k);
@@ -131,17 +143,8 @@ module vc_attr_return
       zero_tag[i] <= zero_tag[i-1];
   end
 
-  // The free pointer follows the beats a cycle late as well. An entry whose
-  // beat was accepted in the cycle before is taken as free already.
-  always_ff @(posedge clk) begin
-    if (reset)
-      free_ptr <= '0;
-    else
-      free_ptr <= free_after;
-  end
-
   // response buffer
-  for (genvar j = 0; j < RSP_ENTRIES; j++) begin : g_entry
+  for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
     logic [ENGINES-1:0]   take;
     logic [ATTR_BITS-1:0] beat;
     logic [ATTR_BITS-1:0] data_n;
@@ -159,7 +162,6 @@ module vc_attr_return
 
     assign write[j] = |take;
     assign zero_mark[j] = zero_valid[ZERO_STAGES-1] && zero_tag[ZERO_STAGES-1] == RSP_TAG_BITS'(j);
-    assign freeing[j] = done_late && free_ptr == RSP_TAG_BITS'(j);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -168,11 +170,11 @@ module vc_attr_return
       end else begin
         if (req_valid && alloc_ptr == RSP_TAG_BITS'(j))
           held[j] <= 1'b1;
-        else if (freeing[j])
+        else if (unload[j])
           held[j] <= 1'b0;
         if (write[j] || zero_mark[j])
           ready[j] <= 1'b1;
-        else if (load && load_select[j])
+        else if (unload[j])
           ready[j] <= 1'b0;
       end
     end
@@ -208,105 +210,188 @@ module vc_attr_return
     end
   end
 
-  // Engines with no request out, registered from the next state, so that
-  // the drain decision starts at a flop. The beat and the request of this
-  // cycle pass only the last gates. Only the entry at the next free pointer
-  // can be freed by this cycle's beat.
-  assign free_next = (free_ptr == LAST_ENTRY) ? '0 : free_ptr + 1'b1;
-  assign free_after = done_late ? free_next : free_ptr;
+  // credit invariant
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (held_count <= COUNT_BITS'(ENTRIES));
+      assert (held_count == COUNT_BITS'($countones(held)));
+    end
+  end
+
+  // Beats move to the output FIFO in request order. The load pointer is
+  // one-hot and kept twice: load_select drives the selects of the 1,024 data
+  // bits, and load_pointer the control, which would otherwise wait for the
+  // slow edges of that fanout. A beat moves only into an entry that was free
+  // at the start of the cycle, so attr_rsp_ready never reaches the load or
+  // the FIFO's clock gates.
+  assign load_ready = |(ready & load_pointer);
+  assign load = load_ready && !fifo_valid[fill_ptr];
+  assign unload = load_pointer & {ENTRIES{load}};
+
+  always_comb begin
+    load_data = '0;
+    load_engine = '0;
+    for (int j = 0; j < ENTRIES; j++) begin
+      load_data = load_data | selected[j];
+      load_engine = load_engine | (engine[j] & {ENGINE_BITS{load_pointer[j]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_select <= ENTRIES'(1);
+      load_pointer <= ENTRIES'(1);
+    end else if (load) begin
+      load_select <= {load_select[ENTRIES-2:0], load_select[ENTRIES-1]};
+      load_pointer <= {load_pointer[ENTRIES-2:0], load_pointer[ENTRIES-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset)
+      assert (load_select == load_pointer);
+  end
+
+  // Output FIFO flags and pointers. These are the only flops that
+  // attr_rsp_ready reaches. Each takes the ready as the select of
+  // its last gate, between two next states that are built from registers
+  // with the reset already in them.
+  for (genvar i = 0; i < FIFO_ENTRIES; i++) begin : g_flags
+    logic stay;
+    logic leave;
+
+    assign fill[i] = load && fill_ptr == 1'(i);
+    assign pop[i] = attr_rsp_valid && head == 1'(i);
+    assign stay = !reset && (fifo_valid[i] || fill[i]);
+    assign leave = !reset && ((fifo_valid[i] && !pop[i]) || fill[i]);
+
+    always_ff @(posedge clk) begin
+      fifo_valid[i] <= attr_rsp_ready ? leave : stay;
+    end
+  end
+
+  assign valid_stay = !reset && (fifo_valid != '0 || load);
+  assign valid_leave = !reset && ((fifo_valid & ~pop) != '0 || load);
+  assign head_stay = !reset && head;
+  assign head_leave = !reset && (head ^ attr_rsp_valid);
+
+  always_ff @(posedge clk) begin
+    attr_rsp_valid <= attr_rsp_ready ? valid_leave : valid_stay;
+    head <= attr_rsp_ready ? head_leave : head_stay;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      fill_ptr <= 1'b0;
+    else
+      fill_ptr <= fill_ptr ^ load;
+  end
+
+  // output FIFO entries, each clocked only when it is filled
+  for (genvar i = 0; i < FIFO_ENTRIES; i++) begin : g_fifo
+    logic                 fifo_clk;
+    logic [ATTR_BITS-1:0] data_n;
+
+    vc_clock_gate u_fifo_gate (
+      .clk       (clk),
+      .enable    (fill[i]),
+      .scan_en   (scan_en),
+      .gated_clk (fifo_clk)
+    );
+
+    always_ff @(posedge fifo_clk) begin
+      data_n <= ~load_data;
+    end
+
+    assign fifo_data_n[i] = data_n;
+
+    always_ff @(posedge clk) begin
+      if (fill[i])
+        fifo_engine[i] <= load_engine;
+    end
+  end
+
+  // Each group of 32 output bits has its own copy of the head pointer, in
+  // both polarities and placed with the group, and selects its beat after
+  // the registers. The copies keep the fanout of attr_rsp_ready to a few
+  // dozen flops, and each flop drives 32 selects with no inverter between.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic stay;
+    logic leave;
+
+    assign stay = !reset && group_head[g];
+    assign leave = !reset && (group_head[g] ^ attr_rsp_valid);
+
+    always_ff @(posedge clk) begin
+      group_head[g] <= attr_rsp_ready ? leave : stay;
+      group_head_n[g] <= attr_rsp_ready ? !leave : !stay;
+    end
+
+    assign attr_rsp_data[g*GROUP_BITS +: GROUP_BITS] =
+      ~(fifo_data_n[1][g*GROUP_BITS +: GROUP_BITS] & {GROUP_BITS{group_head[g]}}
+      | fifo_data_n[0][g*GROUP_BITS +: GROUP_BITS] & {GROUP_BITS{group_head_n[g]}});
+  end
+
+  // FIFO invariants
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (attr_rsp_valid == fifo_valid[head]);
+      assert (group_head == {GROUPS{head}});
+      assert (!(fifo_valid[head] == 1'b0 && fifo_valid != '0));
+    end
+  end
+
+  // Engines with a request out, registered from the next state, so that
+  // the drain decision starts at a flop. A request is out from acceptance
+  // until its beat is accepted at the port. The flags take the beat's
+  // acceptance a cycle late, to keep attr_rsp_ready off them. That delays
+  // no drain, because the triangle's retire comes after the beat. The
+  // request of this cycle passes only the last gates.
   assign vertex_engine = attr_req_vertex[HANDLE_BITS-1:SLOT_BITS];
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_idle
-    logic [RSP_ENTRIES-1:0] owned_next;
-    logic [RSP_ENTRIES-1:0] at_free;
-    logic                   others_clear;
-    logic                   free_owned;
+    logic [ENTRIES-1:0]      owned_next;
+    logic [FIFO_ENTRIES-1:0] fifo_owned;
 
-    for (genvar j = 0; j < RSP_ENTRIES; j++) begin : g_owned
+    for (genvar j = 0; j < ENTRIES; j++) begin : g_owned
       logic set;
 
       assign set = req_valid && alloc_ptr == RSP_TAG_BITS'(j);
       assign owned_next[j] = set ? req_engine == ENGINE_BITS'(k)
-                                 : held[j] && !freeing[j] && engine[j] == ENGINE_BITS'(k);
-      assign at_free[j] = free_after == RSP_TAG_BITS'(j);
+                                 : held[j] && !unload[j] && engine[j] == ENGINE_BITS'(k);
     end
 
-    assign others_clear = (owned_next & ~at_free) == '0;
-    assign free_owned = (owned_next & at_free) != '0;
+    for (genvar i = 0; i < FIFO_ENTRIES; i++) begin : g_fifo_owned
+      assign fifo_owned[i] = fill[i] ? load_engine == ENGINE_BITS'(k)
+                                     : fifo_valid[i] && fifo_engine[i] == ENGINE_BITS'(k);
+    end
 
     always_ff @(posedge clk) begin
       if (reset)
         requested[k] <= 1'b0;
       else
-        requested[k] <= !(others_clear && (!free_owned || done) && !(accept && vertex_engine == ENGINE_BITS'(k)));
+        requested[k] <= owned_next != '0 || fifo_owned != '0 || (accept && vertex_engine == ENGINE_BITS'(k));
     end
   end
 
   assign idle = ~requested;
 
-  // the registered flags equal those of the current state
+  // the registered flags cover the current state
   always_comb begin
     for (int k = 0; k < ENGINES; k++) begin
       idle_now[k] = !(req_valid && req_engine == ENGINE_BITS'(k));
-      for (int j = 0; j < RSP_ENTRIES; j++)
-        if (held[j] && !freeing[j] && engine[j] == ENGINE_BITS'(k))
+      for (int j = 0; j < ENTRIES; j++)
+        if (held[j] && engine[j] == ENGINE_BITS'(k))
+          idle_now[k] = 1'b0;
+      for (int i = 0; i < FIFO_ENTRIES; i++)
+        if (fifo_valid[i] && fifo_engine[i] == ENGINE_BITS'(k))
           idle_now[k] = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset)
-      assert (idle == idle_now);
+      assert ((idle & ~idle_now) == '0);
   end
-
-  // credit invariant
-  always_ff @(posedge clk) begin
-    if (!reset)
-      assert (held_count <= COUNT_BITS'(RSP_ENTRIES));
-  end
-
-  // Beats leave in request order. The load pointer is one-hot, so that
-  // each entry's select comes straight from a flop.
-  assign load_ready = |(ready & load_select);
-  assign load = load_ready && (!attr_rsp_valid || attr_rsp_ready);
-
-  always_comb begin
-    load_data = '0;
-    for (int j = 0; j < RSP_ENTRIES; j++)
-      load_data = load_data | selected[j];
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      load_select <= RSP_ENTRIES'(1);
-      attr_rsp_valid <= 1'b0;
-    end else begin
-      if (load)
-        load_select <= {load_select[RSP_ENTRIES-2:0], load_select[RSP_ENTRIES-1]};
-      attr_rsp_valid <= load || (attr_rsp_valid && !attr_rsp_ready);
-    end
-  end
-
-  // The output register's clock runs whenever a beat waits. attr_rsp_ready
-  // arrives too late for the gate's enable, so it selects between the next
-  // beat and the held one in the last gate before the register. The register
-  // holds the inverted beat, so that QN drives the port.
-  vc_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (load_ready || reset),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
-
-  assign hold_data = attr_rsp_valid ? attr_rsp_data : load_data;
-
-  always_ff @(posedge out_clk) begin
-    if (reset)
-      out_data_n <= '1;
-    else
-      out_data_n <= ~(attr_rsp_ready ? load_data : hold_data);
-  end
-
-  assign attr_rsp_data = ~out_data_n;
 
 endmodule

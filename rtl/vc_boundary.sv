@@ -1,6 +1,8 @@
 module vc_boundary
   import vc_pkg::*;
-(
+#(
+  parameter int ENTRIES = 8
+) (
   input  logic                     clk,
   input  logic                     reset,
   input  logic                     slice_rst_n,
@@ -19,7 +21,7 @@ module vc_boundary
   input  logic                     tri_pop,
   output logic [TRI_SLOT_BITS-1:0] tri_slot,
   output logic [TRI_POS_BITS-1:0]  tri_position,
-  output logic [RSP_ENTRIES-1:0]   rsp_select,
+  output logic [ENTRIES-1:0]       rsp_select,
   output logic [ATTR_BITS-1:0]     rsp_data
 );
 
@@ -27,11 +29,10 @@ module vc_boundary
 
   logic                    clear;
   logic                    open;
-  logic                    scan_open;
   logic                    in_tri_valid;
   logic [TRI_BITS-1:0]     in_tri;
   logic                    in_rsp_valid;
-  logic [RSP_ENTRIES-1:0]  in_rsp_select;
+  logic [ENTRIES-1:0]      in_rsp_select;
   logic [ATTR_BITS-1:0]    in_rsp_data;
   logic                    push;
   logic                    skid_valid;
@@ -57,23 +58,14 @@ module vc_boundary
 
   // The tag is decoded ahead of its register, so that the response buffer
   // gets its entry selects straight from flops.
-  for (genvar j = 0; j < RSP_ENTRIES; j++) begin : g_select
+  for (genvar j = 0; j < ENTRIES; j++) begin : g_select
     assign in_rsp_select[j] = in_rsp_valid && slice_rsp_tag == RSP_TAG_BITS'(j);
   end
 
-  // The scan clamp is held open during shift, because the clamp bits are
-  // on a top chain and change while it shifts. It follows the clamp a cycle
-  // late from a register of its own, which sits by the scan pins on the die
-  // edge, a cycle of wire away from the clamp register. It is still set
-  // before tok_drained rises and opens after the slice leaves reset.
-  always_ff @(posedge clk) begin
-    if (reset)
-      scan_open <= 1'b0;
-    else
-      scan_open <= open;
-  end
-
-  assign scan_out = slice_scan_out & {SLICE_CHAINS{scan_open || scan_en}};
+  // Scan outputs are gated by scan_en alone. The clamp bits sit on a top
+  // chain and change while it shifts, and in functional operation a low
+  // scan_out leaves no timing path from a register to the pin.
+  assign scan_out = slice_scan_out & {SLICE_CHAINS{scan_en}};
 
   // Triangle skid, head and one entry behind it. The skid takes every
   // triangle that arrives behind a head, even one that moves to the head in

@@ -73,6 +73,7 @@ module vcache
 );
 
   localparam int TOP_SCAN = ENGINES * SLICE_CHAINS;
+  localparam int BUFFER_ENTRIES = 8;
 
   // reset branches
   localparam int RESET_TOKEN = 0;
@@ -125,7 +126,7 @@ module vcache
   logic [ENGINES-1:0]                        head_pop;
   logic [ENGINES-1:0][TRI_SLOT_BITS-1:0]     head_slot;
   logic [ENGINES-1:0][TRI_POS_BITS-1:0]      head_position;
-  logic [ENGINES-1:0][RSP_ENTRIES-1:0]       beat_select;
+  logic [ENGINES-1:0][BUFFER_ENTRIES-1:0]    beat_select;
   logic [ENGINES-1:0][ATTR_BITS-1:0]         beat_data;
 
   vc_reset_sync #(
@@ -207,7 +208,9 @@ module vcache
   );
 
   // attribute requests and beats
-  vc_attr_return u_attr (
+  vc_attr_return #(
+    .ENTRIES (BUFFER_ENTRIES)
+  ) u_attr (
     .clk             (clk),
     .reset           (reset[RESET_ATTR]),
     .scan_en         (scan_en),
@@ -218,8 +221,6 @@ module vcache
     .attr_rsp_ready  (attr_rsp_ready),
     .attr_rsp_data   (attr_rsp_data),
     .serve           (serve),
-    .drained         (tok_drained),
-    .slice_rst_n     (slice_rst_n),
     .read_valid      (read_valid),
     .read_slot       (read_slot),
     .read_tag        (read_tag),
@@ -248,7 +249,9 @@ module vcache
 
   // slice boundary registers and clamps
   for (genvar k = 0; k < ENGINES; k++) begin : g_boundary
-    vc_boundary u_boundary (
+    vc_boundary #(
+      .ENTRIES (BUFFER_ENTRIES)
+    ) u_boundary (
       .clk                (clk),
       .reset              (reset[RESET_BOUNDARY+k]),
       .slice_rst_n        (slice_rst_n[k]),
