@@ -52,6 +52,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=latency",
       "+test=peak",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",

@@ -36,6 +36,7 @@
   wire  [3:0]   tok_drained;
   wire          tok_error;
 
+  logic         scan_en = 1'b0;
   wire  [87:0]  scan_out;
 
   vcache dut (
@@ -103,7 +104,7 @@
     .tok_data       (tok_data),
     .tok_drained    (tok_drained),
     .tok_error      (tok_error),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .scan_in        ('0),
     .scan_out       (scan_out)
   );
@@ -206,6 +207,14 @@
 
     if (!in_reset && since_release > ACCEPT_CYCLES && ret_ready !== 1'b1)
       fail("ret_ready is low outside reset");
+
+    // attribute credits, from the requests outstanding after the last edge
+    if (!in_reset && since_release > ACCEPT_CYCLES) begin
+      if (env.scoreboard.beats.size() < RESPONSE_ENTRIES && attr_req_ready !== 1'b1)
+        fail($sformatf("attr_req_ready is low with %0d attribute requests outstanding", env.scoreboard.beats.size()));
+      if (env.scoreboard.beats.size() >= ATTR_HELD && attr_req_ready !== 1'b0)
+        fail($sformatf("attr_req_ready is high with %0d attribute requests outstanding", env.scoreboard.beats.size()));
+    end
 
     // a valid output holds with its data until the transfer
     if (!in_reset) begin
@@ -347,6 +356,15 @@
       $finish;
     end
   end
+
+  // Every scan output rests low while scan_en is low, from the first edge on.
+  // Bits 87 to 64 are tied low in the RTL and stitched in the layout, so only
+  // the slices' chains through the boundary are checked.
+  always @(posedge clk)
+    assert (scan_en !== 1'b0 || scan_out[SLICE_SCAN_BITS-1:0] === '0)
+      else if (env != null)
+        fail($sformatf("scan_out[%0d:0] is %h while scan_en is low", SLICE_SCAN_BITS - 1,
+                       scan_out[SLICE_SCAN_BITS-1:0]));
 
   // test steps, taken at the falling edge
   task automatic cycles(int count);

@@ -90,6 +90,8 @@ class vc_interpolator;
 
   int req_gap;
   int rsp_stall;
+  bit rsp_toggle;
+  bit every_corner;
   int per_triangle_min;
   int per_triangle_max;
   int delay_min[ENGINES];
@@ -113,6 +115,8 @@ class vc_interpolator;
     rsp_ready = 0;
     req_gap = 0;
     rsp_stall = 0;
+    rsp_toggle = 0;
+    every_corner = 0;
     per_triangle_min = 1;
     per_triangle_max = 1;
     for (int k = 0; k < ENGINES; k++) begin
@@ -144,7 +148,7 @@ class vc_interpolator;
     for (int i = 0; i < count; i++) begin
       request = new();
       request.triangle = triangle;
-      request.corner = random.range(0, 2);
+      request.corner = every_corner ? i % 3 : random.range(0, 2);
       request.engine = triangle.engine;
       request.slot = triangle.vertex[request.corner].slot;
       request.zero = 0;
@@ -179,7 +183,10 @@ class vc_interpolator;
       req_valid = 1;
       req_vertex = {2'(presented.engine), 8'(presented.slot)};
     end
-    rsp_ready = !random.chance(rsp_stall);
+    if (rsp_toggle)
+      rsp_ready = !rsp_ready;
+    else
+      rsp_ready = !random.chance(rsp_stall);
   endfunction
 
 endclass

@@ -40,6 +40,7 @@ class vc_beat;
   int engine;
   int slot;
   bit zero;
+  longint run_start;
 
 endclass
 
@@ -91,9 +92,19 @@ class vc_scoreboard;
 
   // attribute beats
   vc_beat beats[$];
+  int attr_requests;
   longint request_cycle[$];
   longint beat_cycle[$];
   int beat_latency[$];
+  int beat_engine[$];
+  bit beat_zero[$];
+
+  // beats that no vertex write can have delayed, directly or behind another
+  bit beat_clear[$];
+  longint vertex_cycles[ENGINES][$];
+  longint read_run_start[ENGINES];
+  longint last_read_request[ENGINES];
+  longint last_delayed_beat;
 
   // reached limits
   int max_slots_in_use;
@@ -133,6 +144,9 @@ class vc_scoreboard;
       disable_left[k] = 0;
       late_requests[k] = 0;
       late_retires[k] = 0;
+      vertex_cycles[k].delete();
+      read_run_start[k] = -1;
+      last_read_request[k] = -1000;
     end
     run_engine.delete();
     run_left.delete();
@@ -144,9 +158,14 @@ class vc_scoreboard;
     error_causes = 0;
     error_cause_cycle = -1;
     beats.delete();
+    attr_requests = 0;
     request_cycle.delete();
     beat_cycle.delete();
     beat_latency.delete();
+    beat_engine.delete();
+    beat_zero.delete();
+    beat_clear.delete();
+    last_delayed_beat = -1;
     max_slots_in_use = 0;
     max_output_refs = 0;
     slot_reuses = 0;
@@ -331,6 +350,7 @@ class vc_scoreboard;
       return;
     vertex.written = 1;
     vertex.written_cycle = cycle;
+    vertex_cycles[vertex.engine].push_back(cycle);
     note($sformatf("engine %0d vertex %h into slot %0d", vertex.engine, vertex.index, vertex.slot));
   endfunction
 
@@ -418,10 +438,19 @@ class vc_scoreboard;
     beat.slot = request.slot;
     beat.zero = request.zero;
     beat.triangle = request.triangle;
+    beat.run_start = -1;
+    attr_requests++;
     if (request.zero) begin
+      if (drained_now[request.engine] !== 1'b1)
+        fail($sformatf("testbench: a request planned for drained engine %0d was taken while tok_drained[%0d] is %b",
+                       request.engine, request.engine, drained_now[request.engine]));
       beat.data = '0;
       error_cause($sformatf("attribute request for engine %0d, which is drained or enabling", request.engine));
     end else begin
+      if (cycle - last_read_request[request.engine] > READ_GAP)
+        read_run_start[request.engine] = cycle;
+      last_read_request[request.engine] = cycle;
+      beat.run_start = read_run_start[request.engine];
       vertex = request.triangle.vertex[request.corner];
       if (slot_owner[request.engine][request.slot] != vertex || request.triangle.retired)
         fail($sformatf("testbench requested slot %0d of engine %0d, which its triangle does not hold",
@@ -454,6 +483,9 @@ class vc_scoreboard;
     request_cycle.push_back(beat.cycle);
     beat_cycle.push_back(cycle);
     beat_latency.push_back(latency);
+    beat_engine.push_back(beat.engine);
+    beat_zero.push_back(beat.zero);
+    beat_clear.push_back(clear_of_writes(beat, latency));
     note($sformatf("beat (%0d, %0d), latency %0d", beat.engine, beat.slot, latency));
     if (beat.zero)
       return null;
@@ -462,6 +494,34 @@ class vc_scoreboard;
     if (beat.triangle.beats_pending == 0)
       return beat.triangle;
     return null;
+  endfunction
+
+  // A beat later than the bound may have lost its read to a vertex write if
+  // its slice took a vertex from the start of its run of reads, less the
+  // margin, up to the cycle its beat was due, and it may have waited behind
+  // any such beat still in flight when it was requested. A beat at the bound
+  // was delayed by nothing. Zero beats read no slice.
+  function bit vertex_between(int engine, longint first, longint last);
+    for (int i = vertex_cycles[engine].size() - 1; i >= 0; i--) begin
+      if (vertex_cycles[engine][i] < first)
+        return 0;
+      if (vertex_cycles[engine][i] <= last)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function bit clear_of_writes(vc_beat beat, int latency);
+    bit clear = 1;
+    if (latency > ATTR_LATENCY) begin
+      if (!beat.zero && vertex_between(beat.engine, beat.run_start - WRITE_MARGIN, beat.cycle + ATTR_LATENCY))
+        clear = 0;
+      if (last_delayed_beat >= beat.cycle)
+        clear = 0;
+    end
+    if (!clear)
+      last_delayed_beat = cycle;
+    return clear;
   endfunction
 
   // retires

@@ -5,10 +5,20 @@ package vc_tb_pkg;
   localparam int SLOTS = 256;
   localparam int MAX_REFS = 255;
   localparam int ATTR_LATENCY = 8;
-  localparam int RESPONSE_ENTRIES = 10;
+  localparam int RESPONSE_ENTRIES = 8;
+  localparam int OUTPUT_ENTRIES = 2;
+  localparam int ATTR_HELD = RESPONSE_ENTRIES + OUTPUT_ENTRIES;
+  localparam int SLICE_SCAN_BITS = 64;
   localparam int TOKEN_QUEUE = 128;
   localparam int RUNS_IN_FLIGHT = 8;
   localparam int MAX_RUN = 256;
+
+  // A slice's vertex write waits only while its attribute macros are read in
+  // every cycle. Reads of one slice more than READ_GAP cycles apart leave a
+  // gap in which the write register empties, and WRITE_MARGIN covers the
+  // register's own cycles.
+  localparam int READ_GAP = 4;
+  localparam int WRITE_MARGIN = 8;
 
   // reset and sequence lengths, in cycles
   localparam int RESET_CYCLES = 32;

@@ -6,12 +6,12 @@ module vcache_tb;
 
   // design review findings by run: R1, R2, R3 and R11 order, R4 stalls and
   // workload, R5 and R12 workload, R6 and R7 power, R8 errors and power,
-  // R13 reuse, R14 resets and power, S1 order, S2 config and power, S3 and S4
-  // power. R3 runs at the slice's default CAM_ENTRIES here and at 32 in the
-  // bench's own build with the parameter changed (bench-cam32). R9, R10 and
-  // R15 to R17 are layout, power and scan findings that no simulation at the
-  // ports shows, and the unknown outputs of R7 need the forces of the
-  // power-cycling bench.
+  // R13 reuse, R14 resets and power, R18 stalls, errors and latency, R19
+  // power, S1 order, S2 config and power, S3 and S4 power. R3 runs at the
+  // slice's default CAM_ENTRIES here and at 32 in the bench's own build with
+  // the parameter changed (bench-cam32). R9, R10 and R15 to R17 are layout,
+  // power and scan findings that no simulation at the ports shows, and the
+  // unknown outputs of R7 need the forces of the power-cycling bench.
 
   // cases of the protocol models by run: 2, 6 and 7 power, 3 every run (the
   // rasterizer retires only after the last beat), 4, 5, 9 and 10 order, 8, 9,
@@ -36,10 +36,11 @@ module vcache_tb;
     int requests = 0;
     longint latency_total = 0;
     int latency_max = 0;
-    int own[$];
+    int clear = 0;
+    int clear_window = 0;
+    int clear_max = 0;
     int waited;
     int behind;
-    int conflicts;
 
     // triangles and beats accepted per cycle between the output edges of
     // the first and the last triangle of the window
@@ -47,12 +48,17 @@ module vcache_tb;
       if (env.scoreboard.beat_cycle[i] >= start && env.scoreboard.beat_cycle[i] < stop)
         beats++;
 
-    // latency runs from the edge that accepts a request to the edge that
-    // accepts its beat. The bound of 8 cycles holds only without write
-    // conflicts, and while requests come one a cycle a single conflict delays
-    // every later beat until the requests pause. The figure is therefore the
-    // median of each beat's latency less its wait behind the beat before it,
-    // with the plain mean and maximum beside it.
+    // Latency runs from the edge that accepts a request to the edge that
+    // accepts its beat. The bound of 8 cycles holds for every beat that no
+    // vertex write delayed, directly or through a beat ahead of it, and the
+    // figure is the maximum over those beats of the whole run. The mean and
+    // maximum over every beat of the window stand beside it.
+    foreach (env.scoreboard.beat_clear[i])
+      if (env.scoreboard.beat_clear[i] && !env.scoreboard.beat_zero[i]) begin
+        clear++;
+        if (env.scoreboard.beat_latency[i] > clear_max)
+          clear_max = env.scoreboard.beat_latency[i];
+      end
     behind = 0;
     foreach (env.scoreboard.request_cycle[i])
       if (env.scoreboard.request_cycle[i] >= start && env.scoreboard.request_cycle[i] < stop) begin
@@ -60,40 +66,39 @@ module vcache_tb;
         latency_total += env.scoreboard.beat_latency[i];
         if (env.scoreboard.beat_latency[i] > latency_max)
           latency_max = env.scoreboard.beat_latency[i];
+        if (env.scoreboard.beat_clear[i])
+          clear_window++;
         waited = 0;
         if (i > 0)
           waited = int'(env.scoreboard.beat_cycle[i - 1] + 1 - (env.scoreboard.request_cycle[i] + ATTR_LATENCY));
         if (waited > 0)
           behind++;
-        own.push_back(env.scoreboard.beat_latency[i] - (waited > 0 ? waited : 0));
       end
-    own.sort();
 
     $display("%ssteady window: triangles %0d to %0d, cycles %0d to %0d", prefix, first, last, start, stop);
     $display("FIGURE %stri_per_cycle %0.4f", prefix, real'(last - first) / real'(span));
     $display("FIGURE %sbeat_per_cycle %0.4f", prefix, real'(beats) / real'(span));
-    if (own.size() == 0) begin
-      fail("no attribute request in the steady window");
+    if (clear == 0) begin
+      fail("no attribute beat of the run was clear of vertex writes");
       return;
     end
-    $display("FIGURE %sattr_latency_cycles %0d", prefix, own[own.size() / 2]);
+    $display("FIGURE %sattr_latency_cycles %0d", prefix, clear_max);
     $display("FIGURE %sattr_latency_mean_cycles %0.3f", prefix, mean(latency_total, requests));
     $display("FIGURE %sattr_latency_max_cycles %0d", prefix, latency_max);
     $display("FIGURE %sattr_beats_behind_earlier %0d", prefix, behind);
-    conflicts = 0;
-    foreach (own[i])
-      if (own[i] > ATTR_LATENCY)
-        conflicts++;
-    $display("%0d of %0d beats in the window were delayed by a write conflict, %0d waited behind an earlier beat",
-             conflicts, requests, behind);
-    if (own[own.size() / 2] > ATTR_LATENCY)
-      fail($sformatf("median attribute latency of %0d cycles, above %0d", own[own.size() / 2], ATTR_LATENCY));
+    $display("%0d of %0d beats of the run were clear of vertex writes, %0d of the %0d in the window, where %0d waited behind an earlier beat",
+             clear, env.scoreboard.beat_clear.size(), clear_window, requests, behind);
+    if (clear_max > ATTR_LATENCY)
+      fail($sformatf("a beat clear of vertex writes took %0d cycles from its request, above %0d", clear_max,
+                     ATTR_LATENCY));
   endtask
 
   task automatic test_workload();
     int first;
     int total;
     int long_first;
+    int tail_first;
+    int tail_count;
 
     enable_engines(4'hf);
     first = env.scoreboard.api_count;
@@ -109,8 +114,108 @@ module vcache_tb;
     if (env.scoreboard.failed)
       return;
 
+    // While requests come one a cycle, a vertex write that takes a read can
+    // delay every later beat until the requests pause, and the steady window
+    // may then hold no beat clear of writes. This stream has no write in
+    // flight, so the latency bound always has beats to judge.
+    requests_without_writes(6, tail_first, tail_count);
+    if (env.scoreboard.failed)
+      return;
+
     report_window(first + 300, first + total - 40, "");
     $display("FIGURE long_run_tri_per_cycle %0.4f", env.tri_rate(long_first, long_first + MAX_RUN - 1));
+  endtask
+
+  // Requests one a cycle with no vertex write in flight: the triangles of
+  // every engine leave first with their requests held, which are then sent
+  // as a run on one slice, rounds over the slices and a random order.
+  // Returns where the stream starts among the scoreboard's beats.
+  task automatic requests_without_writes(int per_engine, output int first, output int count);
+    vc_attr_request held[ENGINES][$];
+    vc_attr_request order[$];
+    int run;
+    int engine;
+    longint opened;
+    longint closed;
+
+    env.interpolator.hold = 1;
+    env.interpolator.per_triangle_min = 3;
+    env.interpolator.per_triangle_max = 3;
+    for (int k = 0; k < ENGINES; k++)
+      env.batch(k, per_engine, PATTERN_MIXED);
+    for (int k = 0; k < ENGINES; k++)
+      wait_granted_out(k, 3000, "triangles ahead of the requests");
+    cycles(16);
+    env.interpolator.per_triangle_min = 1;
+    env.interpolator.per_triangle_max = 1;
+
+    foreach (env.interpolator.pending[i])
+      held[env.interpolator.pending[i].engine].push_back(env.interpolator.pending[i]);
+    env.interpolator.pending.delete();
+    run = held[0].size() < 40 ? held[0].size() : 40;
+    for (int i = 0; i < run; i++)
+      order.push_back(held[0].pop_front());
+    for (int round = 0; round < 24; round++)
+      for (int k = 0; k < ENGINES; k++)
+        if (held[k].size() != 0)
+          order.push_back(held[k].pop_front());
+    while (held[0].size() + held[1].size() + held[2].size() + held[3].size() != 0) begin
+      engine = env.random.range(0, ENGINES - 1);
+      if (held[engine].size() != 0)
+        order.push_back(held[engine].pop_front());
+    end
+    foreach (order[i]) begin
+      order[i].due = 0;
+      env.interpolator.pending.push_back(order[i]);
+    end
+
+    first = env.scoreboard.request_cycle.size();
+    count = order.size();
+    env.interpolator.hold = 0;
+    wait_idle(4000, "requests one a cycle");
+    if (env.scoreboard.failed)
+      return;
+
+    opened = env.scoreboard.request_cycle[first];
+    closed = env.scoreboard.request_cycle[first + count - 1];
+    for (int k = 0; k < ENGINES; k++)
+      if (env.scoreboard.vertex_between(k, opened - 16, env.scoreboard.beat_cycle[first + count - 1]))
+        fail($sformatf("engine %0d returned a vertex while the requests without writes ran", k));
+    if (closed - opened != count - 1)
+      fail($sformatf("with attr_rsp_ready high the port took %0d requests in %0d cycles, not one a cycle", count,
+                     closed - opened + 1));
+  endtask
+
+  // Every beat of a stream without vertex writes must be accepted eight
+  // cycles after its request.
+  task automatic test_latency();
+    int first;
+    int count;
+    int shortest;
+    int longest;
+    int late = 0;
+
+    enable_engines(4'hf);
+    requests_without_writes(16, first, count);
+    if (env.scoreboard.failed)
+      return;
+
+    shortest = env.scoreboard.beat_latency[first];
+    longest = shortest;
+    for (int i = first; i < first + count; i++) begin
+      if (env.scoreboard.beat_latency[i] < shortest)
+        shortest = env.scoreboard.beat_latency[i];
+      if (env.scoreboard.beat_latency[i] > longest)
+        longest = env.scoreboard.beat_latency[i];
+      if (env.scoreboard.beat_latency[i] > ATTR_LATENCY)
+        late++;
+    end
+    $display("%0d requests one a cycle without vertex writes, beats %0d to %0d cycles after their requests", count,
+             shortest, longest);
+    $display("FIGURE directed_attr_latency_cycles %0d", longest);
+    if (late != 0)
+      fail($sformatf("with no vertex write in flight %0d of %0d beats came later than %0d cycles after their requests, the latest after %0d",
+                     late, count, ATTR_LATENCY, longest));
   endtask
 
   task automatic test_peak();
@@ -169,6 +274,81 @@ module vcache_tb;
         env.configure(REG_ERROR_CLEAR, 32'h0);
     end
     wait_idle(30000, "stalls");
+
+    env.random_filler = 0;
+    env.tokens.gap = 0;
+    env.setup.stall = 0;
+    env.interpolator.req_gap = 0;
+    env.rasterizer.gap = 0;
+    for (int k = 0; k < ENGINES; k++) begin
+      env.engine[k].idx_gap = 0;
+      env.engine[k].req_stall = 0;
+      env.engine[k].vtx_gap = 0;
+      env.interpolator.delay_max[k] = 0;
+    end
+    ready_pattern(1, 0, 0, "attr_rsp_ready toggling every cycle, even phase");
+    ready_pattern(1, 1, 0, "attr_rsp_ready toggling every cycle, odd phase");
+    ready_pattern(0, 0, 0, "attr_rsp_ready at random");
+    ready_pattern(1, 0, 60, "attr_rsp_ready toggling every cycle, requests at random below the beat rate");
+    ready_pattern(0, 0, 60, "attr_rsp_ready and requests at random");
+  endtask
+
+  // A stream of requests, each for a vertex of its own, against
+  // attr_rsp_ready toggling every cycle or low half the time at random. The
+  // requests come one a cycle, which fills the port, or at random with a gap
+  // in gap percent of cycles, which lets it run empty. The scoreboard pairs
+  // every beat with its request, so a lost or repeated beat shows as a wrong
+  // one, and every request must get exactly one beat.
+  task automatic ready_pattern(bit toggle, bit phase, int gap, string what);
+    int first_request = env.scoreboard.attr_requests;
+    int first_beat = env.scoreboard.beat_cycle.size();
+    int requests;
+    int stalled = 0;
+    int refused = 0;
+
+    env.interpolator.hold = 1;
+    env.interpolator.every_corner = 1;
+    env.interpolator.per_triangle_min = 3;
+    env.interpolator.per_triangle_max = 3;
+    env.interpolator.rsp_stall = 0;
+    for (int k = 0; k < ENGINES; k++)
+      env.batch(k, 8, PATTERN_FRESH);
+    for (int k = 0; k < ENGINES; k++)
+      wait_out(k, 3000, what);
+    requests = env.interpolator.pending.size();
+
+    env.interpolator.rsp_toggle = toggle;
+    env.interpolator.rsp_stall = toggle ? 0 : 50;
+    env.interpolator.rsp_ready = !phase;
+    env.interpolator.req_gap = gap;
+    env.interpolator.hold = 0;
+    while (env.interpolator.busy() && !env.scoreboard.failed) begin
+      cycles(1);
+      if (attr_rsp_valid === 1'b1 && attr_rsp_ready !== 1'b1)
+        stalled++;
+      if (attr_req_valid === 1'b1 && attr_req_ready !== 1'b1)
+        refused++;
+    end
+    wait_idle(3000, what);
+    env.interpolator.req_gap = 0;
+    env.interpolator.rsp_toggle = 0;
+    env.interpolator.rsp_stall = 0;
+    env.interpolator.every_corner = 0;
+    env.interpolator.per_triangle_min = 1;
+    env.interpolator.per_triangle_max = 1;
+    if (env.scoreboard.failed)
+      return;
+
+    $display("%s: %0d requests, %0d beats checked, %0d cycles with a beat held, %0d with a request refused", what,
+             env.scoreboard.attr_requests - first_request, env.scoreboard.beat_cycle.size() - first_beat, stalled,
+             refused);
+    if (env.scoreboard.attr_requests - first_request != requests ||
+        env.scoreboard.beat_cycle.size() - first_beat != requests)
+      fail($sformatf("%s: %0d requests made, %0d taken and %0d beats accepted", what, requests,
+                     env.scoreboard.attr_requests - first_request, env.scoreboard.beat_cycle.size() - first_beat));
+    if (stalled == 0 || (gap == 0 && refused == 0))
+      fail($sformatf("%s: the stream never filled the port (%0d cycles with a beat held, %0d with a request refused)",
+                     what, stalled, refused));
   endtask
 
   task automatic test_order();
@@ -407,40 +587,85 @@ module vcache_tb;
     env.scoreboard.error_causes = 0;
   endtask
 
-  // Ten real beats of engine k fill the response buffer while attr_rsp_ready
-  // is low, the tenth request after a pause with nine held. Ten requests for
-  // the drained engine then pass through every entry, each holding a real
-  // beat, and must come back as zeros.
+  // From empty, with attr_rsp_ready held low and a request offered in every
+  // cycle, the port takes as many requests as it holds, in consecutive
+  // cycles, and no more. Each request names a vertex of its own, and every
+  // beat is checked once the ready returns.
+  task automatic held_requests(int k);
+    int taken = env.scoreboard.attr_requests;
+    int first_beat = env.scoreboard.beat_cycle.size();
+    longint released;
+    longint last;
+
+    env.interpolator.hold = 1;
+    env.interpolator.every_corner = 1;
+    env.interpolator.per_triangle_min = 3;
+    env.interpolator.per_triangle_max = 3;
+    env.batch(k, 8, PATTERN_FRESH);
+    wait_out(k, 2000, "requests held with attr_rsp_ready low");
+    env.interpolator.rsp_stall = 100;
+    cycles(2);
+    released = cycle;
+    env.interpolator.hold = 0;
+    do begin
+      cycles(1);
+      last = env.interpolator.last_accept > released ? env.interpolator.last_accept : released;
+    end while (cycle - last < 48 && !env.scoreboard.failed);
+    taken = env.scoreboard.attr_requests - taken;
+    foreach (env.scoreboard.beats[i])
+      if (env.scoreboard.beats[i].cycle != env.scoreboard.beats[0].cycle + i)
+        fail($sformatf("with attr_rsp_ready low request %0d of %0d was taken at cycle %0d, %0d cycles after the first",
+                       i + 1, taken, env.scoreboard.beats[i].cycle,
+                       env.scoreboard.beats[i].cycle - env.scoreboard.beats[0].cycle));
+    $display("with attr_rsp_ready low the port took %0d of the requests offered one a cycle, where %0d are held",
+             taken, ATTR_HELD);
+    if (taken != ATTR_HELD || attr_req_ready !== 1'b0 || !env.interpolator.req_valid || attr_rsp_valid !== 1'b1)
+      fail($sformatf("with attr_rsp_ready low the port took %0d requests offered one a cycle, expected %0d (attr_req_ready %b, attr_rsp_valid %b)",
+                     taken, ATTR_HELD, attr_req_ready, attr_rsp_valid));
+    env.interpolator.rsp_stall = 0;
+    wait_idle(2000, "beats after requests held with attr_rsp_ready low");
+    env.interpolator.every_corner = 0;
+    env.interpolator.per_triangle_min = 1;
+    env.interpolator.per_triangle_max = 1;
+    if (!env.scoreboard.failed)
+      $display("then %0d beats checked in request order", env.scoreboard.beat_cycle.size() - first_beat);
+  endtask
+
+  // Real beats of engine k fill the port while attr_rsp_ready is low, the
+  // last request after a pause with one place left. As many requests for
+  // the drained engine as the port holds then pass through every response
+  // buffer and output entry, each holding a real beat, and must come back
+  // as zeros.
   task automatic response_buffer(int k, int drained);
     int waited = 0;
 
     env.interpolator.hold = 1;
-    env.batch(k, 12, PATTERN_REUSE);
+    env.batch(k, ATTR_HELD + 2, PATTERN_REUSE);
     wait_out(k, 1000, "response buffer");
     env.interpolator.rsp_stall = 100;
     env.interpolator.hold = 0;
-    while (env.scoreboard.beats.size() < RESPONSE_ENTRIES - 2 && waited < 100 && !env.scoreboard.failed) begin
+    while (env.scoreboard.beats.size() < ATTR_HELD - 2 && waited < 100 && !env.scoreboard.failed) begin
       cycles(1);
       waited++;
     end
     env.interpolator.hold = 1;
     cycles(4);
-    if (env.scoreboard.beats.size() != RESPONSE_ENTRIES - 1 || attr_req_ready !== 1'b1)
+    if (env.scoreboard.beats.size() != ATTR_HELD - 1 || attr_req_ready !== 1'b1)
       fail($sformatf("with %0d beats held and attr_rsp_ready low attr_req_ready is %b, expected %0d held and room for one more",
-                     env.scoreboard.beats.size(), attr_req_ready, RESPONSE_ENTRIES - 1));
+                     env.scoreboard.beats.size(), attr_req_ready, ATTR_HELD - 1));
     env.interpolator.hold = 0;
     cycles(12);
     $display("response buffer: %0d requests held with attr_rsp_ready low, attr_req_ready %b",
              env.scoreboard.beats.size(), attr_req_ready);
-    if (env.scoreboard.beats.size() != RESPONSE_ENTRIES || attr_req_ready !== 1'b0 || !env.interpolator.req_valid)
+    if (env.scoreboard.beats.size() != ATTR_HELD || attr_req_ready !== 1'b0 || !env.interpolator.req_valid)
       fail($sformatf("%0d requests held with attr_rsp_ready low and attr_req_ready %b, expected %0d and 0",
-                     env.scoreboard.beats.size(), attr_req_ready, RESPONSE_ENTRIES));
+                     env.scoreboard.beats.size(), attr_req_ready, ATTR_HELD));
     env.interpolator.rsp_stall = 0;
     wait_idle(1000, "beats from a full response buffer");
 
-    for (int i = 0; i < RESPONSE_ENTRIES; i++)
+    for (int i = 0; i < ATTR_HELD; i++)
       env.interpolator.zero_request(drained, 16 * i + 3, cycle + 1);
-    expect_error($sformatf("ten attribute requests for drained engine %0d", drained));
+    expect_error($sformatf("%0d attribute requests for drained engine %0d", ATTR_HELD, drained));
   endtask
 
   task automatic test_errors();
@@ -487,6 +712,7 @@ module vcache_tb;
     env.setup.stall = 0;
     env.rasterizer.stray({2'd1, 24'h00_0000}, cycle + 1, "retire for engine 1, which has no triangle out");
     expect_error("retire for engine 1 with no triangle out");
+    held_requests(1);
     response_buffer(1, 3);
 
     // an attribute request and a retire for an engine that is enabling
@@ -807,6 +1033,142 @@ module vcache_tb;
     if (latency[1][0] != latency[1][1] || latency[3][0] != latency[1][0] + 2 || latency[3][1] != latency[1][0] + 2)
       fail($sformatf("tok_drained rose %0d and %0d cycles after the last retire for engine 3, expected %0d in both, two more than for engine 1",
                      latency[3][0], latency[3][1], latency[1][0] + 2));
+
+    served_while_draining();
+    strays_in_slice_reset();
+  endtask
+
+  // R19: requests for engine 2 taken after its disable packet was decoded,
+  // for triangles that left before it, get the slice's real beats until the
+  // engine has drained. A triangle of engine 0 ordered behind the packet
+  // enters only once the packet has been decoded.
+  task automatic served_while_draining();
+    vc_triangle marker;
+    int first = env.scoreboard.beat_cycle.size();
+    int requests = 16 * 3;
+    int late = 0;
+    longint last = -1;
+    int waited = 0;
+
+    env.interpolator.every_corner = 1;
+    env.interpolator.per_triangle_min = 3;
+    env.interpolator.per_triangle_max = 3;
+    for (int k = 0; k < ENGINES; k++) begin
+      env.interpolator.delay_min[k] = 150;
+      env.interpolator.delay_max[k] = 250;
+    end
+    env.batch(2, 16, PATTERN_REUSE);
+    for (int k = 0; k < ENGINES; k++)
+      if (k != 2)
+        env.batch(k, 8, PATTERN_REUSE);
+    for (int k = 0; k < ENGINES; k++)
+      wait_granted_out(k, 2000, "triangles ahead of the disable of engine 2");
+
+    write_enable(4'hb);
+    env.make_triangle(0, PATTERN_REUSE);
+    marker = env.scoreboard.triangles[0][env.scoreboard.allowed[0]];
+    env.order(0, 1);
+    while (marker.accept_cycle < 0 && waited < 200 && !env.scoreboard.failed) begin
+      cycles(1);
+      waited++;
+    end
+    if (marker.accept_cycle < 0)
+      fail("the triangle ordered behind the disable packet of engine 2 did not enter");
+    wait_drained(2, 1, 4000, "drain of engine 2 with requests after its packet");
+    wait_idle(2000, "requests after the disable of engine 2");
+    env.interpolator.every_corner = 0;
+    env.interpolator.per_triangle_min = 1;
+    env.interpolator.per_triangle_max = 1;
+    for (int k = 0; k < ENGINES; k++) begin
+      env.interpolator.delay_min[k] = 0;
+      env.interpolator.delay_max[k] = 0;
+    end
+    if (env.scoreboard.failed)
+      return;
+
+    for (int i = first; i < env.scoreboard.beat_cycle.size(); i++)
+      if (env.scoreboard.beat_engine[i] == 2 && !env.scoreboard.beat_zero[i] &&
+          env.scoreboard.request_cycle[i] > marker.accept_cycle) begin
+        late++;
+        last = env.scoreboard.beat_cycle[i];
+      end
+    $display("R19: %0d requests for engine 2 taken after its disable packet was decoded got real beats, the last %0d cycles before tok_drained[2] rose",
+             late, env.scoreboard.drained_rise[2] - last);
+    if (late != requests)
+      fail($sformatf("%0d of the %0d requests for engine 2 came after its disable packet was decoded", late,
+                     requests));
+  endtask
+
+  // R19: stray requests for engine 2 while its slice is held in reset, first
+  // while the engine is drained and then across its power-up, where the
+  // reset is released and the clamp opens with zero beats in flight. Every
+  // third request of a stream one a cycle is a stray, the others name
+  // vertices of engines 0, 1 and 3 of their own, and every beat must pair
+  // with its request.
+  task automatic strays_in_slice_reset();
+    vc_attr_request others[$];
+    vc_attr_request stray;
+    int strays;
+    int first;
+    string when;
+
+    for (int trial = 0; trial < 2; trial++) begin
+      first = env.scoreboard.beat_cycle.size();
+      env.interpolator.hold = 1;
+      env.interpolator.every_corner = 1;
+      env.interpolator.per_triangle_min = 3;
+      env.interpolator.per_triangle_max = 3;
+      for (int k = 0; k < ENGINES; k++)
+        if (k != 2)
+          env.batch(k, 4, PATTERN_FRESH);
+      for (int k = 0; k < ENGINES; k++)
+        if (k != 2)
+          wait_granted_out(k, 2000, "triangles ahead of the stray requests");
+
+      others = env.interpolator.pending;
+      env.interpolator.pending.delete();
+      strays = 0;
+      foreach (others[i]) begin
+        if (env.interpolator.pending.size() % 3 == 1 && env.interpolator.pending.size() < 29) begin
+          stray = new();
+          stray.triangle = null;
+          stray.corner = 0;
+          stray.engine = 2;
+          stray.slot = 16 * strays + 5;
+          stray.zero = 1;
+          stray.due = 0;
+          env.interpolator.pending.push_back(stray);
+          strays++;
+        end
+        others[i].due = 0;
+        env.interpolator.pending.push_back(others[i]);
+      end
+
+      if (trial == 1) begin
+        write_enable(4'hf);
+        while (env.tokens.queue.size() != 0 && !env.scoreboard.failed)
+          cycles(1);
+      end
+      when = trial == 0 ? "while it is drained" : "across its power-up";
+      env.interpolator.hold = 0;
+      while (env.interpolator.busy() && !env.scoreboard.failed)
+        cycles(1);
+      expect_error($sformatf("stray requests for engine 2 %s", when));
+      wait_idle(2000, "stray requests for engine 2");
+      env.interpolator.every_corner = 0;
+      env.interpolator.per_triangle_min = 1;
+      env.interpolator.per_triangle_max = 1;
+      if (env.scoreboard.failed)
+        return;
+      $display("R19: %0d stray requests for engine 2 among %0d for engines 0, 1 and 3 %s, %0d beats checked", strays,
+               others.size(), when, env.scoreboard.beat_cycle.size() - first);
+      if (trial == 1)
+        wait_drained(2, 0, 600, "power-up of engine 2 after stray requests");
+    end
+
+    // engine 2 serves again among the others
+    turn_batches(120, PATTERN_REUSE);
+    wait_idle(4000, "traffic after the stray requests");
   endtask
 
   // A drain held open by the retires of four triangles alone, released so that
@@ -1160,6 +1522,20 @@ module vcache_tb;
                      env.scoreboard.triangles[k].size() - env.scoreboard.output_count[k], k, limit));
   endtask
 
+  // until every token sent is taken and every triangle it grants engine k has
+  // left on tri_*; triangles behind a dropped token are never granted
+  task automatic wait_granted_out(int k, int limit, string what);
+    int waited = 0;
+    while ((env.tokens.queue.size() != 0 || env.scoreboard.output_count[k] < env.scoreboard.allowed[k]) &&
+           waited < limit && !env.scoreboard.failed) begin
+      cycles(1);
+      waited++;
+    end
+    if (env.tokens.queue.size() != 0 || env.scoreboard.output_count[k] < env.scoreboard.allowed[k])
+      fail($sformatf("%s: %0d tokens and %0d granted triangles of engine %0d still out after %0d cycles", what,
+                     env.tokens.queue.size(), env.scoreboard.allowed[k] - env.scoreboard.output_count[k], k, limit));
+  endtask
+
   // retires of the listed triangles, sent while all others stay held
   task automatic retire_now(vc_triangle list[$], string what);
     int waited;
@@ -1366,6 +1742,7 @@ module vcache_tb;
     first_reset();
     case (test)
       "workload": test_workload();
+      "latency": test_latency();
       "peak": test_peak();
       "stalls": test_stalls();
       "order": test_order();
