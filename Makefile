@@ -16,6 +16,7 @@ include tools/equivalence.mk
 -include verif/murphi/model.mk
 -include flow/top/top.mk
 -include flow/flat.mk
+-include flow/handoff.mk
 -include .ci/checks.mk
 
 .PHONY: all ci slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-picture \
@@ -239,7 +240,8 @@ slice-count: $(COUNT)/synth.v
 TOP := $(BUILD)/vcache
 TOP_RTL ?= $(call design_files,design.json)
 TOP_SDC ?= constraints/vcache/flow.sdc
-TOP_SDC_FILES := $(wildcard constraints/vcache/*.sdc)
+# views.sdc serves the hand-off views alone, so no stage of the flow hashes it
+TOP_SDC_FILES := $(filter-out constraints/vcache/views.sdc,$(wildcard constraints/vcache/*.sdc))
 SLICE_VIEW ?= $(SLICE)/vcache_slice_SS.lib
 
 $(TOP)/synth.stamp: $(VIEW_FILES) $(SLICE_VIEW) FORCE
@@ -282,14 +284,14 @@ ifneq ($(wildcard flow/top/top.mk),)
 CI_TARGETS += top-place top-final top-gds
 endif
 ci: $(CI_TARGETS)
-	$(MAKE) -k ci-sources ci-early ci-floorplan ci-flow ci-supplies equivalence equivalence-bad-case \
+	$(MAKE) -k ci-sources ci-early ci-floorplan ci-flow ci-supplies ci-supplies-bad-case equivalence equivalence-bad-case \
 	  slice-scan-flush top-scan-flush four-state-netlist power-x-netlist four-state-netlist-broken power-x-netlist-broken \
-	  top-stream-bad-case
+	  top-stream-bad-case ir-total-bad-case handoff-bad-case
 
 # sign-off: both levels rebuilt through GDS, the whole sign-off run at each, slice
 # first, then the project's own scripts; an OPEN verdict exits 0
 SIGNOFF_SCRIPTS := ci-supplies equivalence slice-scan-flush top-scan-flush four-state-netlist power-x-netlist flat-timing \
-  top-port-clocks
+  top-port-clocks ir-total
 
 .PHONY: signoff
 signoff: slice-final slice-gds slice-views top-final top-gds
@@ -298,5 +300,18 @@ signoff: slice-final slice-gds slice-views top-final top-gds
 	signoff run signoff/vcache.toml -j 4 --record || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	exit $$status
+
+# Static IR drop of both levels added by rail, read from the sign-off runs of the build: the top's drop at
+# each slice's supply terminal and the slice's own worst drop, against 2.4% at peak load.
+IR_TOTAL := $(BUILD)/ir_total
+.PHONY: ir-total ir-total-bad-case
+ir-total:
+	@mkdir -p $(IR_TOTAL)
+	@python3 scripts/ir_total.py --top $(BUILD)/signoff/vcache --slice $(BUILD)/signoff/vcache_slice \
+	  --slice-lef $(SLICE)/vcache_slice.lef | tee $(IR_TOTAL)/ir_total.txt; exit $${PIPESTATUS[0]}
+
+# a good set of small reports passes, and each copy with a figure removed or too high fails
+ir-total-bad-case:
+	@python3 tests/cases/ir_total_cases.py $(IR_TOTAL)/cases
 
 FORCE:

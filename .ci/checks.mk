@@ -48,3 +48,8 @@ ci-supplies:
 	  scripts/check_supplies.sh $$level $$state $$database || status=1; \
 	done; \
 	exit $$status
+
+# the supply check's bad cases, on changed copies of the final databases
+.PHONY: ci-supplies-bad-case
+ci-supplies-bad-case:
+	@BUILD=$(BUILD) tests/cases/supplies_cases.sh $(CI_OUT)/supplies

@@ -3,87 +3,334 @@ Integration notes
 
 The vertex cache is delivered as one hard block, ``vcache``, which contains four hardened slices and 52 SRAM macros.
 It is placed once in each of the GPU's eight clusters.
-Its outline is about 700 x 350 um (704.16 x 352.08 um on the floorplan grid, an estimate until the slice outline is set from its first placed area).
-It uses all metal layers up to M9, and the chip routes no signal over it.
+Its outline is 726.336 x 363.168 um, and it uses every metal layer up to M9, so the chip routes no signal over it.
 The port behaviour is specified in :doc:`interface`, and the port budgets in :doc:`timing`.
 
-No view has been built yet, and the sizes in these notes are the specification's estimates.
+The figures in these notes name the run that made them.
+The slice is run s35, which is signed off.
+The top is run t22, which is not signed off, and its figures will change when the top is built again.
+Figures of the top are therefore run t22's, and the views of a later build replace them.
 
 Hand-off views
 --------------
 
-The Makefile builds the views below from a clean checkout.
+``make handoff`` writes the views and reports below into ``build/handoff/`` from the final databases of the build and from its sign-off runs.
+It builds neither level and runs no sign-off, so a missing database, report or report section fails it, and ``build/handoff/MANIFEST.tsv`` is written only when every file is there.
+The layout tool runs each view in a session of its own, on four threads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 36 50
 
    * - view
-     - content
+     - files
+     - made from
    * - GDS
-     - ``vcache`` with the slices and the macros merged
+     - ``gds/vcache_slice.gds``, ``gds/vcache.gds``
+     - copies of the flow's streams: the slice with its filler cells, and the top with the slice's GDS merged into each instance
    * - LEF
-     - abstract of ``vcache`` (outline, pins, obstructions, supply pins), and abstract of ``vcache_slice``
+     - ``lef/vcache_slice.lef``, ``lef/vcache.lef``
+     - the slice abstract of the flow, and an abstract of the top written from its final database, each with signal pins, supply pins and obstructions
    * - Liberty
-     - timing models of ``vcache`` and ``vcache_slice``, one file for each corner
+     - ``lib/LEVEL_SS.lib``, ``_TT``, ``_FF``
+     - timing models, each written in a session with that corner alone from ``views.sdc``, which has no driving cell on the inputs. The slice's are the flow's, which the top's layout and sign-off read, and are handed off only if the flow wrote them from the final database. The top's read the slice's of the same corner.
    * - netlist
-     - Verilog of each level after routing
+     - ``netlist/LEVEL.v``, ``netlist/LEVEL.pg.v``
+     - the final database without and with supply pins, less the fill, decap and tap cells. In ``vcache.pg.v`` ``u_slice2`` and ``u_slice3`` have ``.VDD(VDD_SW)``.
    * - SPEF
-     - parasitics of each level, one file for each corner
+     - ``spef/LEVEL_SS.spef``, ``_TT``, ``_FF``
+     - the flow's final extraction. The kit has one set of extraction rules, so the three files of a level are the same. The top's holds the top's wires only.
    * - SDC
-     - constraints of ``vcache`` in ``func``, ``func_sw_off`` and ``scan_shift``, and of ``vcache_slice`` in ``func`` and ``scan_shift``
+     - ``sdc/vcache_func.sdc``, ``vcache_func_sw_off.sdc``, ``vcache_scan_shift.sdc``, ``vcache_slice_func.sdc``, ``vcache_slice_scan_shift.sdc``
+     - each mode's constraints read on the final database after an SS extraction and written out resolved, in ps, with the budget reference pins named
    * - UPF
-     - the two power domains, their supplies and the clamps
-   * - reports
-     - static IR drop for each rail, and timing for each mode and corner
+     - ``upf/vcache.upf``, ``upf/vcache_slice.upf``
+     - copies of ``upf/``: VDD, VDD_SW and VSS, the domains ``CORE`` and ``SWITCHED``, the clamps of slices 2 and 3 as isolation at the parent, the scan clamps, the unclamped engine ports and the power states of ``func`` and ``func_sw_off``
+   * - timing reports
+     - ``reports/timing/LEVEL_MODE_CORNER_setup.rpt`` and ``_hold.rpt``
+     - the sign-off runs, every mode of each level at SS, TT and FF
+   * - IR drop
+     - ``reports/ir/ir_total.txt`` and each rail's log
+     - ``make ir-total`` on the sign-off runs (see Supplies and bumps)
+   * - DRC, LVS
+     - ``reports/LEVEL_drc.txt``, ``reports/LEVEL_lvs.txt``
+     - the items and notes of those checks in each level's sign-off report, written only when the build's ``final.def`` and ``final.gds`` are the files that the sign-off run read
+   * - flat timing
+     - ``reports/flat/``
+     - the summary, the crossings and the path reports of ``make flat-timing``
+   * - figures
+     - ``reports/pins``, ``reports/clock``, ``reports/scan``, ``reports/bumps``
+     - the pin map of each abstract, the clock tree paths of each timing model, the scan chains and the bump plan
 
-The slice's timing model covers the paths from its pins to its registers only.
-The paths across the hierarchy are checked by a flat analysis of both levels together, which has not been run yet.
+The views leave out the following:
 
-Clock, reset and scan
----------------------
+* The SRAMs and register files have abstracts only, so the GDS holds no layout inside them.
+* The GDS has filler cells but no metal density fill.
+* The top's abstract obstructs M1 to M9 over the whole die, and neither abstract carries antenna figures.
+* The timing models hold timing only, with no power tables. The top's model is of the functional constraints, with ``scan_en`` free, and there is no model of ``scan_shift``.
+* The top's timing model and SPEF take the slices from their own views, so paths inside a slice appear only in the slice's views and in flat timing.
+* The netlists hold no fill, decap or tap cells, which are in the GDS.
+* No file gives the order of the flops in a chain. The chains are traced from the netlists, and ``reports/scan`` gives each chain's length and its first, middle and last flop.
+* The UPF describes the cache's own domains. It has no power switch, retention or level shifter, because the rail is switched at the regulator and both rails have the same voltage.
 
-``clk`` enters at the middle of the south edge on M5.
+On the build of runs s35 and t22 ``make handoff`` stops on three missing inputs, because the top's whole sign-off run was stopped before it ended: the top's sign-off report (so its DRC and LVS sections), and its VSS voltage map and log.
+Every other view and report is written.
+
+Pins
+----
+
+The pins of the top on run t22 are listed below by interface, as ``reports/pins/vcache_pins.tsv`` gives them.
+Positions are along the edge, from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 14 30 20
+
+   * - interface
+     - pins
+     - edge
+     - position (um)
+     - layers
+   * - ``attr_req_*``, ``attr_rsp_*``
+     - 1,038
+     - north
+     - x 285.4 to 440.4
+     - M5, M7
+   * - ``tri_*``
+     - 412
+     - north
+     - x 335.0 to 390.2
+     - M5, M7
+   * - ``ret_*``
+     - 28
+     - north
+     - x 286.7 to 440.6
+     - M5, M7
+   * - ``eng0_*``
+     - 1,302
+     - west
+     - y 228.7 to 345.4
+     - M4, M6
+   * - ``eng1_*``
+     - 1,302
+     - west
+     - y 50.1 to 166.8
+     - M4, M6
+   * - ``eng2_*``
+     - 1,302
+     - east
+     - y 228.7 to 345.4
+     - M4, M6
+   * - ``eng3_*``
+     - 1,302
+     - east
+     - y 50.1 to 166.8
+     - M4, M6
+   * - ``tok_*``
+     - 71
+     - south
+     - x 370.2 to 388.1
+     - M5, M7
+   * - ``clk``, ``scan_en``, ``rst_n``
+     - 3
+     - south
+     - x 363.180, 368.556 and 391.788
+     - M5
+   * - ``scan_in``, ``scan_out`` bits 31 to 0 (slices 0 and 1)
+     - 64
+     - west
+     - y 56.8 to 350.5
+     - M4, M6
+   * - ``scan_in``, ``scan_out`` bits 63 to 32 (slices 2 and 3)
+     - 64
+     - east
+     - y 56.8 to 350.5
+     - M4, M6
+   * - ``scan_in``, ``scan_out`` bits 87 to 64 (the top)
+     - 48
+     - south
+     - x 280.8 to 445.5
+     - M5, M7
+   * - VDD, VDD_SW, VSS
+     - 3
+     - over the die
+     - straps
+     - M9
+
+The slice's engine and scan pins face the die edge and its other pins face the spine.
+In R0 (slices 0 and 1) the outer edge is the west edge, and in MY (slices 2 and 3) the east edge.
+``reports/pins/vcache_slice_pins.tsv`` lists the slice's pins of run s35 in its own coordinates.
+
+Clock
+-----
+
+``clk`` enters at the middle of the die's south edge on M5 (x 363.180 um).
 It runs at 1.4 GHz in the functional modes and at 100 MHz in scan shift, and the two are exclusive.
-``scan_en`` must be low in the functional modes, and scan is shifted with both supplies on.
+The slice's ``clk`` pin lies at the middle of its inner edge on M4 (84.252 um from its south edge), and the top's tree drives the four slice pins.
+
+The insertion delay at each level's clock pin is given by the clock tree paths of its timing models, as ``reports/clock/clock_tree_paths.tsv`` lists them.
+The figures below are for a rising edge with no slew at the pin, with the derates of the constraints.
+The slice's are run s35's views, and the top's are the views that ``make handoff`` wrote from run t22's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - level and run
+     - corner
+     - min_clock_tree_path (ps)
+     - max_clock_tree_path (ps)
+   * - ``vcache_slice``, s35
+     - SS
+     - 253.0
+     - 302.0
+   * -
+     - TT
+     - 189.8
+     - 231.7
+   * -
+     - FF
+     - 155.0
+     - 193.5
+   * - ``vcache``, t22
+     - SS
+     - 399.1
+     - 492.1
+   * -
+     - TT
+     - 311.8
+     - 395.3
+   * -
+     - FF
+     - 262.2
+     - 345.9
+
+Port budgets
+------------
+
+The port budgets are those of :doc:`timing` (Port budgets of ``vcache``), with every input driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF.
+Each budget counts from the mean clock arrival at the top's own registers.
+The hand-off SDC writes that point as a reference pin, the register whose clock arrival lay nearest the mean on run t22's SS extraction (``g_boundary[0].u_boundary.rsp_data[604]$_DFF_P_/CLK``).
+The top does not meet every budget on run t22: ``attr_rsp_ready`` into the response registers and ``scan_out[80]`` miss at SS, as the README's status lists.
+
+Reset
+-----
 
 ``rst_n`` may be asserted asynchronously and released at any time, since it is synchronized inside the cache.
 It must stay low for at least 32 cycles of a running ``clk``.
-Because the cache's flops are reset synchronously, the outputs reach their reset values only after ``clk`` has run through the synchronizer and the reset tree.
-Chip integration should take them as idle only once ``rst_n`` has been low for its 32 cycles.
+Because the cache's flops are reset synchronously, the outputs reach their reset values only after ``clk`` has run through the synchronizer and the reset tree, at most 8 cycles after ``rst_n`` falls, and the ports accept transfers at most 16 cycles after it rises.
 After a chip reset engines 0 and 1 are enabled and engines 2 and 3 are drained, clamped and held in reset, and VDD_SW may be off during and after the chip reset.
+The resets of slices 2 and 3 are made by the cache itself in the sequences below and have no pin.
+
+Scan
+----
+
+Scan is full scan with 88 chains, shifted at up to 100 MHz with ``scan_en`` high and both supplies on.
+``scan_en`` must be low in the functional modes.
+Bits 16K+15 to 16K of ``scan_in`` and ``scan_out`` are the 16 chains of slice K, and bits 87 to 64 are the top's 24 chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20 35
+
+   * - chains
+     - count
+     - flops a chain
+     - run
+   * - each slice
+     - 16
+     - 948 or 949 (15,172 in all)
+     - s35
+   * - the top
+     - 24
+     - 903 or 904 (21,692 in all)
+     - t22
+
+Each chain takes a horizontal band of its level's flops.
+The flops of one leaf of the clock tree follow each other, and the leaves follow a path east along the lower half of the band and back west along the upper half, in the level's own coordinates.
+Each flop passes its inverted output (QN) to the next scan input, so the data is inverted at every flop of a chain.
+A chain stays inside one power domain, and the top's chains hold only VDD flops.
+The scan outputs of slices 2 and 3 pass the scan clamp in the top, which is released while ``scan_en`` is high.
 
 Supplies and bumps
 ------------------
 
 VDD and VDD_SW have the same voltage and VSS is common to both.
 VDD feeds the top and slices 0 and 1, and VDD_SW feeds slices 2 and 3.
-The bumps lie on a 50 um pitch, which gives 14 by 7 sites over the block.
-They are the feed points of the IR drop analysis, and the package must connect each of them to its rail.
+The supply check of CI (``make ci-supplies``) holds this on the final database: every supply pin of ``u_slice2`` and ``u_slice3`` is on VDD_SW, those of ``u_slice0``, ``u_slice1``, the top's cells and its register files on VDD, every ground pin on VSS, and each slice's pin shapes are reached in metal by their own rail alone.
+
+The bumps lie on a 50 um pitch in 15 columns and 7 rows, centred on the die, with power and ground alternating.
+The package must connect each of them to its rail.
+The plan below is that of the build of run t22, made after commit d394c88 widened the array from 13 columns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 15 45
+   :widths: 22 12 18 48
 
    * - region
      - columns
-     - sites
+     - bumps
      - supplies
    * - west slices
      - 6
      - 42
-     - VDD and VSS
+     - 21 VDD, 21 VSS
    * - spine
-     - 2
-     - 14
-     - VDD and VSS, with one pair over the fetch-ahead buffer at mid-height
+     - 3
+     - 21
+     - 11 VDD, 10 VSS, with a VDD and VSS pair over the fetch-ahead buffer on the middle column
    * - east slices
      - 6
      - 42
-     - VDD_SW and VSS
+     - 21 VDD_SW, 21 VSS
 
-VDD_SW must reach only the bumps over the east slices.
-The static IR drop limit is 3% on each rail at 1.25 times peak load, shared between the levels as given in :doc:`specification` (Power grid).
+The columns lie at x = 13.168 + 50i um and the rows at y = 31.584 + 50j um.
+VDD_SW reaches only the bumps over the east slices.
+Each bump is a 16 um pad on the M9 straps of its rail, and the sign-off's IR analysis feeds the grid at points every 2 um along those straps under each pad, 1,088 in all (VDD 312, VSS 584, VDD_SW 192), as ``reports/bumps/power_sources.toml`` lists them.
+
+The static IR drop limit is 3% on each rail at 1.25 times peak load, which is 2.4% at peak, shared as 0.6% in the slice and 1.8% in the top (:doc:`specification`, Power grid).
+``make ir-total`` adds, for each slice, the top's drop at the slice's supply terminal to the slice's own worst drop.
+The top's voltage map gives one node for each slice supply terminal, at the slice's centre.
+On the IR maps of run t22's whole sign-off, which still had the 13-column array, the sums miss the limit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 16 16 16 16
+
+   * - rail
+     - slice
+     - top (mV)
+     - slice (%)
+     - sum at peak (%)
+     - at 1.25 times (%)
+   * - VDD
+     - ``u_slice0``
+     - 18.16
+     - 0.381
+     - 2.98
+     - 3.72
+   * - VDD
+     - ``u_slice1``
+     - 18.53
+     - 0.381
+     - 3.03
+     - 3.79
+   * - VDD_SW
+     - ``u_slice2``
+     - 18.97
+     - 0.381
+     - 3.09
+     - 3.86
+   * - VDD_SW
+     - ``u_slice3``
+     - 21.10
+     - 0.381
+     - 3.40
+     - 4.24
+
+The top's own cells on VDD drop 25.4 mV (3.63% at peak) at (368.3, 164.4) um in the spine.
+The VSS map of that run was not written.
+With the 15-column array, a later IR run on the same layout read 3.19% on VDD, 2.69% on VSS and 2.32% on VDD_SW at the top's worst nodes, and its maps are not in the build, so the sum has not been made for them.
 
 Power manager
 -------------
@@ -94,6 +341,7 @@ Where several clusters share one VDD_SW regulator, the power manager must wait f
 
 Configuration packets travel in-band on the token channel, and the power manager's packets are placed in the token stream by the block that drives ``tok_*``.
 A packet writes the whole of ``ENGINE_ENABLE``, and the bits of engines 0 and 1 must be written with the values they already hold.
+A packet takes effect when it reaches the decoder, after every token ahead of it in the 128-entry token queue.
 
 .. list-table:: Power-down
    :header-rows: 1
@@ -106,11 +354,11 @@ A packet writes the whole of ``ENGINE_ENABLE``, and the bits of engines 0 and 1 
    * - 2
      - Send a packet that clears bits 2 and 3 of ``ENGINE_ENABLE`` (``tok_data`` = 0x2000_0000_0000_0003 with engines 0 and 1 enabled).
    * - 3
-     - Keep engines 2 and 3, the rasterizer and the interpolator running. The engines deliver the triangles of the runs already decoded and shade their vertices, and the cache serves their attribute requests and retires.
+     - Keep engines 2 and 3, the rasterizer and the interpolator running. The engines deliver the triangles of the runs already decoded and shade their vertices, and the cache serves their attribute requests and retires. The drain has no fixed length, because it ends only when the last triangle of the engine has been retired.
    * - 4
-     - Wait until ``tok_drained[2]`` and ``tok_drained[3]`` are both high. The clamps are set and the slices held in reset from then on.
+     - Wait until ``tok_drained[2]`` and ``tok_drained[3]`` are both high. When an engine has drained, the cache sets the clamp, asserts the slice reset one cycle later and raises ``tok_drained[K]`` one cycle after that.
    * - 5
-     - Switch VDD_SW off.
+     - Switch VDD_SW off. The cache sets no minimum time for which it stays off.
 
 .. list-table:: Power-up
    :header-rows: 1
@@ -125,22 +373,30 @@ A packet writes the whole of ``ENGINE_ENABLE``, and the bits of engines 0 and 1 
    * - 3
      - Ordering tokens for engines 2 and 3 may follow at once. They wait at the decoder, with the tokens behind them, until the engine is enabled.
    * - 4
-     - ``tok_drained[K]`` falls when engine K is enabled, and its index port takes triangles from then on.
+     - The cache holds the slice reset for 32 cycles from the cycle in which the packet is decoded, against the 16 that the slice needs, and releases it. Four cycles later it opens the clamp, lowers ``tok_drained[K]`` and enables the engine, all in one cycle, so power-up takes 36 cycles from the decoding of the packet.
 
 The enable packet must not be sent before VDD_SW is stable, because the cache counts the slice's reset from the packet and cannot see the rail.
 A packet that changes the bit of an engine that is still draining waits at the decoder and holds up the tokens behind it.
 The power manager should therefore send the enable packet only after ``tok_drained`` has risen.
 Engines 0 and 1 can be disabled and enabled with the same packets, without a change of rail.
 
+Clamps
+------
+
+Every output of slices 2 and 3 into the top passes an AND gate on the always-on side, between the slice pin and its boundary register, which holds the output at 0 while the slice's clamp bit is set.
+The clamp bits are flops in ``vc_config`` on VDD, set by a chip reset and by the end of a drain, and cleared only at the end of power-up.
+The scan outputs of slices 2 and 3 have a clamp of their own, which follows the clamp bit a cycle late from a register in the boundary and is released while ``scan_en`` is high.
+The UPF gives these gates as isolation at the parent, and the power-cycling simulation of the final netlists checks that no unknown passes them.
+
+The engine-side ports of slices 2 and 3 are not clamped, because they leave the cache directly.
+From the rise of ``tok_drained[K]`` until it falls again, which covers the time VDD_SW is off or ramping, engines 2 and 3 must ignore ``engK_idx_ready``, ``engK_req_valid``, ``engK_req_index``, ``engK_req_slot`` and ``engK_vtx_ready``, which are unknown.
+In that time they must send the cache no triangle and no vertex: the index port stays not ready until the engine is enabled, and a vertex without an outstanding shade request is not allowed (:doc:`interface`, Where requests meet).
+An engine being disabled must keep shading until the cache reports it drained, because the drain waits for every granted triangle to reach the merge.
+
 Geometry engines
 ----------------
 
 Engine K hands triangles only to its index port, in the order of its runs, and must answer each shade request with one vertex.
-An engine being disabled must keep shading until the cache reports it drained, because the drain waits for every granted triangle to reach the merge.
-
-The engine-side ports of slices 2 and 3 are not clamped.
-While VDD_SW is off, and after power-up until ``tok_drained[K]`` falls, engines 2 and 3 must ignore ``engK_idx_ready``, ``engK_req_valid``, ``engK_req_index``, ``engK_req_slot`` and ``engK_vtx_ready``.
-The later limit is needed because the slice's outputs are unknown from the start of the ramp until its reset has taken effect.
 
 Rasterizer and interpolator
 ---------------------------
@@ -171,7 +427,7 @@ Slice abstract
    * - item
      - value
    * - outline
-     - 272.16 x 168.48 um (5,040 sites by 624 rows), set at RTL freeze for 62% utilization after routing
+     - 272.16 x 168.48 um (5,040 sites by 624 rows), for 62% utilization after routing
    * - placement in the top
      - ``u_slice0`` and ``u_slice1`` in R0 on the west, ``u_slice2`` and ``u_slice3`` in MY on the east
    * - outer edge
@@ -179,10 +435,20 @@ Slice abstract
    * - inner edge
      - return path, triangle, attribute request, retire, grant and reset pins on M4 and M6, with ``clk`` at the middle on M4
    * - supply pins
-     - VDD and VSS on the M6 straps over the whole slice. The top joins the VDD pins of ``u_slice2`` and ``u_slice3`` to VDD_SW.
+     - VDD and VSS on 96 M6 straps each over the whole slice, with the ends of the M1 and M2 rails at the outline. The top joins the VDD pins of ``u_slice2`` and ``u_slice3`` to VDD_SW.
    * - obstructions
      - M1 to M6 over the whole outline. The top routes over a slice on M7 only.
    * - timing
      - one Liberty model for each corner, with the slice's port budgets as given in :doc:`timing`
    * - SRAM power
      - eleven macros at 4 mW, 44 mW a slice
+
+Estimates
+---------
+
+The SRAMs (``fakeram_256x128``) and register files (``fakeregfile_128x64``, ``fakeregfile_64x64``) have the kit's typical-only timing views and abstracts without layout.
+The figures below rest on them and are estimates:
+
+* every timing figure of a path that starts or ends at a macro, in the timing models, the sign-off timing reports and flat timing, which take 10% of derate on the macros' cells for this reason;
+* every power and IR drop figure, because the macros' power is the specified figure for each instance (4, 2 and 1.5 mW) with the views' placeholder internal power taken out;
+* the DRC and LVS results inside the macros, which were taken as their LEF pins.

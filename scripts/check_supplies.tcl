@@ -104,6 +104,9 @@ set misplaced {}
 set no_supply {}
 set slice_faults {}
 set slice_report {}
+set kind_faults [dict create cell {} tap {} fill {} macro {} slice {}]
+set kind_nets [dict create cell {} tap {} fill {} macro {} slice {}]
+set macro_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
@@ -120,6 +123,9 @@ foreach inst [$block getInsts] {
     set kind cell
   }
   dict incr counts $kind
+  if {$kind eq "macro"} {
+    dict incr macro_masters [$master getName]
+  }
 
   set switched [expr {$level eq "vcache" && [regexp $switched_slices $name]}]
   set power [expr {$switched ? $power_of_switched : $power_of_others}]
@@ -137,6 +143,12 @@ foreach inst [$block getInsts] {
       lappend unconnected $name/$pin
     } elseif {$net ne $expected} {
       lappend misplaced "$name/$pin on $net"
+    }
+    if {$net ne $expected} {
+      dict lappend kind_faults $kind "$name/$pin on $net, not $expected"
+    }
+    if {$net ni [dict get $kind_nets $kind]} {
+      dict lappend kind_nets $kind $net
     }
     if {$kind eq "slice"} {
       if {$net ne $expected} {
@@ -158,6 +170,35 @@ if {$level eq "vcache"} {
     set detail "[dict get $counts slice] slices, not 4"
   }
   verdict slice_rails $ok $detail
+}
+
+# The same ties by kind at the top: its standard cells (with taps and fill)
+# and its register files must be on VDD and VSS alone.
+if {$level eq "vcache"} {
+  set faults {}
+  set count 0
+  set nets {}
+  foreach kind {cell tap fill} {
+    lappend faults {*}[dict get $kind_faults $kind]
+    incr count [dict get $counts $kind]
+    lappend nets {*}[dict get $kind_nets $kind]
+  }
+  set nets [lsort -unique $nets]
+  set detail "$count cells, taps and fill on [join $nets {, }]"
+  if {[llength $faults]} {
+    set detail "[llength $faults] pins off their rail: [some $faults]"
+  }
+  verdict top_cells [expr {$count > 0 && ![llength $faults]}] $detail
+
+  set faults [dict get $kind_faults macro]
+  set masters [join [lmap {master count} $macro_masters {string cat "$count $master"}] {, }]
+  set detail "[dict get $counts macro] register files ($masters) on [join [lsort [dict get $kind_nets macro]] {, }]"
+  if {![dict get $counts macro]} {
+    set detail "no register file placed in the top"
+  } elseif {[llength $faults]} {
+    set detail "[llength $faults] pins off their rail: [some $faults]"
+  }
+  verdict register_files [expr {[dict get $counts macro] > 0 && ![llength $faults]}] $detail
 }
 
 set checked_instances [tcl::mathop::+ {*}[dict values $counts]]
@@ -233,6 +274,118 @@ if {$level eq "vcache"} {
     set detail "no switched slice to bound the rail"
   }
   verdict switched_wires $ok $detail
+}
+
+# slice pins in metal
+# The top's special wires and vias that overlap a slice's supply pin shapes
+# on the pin's layer tie that pin. Each pin must be reached by its own rail
+# and by no other supply net, which the net names alone do not show.
+proc shape_layers {box} {
+  if {![$box isVia]} {
+    return [list [[$box getTechLayer] getName]]
+  }
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  if {$via eq "NULL"} {
+    error "a via of [[[$box getSWire] getNet] getName] has no definition"
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+proc placed_box {inst box} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x y
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  switch [$inst getOrient] {
+    R0 { return [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] }
+    MY { return [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]] }
+    MX { return [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]] }
+    R180 { return [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]] }
+    default { error "[$inst getName] has orientation [$inst getOrient], which the check does not place" }
+  }
+}
+
+if {$level eq "vcache"} {
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vcache_slice"} {
+      lappend slices $inst
+    }
+  }
+  set special {}
+  foreach name $supply_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        lappend special [list $name [shape_layers $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  set faults {}
+  set report {}
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices] {
+    set switched [regexp $switched_slices [$inst getName]]
+    set bbox [$inst getBBox]
+    set near {}
+    foreach shape $special {
+      lassign $shape name layers x0 y0 x1 y1
+      if {$x0 < [$bbox xMax] && $x1 > [$bbox xMin] && $y0 < [$bbox yMax] && $y1 > [$bbox yMin]} {
+        lappend near $shape
+      }
+    }
+    foreach {pin type} [dict get $supply_pins_of vcache_slice] {
+      set expected [expr {$type eq "GROUND" ? $ground : ($switched ? $power_of_switched : $power_of_others)}]
+      set pin_boxes {}
+      foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne "NULL"} {
+            lappend pin_boxes [concat [list [[$box getTechLayer] getName]] [placed_box $inst $box]]
+          }
+        }
+      }
+      set touched [dict create]
+      foreach shape $near {
+        lassign $shape name layers x0 y0 x1 y1
+        foreach pin_box $pin_boxes {
+          lassign $pin_box layer px0 py0 px1 py1
+          if {$layer in $layers && $x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} {
+            dict incr touched $name
+            break
+          }
+        }
+      }
+      if {![llength $pin_boxes]} {
+        lappend faults "[$inst getName]/$pin has no pin shape"
+        continue
+      }
+      if {![dict exists $touched $expected]} {
+        lappend faults "[$inst getName]/$pin reached by no $expected shape"
+      }
+      dict for {name count} $touched {
+        if {$name ne $expected} {
+          lappend faults "[$inst getName]/$pin touched by $count $name shapes"
+        }
+      }
+      set reached [expr {[dict exists $touched $expected] ? [dict get $touched $expected] : 0}]
+      lappend report "[$inst getName]/$pin $reached $expected"
+    }
+  }
+  set detail "shapes on the pins: [join $report {, }]"
+  if {[llength $faults]} {
+    set detail [some $faults 6]
+  } elseif {[llength $slices] != 4} {
+    set detail "[llength $slices] slices, not 4"
+  }
+  verdict slice_ties [expr {[llength $slices] == 4 && ![llength $faults]}] $detail
 }
 
 # signal routing

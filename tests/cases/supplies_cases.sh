@@ -59,11 +59,14 @@ bad_case() {
   seen=$((seen + 1))
 }
 
-bad_case top vcache placed "$build/vcache/cts.odb" \
+bad_case top vcache routed "$build/vcache/final.odb" \
   "supply_nets: VSS is SIGNAL" \
   "slice_rails: u_slice2/VDD on VDD, not VDD_SW" \
-  "supply_pins: .* 1 unconnected, 2 on another net" \
-  "switched_wires: .* 1 outside"
+  "top_cells: 2 pins off their rail" \
+  "register_files: 1 pins off their rail: .*/VDD on VDD_SW, not VDD" \
+  "supply_pins: .* 1 unconnected, 3 on another net" \
+  "switched_wires: .* 1 outside" \
+  "slice_ties: .*u_slice3/VDD touched by 1 VDD shapes"
 bad_case slice vcache_slice routed "$build/vcache_slice/final.odb" \
   "supply_pins: .* 1 unconnected, 0 on another net" \
   "routing: .* 1 unrouted"
