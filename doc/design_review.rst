@@ -289,6 +289,7 @@ Changes after the first whole sign-off
 --------------------------------------
 
 The attribute output stage and the drain rules of attribute requests were changed after run t22, and the change was reviewed in the same way as the plan.
+A second review of the changed RTL and documents gave R23 to R30.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +313,51 @@ The attribute output stage and the drain rules of attribute requests were change
      - Requests are served until the engine has drained, and only a request for a drained and clamped engine gets a zero beat and sets ``tok_error``. A slice reset never touches the response buffer or the output FIFO.
      - bench run test=power with requests after the disable packet, and a stray request during the slice reset followed by requests to other engines
      - The RTL already served requests until the drain and kept the slice reset off the response buffer. It now also sets ``tok_error`` for a zero beat in the two cycles before ``tok_drained`` rises, and the slice reset no longer clears the spine's read register, which never held a request then. Bench step not yet run.
+   * - R23
+     - A stray request for engine 2 transferred at the edge before draining ends was said to be counted by the outstanding-request flags a cycle late, so that draining would end at the next edge, the read would go to slice 2 as its clamp closed, the beat would never be written and the in-order port would hang.
+     - serious
+     - None in the RTL, because the case cannot occur there: the flags' next state includes the transfer itself (``attr_req_valid`` with the registered ``attr_req_ready``), so a request holds the drain from the edge that transfers it, and each request is classified in the spine stage by the engine state after that edge. The interface states the edges: a request transferred before the end of draining D is read from the slice and holds the drain, one transferred at D or later gets a zero beat, and one transferred at or after the edge at which enabling ends is read from the slice.
+     - bench run test=power, step with one stray request for engine 2 in each cycle from 8 before its last retire to 8 after ``tok_drained[2]`` rises, and from 8 before to 8 after it falls
+     - The step is not yet in the bench. In its present form it gives the slice's beat for strays up to one edge after the last retire, a zero beat with ``tok_error`` from the second edge (D) on, zero beats before the fall of ``tok_drained[2]`` and slice beats from its edge, and no hang. A directed simulation of the RTL for engines 0 and 2 across the end of draining, and for 1, 2 and 3 across the end of enabling, gives the same edges.
+   * - R24
+     - The ready-path budget counted 68 select inputs, but each of the 66 toggling flops takes the ready as the select of an AND-OR select, which needs both polarities: 136 inputs. Synthesis does not keep that form either. It ANDs the ready with ``attr_rsp_valid`` by the pin and feeds 56 inputs of next-state gates, with an inverter behind for one flop of each pair, and the flops are ``DFFHQNx1`` and ``DFFHQNx2``, not ``SDFHx3``.
+     - serious
+     - Both forms budgeted in the specification (Attribute return) with the setups of the flops that synthesis chose: 215 ps for the RTL's form and 250 ps for the netlist's, against 180 ps (R29).
+     - the top's setup in sign-off, from the port to the 68 flops
+     - open: by estimate the ready path misses by 35 ps in the RTL's form and 70 ps in the netlist's. The top has not been laid out with the output FIFO.
+   * - R25
+     - The latency bound was stated for beats that no vertex write delayed. With one request a cycle and ``attr_rsp_ready`` low at a single edge, every later beat of the stream takes 9 cycles, although the ready was high for its whole life.
+     - minor
+     - The interface states the exact rule: a beat leaves at the first edge with the ready high that is no earlier than eight edges, plus the cycles that vertex writes held its read, after its request, and no earlier than the edge after the previous beat. The specification describes what ``FIGURE attr_latency_cycles`` measures, in a run whose ready is always high.
+     - bench runs test=workload (``FIGURE attr_latency_cycles``) and test=latency
+     - documents corrected; both runs give 8
+   * - R26
+     - Figures of the ten-entry design stood in the documents: the response buffer's 10,240 flops (now 8,192, with 2,048 in the output FIFO), the use of the 4-bit read tag, and the errors run's requests through every entry.
+     - minor
+     - The flop count of the size estimates corrected and the tag's bit 3 stated as always 0. The count of 10,240 flops in the top's chains was right (8,192 and 2,048) and is now split, the errors run's ten requests (as many as the port holds) were right and are described more plainly, and the slice's read queue of ten and 4-bit tag are kept, because the slice was hardened with them, and stay large enough.
+     - documents
+     - documents corrected
+   * - R27
+     - ``tok_drained`` was said to rise in the cycle after draining ends for engines 0 and 1 and two cycles later for engines 2 and 3, while the text set the clamp, then the reset, then ``tok_drained``, which reads as three.
+     - minor
+     - The interface gives the edges from the end of draining D: clamp at D, slice reset at D + 1, ``tok_drained`` at D for engines 0 and 1 and at D + 2 for engines 2 and 3, and two and four edges from the transfer of the last retire.
+     - bench run test=power (drains ending on a retire at either parity)
+     - documents corrected; the run gives 3 and 5 cycles by its count, which sees ``tok_drained`` an edge after its rise
+   * - R28
+     - The documents said that ``rst_n`` is asserted asynchronously, yet it reaches only the first synchronizer flop, and they gave no release order of the top's and the slices' resets or the first cycle in which a port may accept.
+     - minor
+     - The interface states that both edges of ``rst_n`` pass the two synchronizer flops and two reset tree stages, and gives the edges of both. The top leaves reset one edge before slices 0 and 1, and a request transferred in the first cycle that ``attr_req_ready`` is high reaches its slice one edge after the slice has left reset, so no RTL change is needed.
+     - bench run test=resets (an access in the first cycle that the ports accept), four-state reset simulation
+     - documents corrected; both runs pass
+   * - R29
+     - The margins of the attribute port's paths did not cover the skew of their flops to the reference register of the port budgets, nor the derates on clock latency that they do not share with it.
+     - serious
+     - The design takes a skew of at most 30 ps to the mean (the sign-off limit on port register skew) and shares the tree down to its last two levels, held to 60 ps, which costs 6 ps. Each path keeps 36 ps for the clock and has 180 ps for cells and wires.
+     - the top's setup and port register skew in sign-off
+     - open: by estimate the output path meets 180 ps only with copies sized to ``SDFHx3`` that drive their selects directly (190 ps as synthesized), and the ready path misses (R24)
+   * - R30
+     - Synthesis might merge the 64 copies of the head pointer, which have the same next state, and so restore the fanout of 1,024 loads on one flop.
+     - minor
+     - The synthesis script keeps every register (its register policy), so the copies stay.
+     - the top's synthesized netlist
+     - the netlist holds all 64 copies, each driving the selects of its own group through a buffer of its own

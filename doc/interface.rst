@@ -218,25 +218,55 @@ After a chip reset engines 0 and 1 are enabled, and engines 2 and 3 are drained,
      - 1
      - entered when ``ENGINE_ENABLE[K]`` is set. An ordering token for K waits at the decoder, with the tokens behind it, until the engine is enabled. Attribute requests and retires for K are treated as for a drained engine.
 
-Draining ends when all of the following hold:
+Draining ends at an edge D, the first edge before which all of the following held for a whole cycle:
 
 * every triangle of the runs decoded for K has reached the merge,
 * the merge holds no triangle of K,
 * every triangle of K that has left on ``tri_*`` has been retired,
-* no attribute request for K is waiting for its beat.
+* no attribute request for K is outstanding.
 
-For engines 2 and 3 the cache then sets the clamp on the slice's outputs, one cycle later asserts the slice's reset, and one cycle after that raises ``tok_drained[K]``.
-From the end of draining the engine is treated as drained, although ``tok_drained[K]`` rises two cycles later. No legal request reaches it in those cycles, because every triangle of the engine has been retired.
+For the last two conditions a retire counts from the edge after the one that transfers it, and a request counts from the edge that transfers it until the edge after the one that transfers its beat.
+Draining therefore ends two edges after the transfer of the last retire when that retire is the last condition to be met, and it never ends at the edge after a request for K was transferred.
+
+.. list-table:: Edges of the drain, counted from D
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - event
+     - engines 0 and 1
+     - engines 2 and 3
+   * - engine leaves the draining state
+     - D
+     - D
+   * - clamp on the slice's outputs set
+     - none
+     - D
+   * - slice reset asserted
+     - none
+     - D + 1
+   * - ``tok_drained[K]`` rises
+     - D
+     - D + 2
+   * - from the transfer of the last retire to the rise of ``tok_drained[K]``
+     - 2 edges
+     - 4 edges
+
+From D the engine is treated as drained, although ``tok_drained[K]`` of engines 2 and 3 rises at D + 2.
+No legal request reaches it in those two cycles, because every triangle of the engine has been retired.
 VDD_SW feeds both slices 2 and 3, so the power manager may switch it off only once both ``tok_drained[2]`` and ``tok_drained[3]`` have risen after the last packet that cleared their bits.
 A packet that changes ``ENGINE_ENABLE[K]`` must not be sent until ``tok_drained[K]`` has answered the previous change of that bit (fallen after an enable, risen after a disable), because ``tok_drained[K]`` still shows the old state while the packet waits in the token queue.
 The cache ignores the outputs of a clamped slice.
 Engine K (K = 2 or 3) must ignore ``engK_idx_ready``, ``engK_req_valid``, ``engK_req_index``, ``engK_req_slot`` and ``engK_vtx_ready`` from the rise of ``tok_drained[K]`` until it falls again, because these ports are not clamped and are unknown while VDD_SW is off or ramping.
-For engines 0 and 1, ``tok_drained[K]`` rises in the cycle after draining ends.
 
 Power-up starts with the packet that sets ``ENGINE_ENABLE[K]``, which must be sent once VDD_SW is stable.
 For engines 2 and 3 the slice's reset is held for 32 cycles counted from the cycle in which the packet is decoded, then released.
-Four cycles later the clamp opens, ``tok_drained[K]`` falls and the engine is enabled, all in one cycle.
-For engines 0 and 1 the engine is enabled, and ``tok_drained[K]`` falls, in the cycle after the packet is decoded.
+Four cycles later, at an edge U, the clamp opens, ``tok_drained[K]`` falls and the engine is enabled.
+For engines 0 and 1, U is the edge after the cycle in which the packet is decoded, and the engine is enabled and ``tok_drained[K]`` falls there.
+
+An attribute request for K is read from the slice or answered with zeros by the state of K after the edge that transfers it.
+A request transferred at edge n is read from the slice if K is enabled or draining after n, that is if n is before D or at or after U.
+A request transferred at D or later, up to the edge before U, gets a zero beat and sets ``tok_error``.
+Because a request holds the drain from the edge that transfers it, a request transferred at the edge before the one at which draining would have ended is read from the slice, and draining ends after its beat.
 
 ``tok_error``
 -------------
@@ -246,7 +276,7 @@ For engines 0 and 1 the engine is enabled, and ``tok_drained[K]`` falls, in the 
 * a token with an undefined opcode,
 * a configuration packet with an undefined address,
 * an ordering token for an engine that is draining or drained,
-* an attribute request for an engine that is drained or enabling,
+* an attribute request for an engine that is not enabled or draining after the edge that transfers it (see Engine states),
 * a retire for an engine that is drained or enabling, or for an engine that has no triangle output and not yet retired.
 
 A write to ``ERROR_CLEAR`` in the same cycle as a new error leaves ``tok_error`` high.
@@ -293,9 +323,10 @@ Attribute requests
 ``attr_req_vertex`` names a vertex of a triangle that has left on ``tri_*`` and has not been retired.
 Beats leave in request order, one for each accepted request, and a new beat can be accepted in every cycle.
 A request is outstanding from the edge that accepts it until the edge that accepts its beat.
-A request accepted at a clock edge has its beat accepted eight edges later at the earliest, when ``attr_rsp_ready`` is high and earlier beats have gone.
-With ``attr_rsp_ready`` high, that bound is met by every beat that no vertex write delayed, either directly or through an earlier beat.
-A vertex write that a waiting triangle needs can take the slice's attribute macros from a request, and the beat is then one cycle later for each such write.
+The beat of a request transferred at edge n is transferred at the first edge at which ``attr_rsp_ready`` is high that is no earlier than n + 8 + w and no earlier than the edge after the one that transferred the previous beat.
+Here w is the number of cycles in which a vertex write took the slice's attribute macros while the read waited in the slice (a write that a waiting triangle needs can do that), and w is 0 for a zero beat.
+A beat therefore takes exactly eight edges when no vertex write delayed its read, the previous beat left by edge n + 7 and ``attr_rsp_ready`` is high at edge n + 8.
+Note that a delay of one beat, by a vertex write or by ``attr_rsp_ready`` low at a single edge, moves every later beat of an unbroken stream of one request a cycle by one cycle, although ``attr_rsp_ready`` was high for their whole life, until a cycle without a request lets the stream catch up.
 A request for a slot that holds no vertex returns unknown data.
 ``attr_rsp_data`` is undefined while ``attr_rsp_valid`` is low.
 
@@ -308,11 +339,11 @@ At the port this gives the following:
 * The port never holds more than ten outstanding requests.
 * ``attr_req_ready`` is high in every cycle that follows an edge after which fewer than eight requests are outstanding, and low in every cycle that follows an edge after which ten are.
 * With ``attr_rsp_ready`` held low from reset and a request offered in every cycle, the port accepts exactly ten requests, in ten consecutive cycles, and no more until a beat is accepted.
-* With ``attr_rsp_ready`` high, one request offered in every cycle and no vertex write in the way, ``attr_req_ready`` never falls and every beat is accepted eight edges after its request.
+* With ``attr_rsp_ready`` high from before the first of the requests, one request offered in every cycle and no vertex write in the way, ``attr_req_ready`` never falls and every beat is accepted eight edges after its request.
 * With eight or nine requests outstanding, ``attr_req_ready`` depends on how many of their beats have reached the output FIFO, and it may fall for a cycle after a beat was delayed by a vertex write.
 
-An attribute request for an engine that is enabled or draining is read from the engine's slice.
-One for an engine that is drained or enabling, or for engine 2 or 3 from the end of its draining, is answered in order with a beat of zeros and sets ``tok_error``.
+An attribute request for an engine that is enabled or draining after the edge that transfers it is read from the engine's slice.
+Any other, including one for engine 2 or 3 at the end of its draining (edges D and D + 1 of Engine states), is answered in order with a beat of zeros and sets ``tok_error``.
 A chip reset empties the response buffer and the output FIFO, and a slice reset does not touch them.
 
 Where requests meet
@@ -340,6 +371,8 @@ Where requests meet
      - served as for an enabled engine
    * - an attribute request or a retire for an engine that is drained
      - see ``tok_error``
+   * - an attribute request transferred at the edge at which its engine stops draining or becomes enabled
+     - decided by the state after that edge: a zero beat at the end of draining, a slice read at the end of enabling (see Engine states)
    * - a triangle that reaches the index port before its ordering token
      - it waits at the index port until the token is decoded
    * - a configuration packet in mid-traffic
@@ -350,11 +383,39 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and released synchronously inside the cache by two flops.
+``rst_n`` may fall and rise at any time, without regard to ``clk``.
+Its only load is the first of two synchronizer flops, and both its fall and its rise pass those two flops and then two registered stages of the reset tree, so the chip reset acts synchronously inside the cache and takes effect only while ``clk`` runs.
 It must stay low for at least 32 cycles of a running ``clk``.
-From at most 8 cycles after ``rst_n`` falls until the cache is out of reset, every ready output is low, every valid output is low, ``tok_drained`` is 0xC and ``tok_error`` is low.
+The table counts edges from edge 1, the first edge at which the first synchronizer flop takes the new level of ``rst_n``.
+That is the first edge after the change, or the second if the flop resolves late.
+
+.. list-table:: Edges of the chip reset
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - edge
+     - after ``rst_n`` falls
+     - after ``rst_n`` rises
+   * - 4
+     - the top's reset branches are set
+     - the top's reset branches are released
+   * - 5
+     - the top's flops are reset, its ready and valid outputs are low, ``tok_drained`` is 0xC and ``tok_error`` is low. The reset pins of slices 0 and 1 fall.
+     - the top's flops take their first state out of reset, and ``attr_req_ready``, ``tok_ready`` and ``ret_ready`` rise. The reset pins of slices 0 and 1 rise.
+   * - 6
+     - each slice's own reset register is set
+     - each slice's own reset register is released, and the top's ports can transfer a first word
+   * - 7
+     - the slices' flops are reset, and the ready and valid outputs of every ``engK_*`` port are low
+     - slices 0 and 1 take their first state out of reset
+   * - 8
+     -
+     - a read for an attribute request transferred at edge 6 is written into the read queue of slice 0 or 1
+
+From edge 7 after the fall until the release has run through, every ready and valid output is low, ``tok_drained`` is 0xC and ``tok_error`` is low, which is at most 8 cycles after ``rst_n`` falls.
+The top leaves reset one edge before slices 0 and 1, and a request transferred in the first cycle that ``attr_req_ready`` is high reaches its slice one edge after the slice has left reset.
+Slices 2 and 3 stay in reset, and a request for engine 2 or 3 then gets a zero beat.
 After a chip reset the cache holds no index and every slot is free, so the first lookup of every index misses.
-The ports accept transfers from at most 16 cycles after ``rst_n`` rises.
 
 The reset of slice 2 or 3 is never asserted alone from outside.
 It is part of the drain and power-up sequences above, and it also clears the top's state for that engine: the boundary registers and the merge's runs.
@@ -417,7 +478,7 @@ Its other ports connect to the top's boundary, and every output is driven from a
    * - ``attr_req_slot``, ``attr_req_tag``
      - in
      - 8, 4
-     - slot to read, and the response buffer entry that waits for it
+     - slot to read, and the response buffer entry that waits for it (0 to 7, so bit 3 is always 0)
    * - ``attr_rsp_valid``
      - out
      - 1
@@ -425,7 +486,7 @@ Its other ports connect to the top's boundary, and every output is driven from a
    * - ``attr_rsp_tag``, ``attr_rsp_data``
      - out
      - 4, 1024
-     - the request's tag, and the slot's eight attributes
+     - the request's tag as it was sent, and the slot's eight attributes
    * - ``ret_valid``
      - in
      - 1
@@ -439,5 +500,6 @@ Its other ports connect to the top's boundary, and every output is driven from a
      - 1, 16, 16
      - scan
 
-The top sends a slice at most eight attribute reads that have not returned, and the slice's read queue holds ten, so it never overflows.
+The top sends a slice at most eight attribute reads that have not returned, one for each response buffer entry, and the slice's read queue holds ten, so it never overflows.
+The tag and the read queue keep the sizes of the first ten-entry response buffer, since the slice was hardened with them.
 An attribute read normally returns three cycles after the cycle in which ``attr_req_valid`` is high.

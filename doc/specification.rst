@@ -205,8 +205,13 @@ Each bit passes one 2:1 select between the two entries, driven by its group's co
      - 68
      -
 
-Each of these takes the ready as the select of its last gate, between two next states that are built from registers with the reset already in them.
-The flags that tell ``vc_config`` which engines have a request outstanding take the FIFO's valid flags, and so see an accepted beat one cycle late.
+In the RTL each of these takes the ready as the select of its last gate, between two next states that are built from registers with the reset already in them.
+A select needs the ready in both polarities, so that form puts 136 select inputs on the ready.
+Synthesis does not keep it: it ANDs the ready with ``attr_rsp_valid`` in one gate by the pin, and that product drives, in both polarities, one next-state gate for each pair of pointer copies (56 inputs), with an inverter behind the gate for the second flop of the pair.
+Path budgets gives both forms.
+
+The flags that tell ``vc_config`` which engines have a request outstanding take a request from the edge that transfers it, through ``attr_req_valid`` and the registered ``attr_req_ready``, so a request holds the drain from that edge on.
+They take the FIFO's valid flags, and so see an accepted beat one cycle late.
 This delays no drain, because the rasterizer retires a triangle only after its last beat has been accepted.
 
 Credits
@@ -226,53 +231,82 @@ Path budgets
 ^^^^^^^^^^^^
 
 The attribute port's input and output delay of 464 ps leaves 250 ps of the 714 ps cycle inside the cache.
-The setup uncertainty takes 21 ps and the late derate of 5% on a path of about 250 ps another 12.5 ps, which leaves 216 ps for the cells and wires of each path, with the setup of a capturing flop.
-The figures below are read from the kit's SS Liberty tables (SLVT, 0.63 V, 100 C) at the stated loads, with the platform's signal wire of 32 ohm and 0.173 fF a micron, and rounded up to 5 ps.
+The setup uncertainty takes 21 ps and the late derate of 5% on a path of about 250 ps another 12.5 ps, which leaves 216 ps.
+
+Both budgets count from the mean clock arrival at the port registers, the reference of the port budgets, and the clock takes a share of the 216 ps.
+The flops of both paths share the clock tree with the attribute port registers down to its last two levels, whose latency is held to 60 ps at SS, so the 5% early and late derates on the unshared latency cost at most 6 ps.
+No flop of either path may be clocked more than 30 ps from the mean, the sign-off limit on port register skew.
+A capture flop clocked early takes its skew from the ready path, and a pointer copy clocked late takes it from the output path, so each path leaves 30 ps for skew.
+Cells and wires, with the setup of the capturing flop, must therefore fit in 180 ps on each path.
+
+The figures below are read from the kit's SS Liberty tables (SLVT unless named, 0.63 V, 100 C) at the stated loads, with the platform's signal wire of 32 ohm and 0.173 fF a micron, and rounded up to 5 ps.
 The farthest group lies 76 um from the ``attr_rsp_ready`` pin, as far as the farthest response register of run t22.
+The netlist column follows the top's synthesized netlist, in which the flops of the path are ``DFFHQNx1`` and ``DFFHQNx2`` (``SDFHx1`` and ``SDFHx2`` after the scan swap).
 
 .. list-table:: ``attr_rsp_ready`` to the 68 flops
    :header-rows: 1
-   :widths: 75 25
+   :widths: 50 25 25
 
    * - stage
-     - ps
-   * - the port's driver (``BUFx2`` RVT, as constrained) into the port buffer, 2.5 fF
+     - RTL form, 136 select inputs
+     - netlist, 56 inputs behind an AND
+   * - the port's driver (``BUFx2`` RVT, as constrained) into the first gates by the pin, 2.6 fF (port buffer) or 4 fF (AND, inverter and three next-state gates)
      - 40
-   * - port buffer (``BUFx12f``) driving the trunk along the north edge, 2 x 76 um of wire and ten leaf buffers, 32 fF
-     - 35
-   * - trunk wire to the farthest leaf, 76 um (2.46 kohm, 13.2 fF)
-     - 20
-   * - leaf buffer or inverter (``BUFx4``, ``INVx3``) to about seven flops within 10 um, 6 fF, input slew 60 ps
      - 45
-   * - next-state select with the ready on its select input (``AO22x1``), 1.5 fF
+   * - ``AND2x2`` of the ready and ``attr_rsp_valid`` into the trunk buffer, 2.5 fF
+     -
+     - 25
+   * - trunk buffer (``BUFx12f``) driving 2 x 76 um of wire and the leaf buffers, 20 leaves and 49 fF or 8 leaves and 35 fF
+     - 40
+     - 30
+   * - trunk wire to the farthest leaf, 76 um (2.46 kohm, 13.2 fF) with the leaves on it
+     - 30
+     - 25
+   * - leaf buffer or inverter (``BUFx4``, ``INVx3``) to about seven inputs within 10 um, 5 fF, input slew 80 ps
+     - 45
+     - 45
+   * - next-state gate with the ready on one input, ``AO22x1`` (1.5 fF) or ``AO221x1`` and ``XOR2x2`` (1.6 fF)
      - 35
-   * - setup (``SDFHx1``)
-     - 20
-   * - total, against 216
-     - 195
+     - 40
+   * - ``INVx1`` to the second flop of a pair
+     -
+     - 15
+   * - setup (``SDFHx1``, ``SDFHx2``)
+     - 25
+     - 25
+   * - total, against 180
+     - 215
+     - 250
+
+Three of the 68 flops (the FIFO's valid flags and the head pointer) are RVT in the netlist, with a setup of 35 ps, but take the ready through one gate by the pin and are not the longest.
 
 .. list-table:: Head pointer copy to ``attr_rsp_data``
    :header-rows: 1
-   :widths: 75 25
+   :widths: 50 25 25
 
    * - stage
-     - ps
-   * - copy's clock to QN (``SDFHx3``) into 32 select inputs and 15 um of wire, 20 fF
+     - copy drives its selects
+     - netlist, copy and ``BUFx4``
+   * - copy's clock to QN into its load: 32 select inputs and 15 um of wire, 20 fF (``SDFHx3``), or the buffer, 2 fF (``SDFHx1``)
      - 100
-   * - 2:1 select (``AO22x2``) into the port buffer, input slew 90 ps
+     - 60
+   * - ``BUFx4`` into the 32 select inputs, 20 fF
+     -
+     - 55
+   * - 2:1 select (``AO22x2``) into the port buffer, input slew 90 or 60 ps
      - 45
+     - 40
    * - port buffer (``BUFx4``) onto the 5 fF pin load
      - 35
-   * - total, against 216
+     - 35
+   * - total, against 180
      - 180
+     - 190
 
 The data side of the select is shorter: an entry flop's clock to QN into one select input (60 ps), the select (35 ps) and the port buffer (35 ps) take 130 ps.
-That leaves 21 ps on the ready path and 36 ps on the output path.
+By these estimates the output path meets its 180 ps only with the copies sized to ``SDFHx3`` and driving their selects directly, and the ready path misses by 35 ps in the RTL's form and by 70 ps in the netlist's.
+Both stay open until the top's routed timing is read, and the design review lists them.
 Two polarities of each copy save the inverter that one flop would need before half of its selects, some 30 ps on the output path, at the cost of 32 flops on the ready's fanout.
-
-Both budgets count from the mean clock arrival and leave the clock out.
-The 5% early and late derates on the clock latency that a port flop does not share with the reference register of the budgets come on top, 10 ps for each 100 ps unshared.
-At run t22's mean latency of 510 ps, an unshared tree would cost about 50 ps, more than either margin, so the flops of both paths must share the tree with the reference register down to its last levels.
 The pointer copies end one path and start the other, so useful skew on them can move margin between the two paths but not add to it.
 
 Throughput
@@ -361,6 +395,7 @@ The count is one register stage per edge.
 
 The port register and the output FIFO are needed because the attribute port's budget leaves 250 ps inside the cache on each side.
 A beat that finds the FIFO full waits in its response buffer entry and is later by the cycles it waits, which happens only while ``attr_rsp_ready`` is low or behind an earlier beat.
+Beats leave at most one a cycle, so one late beat delays every later beat of an unbroken stream of one request a cycle. The exact rule is in :doc:`interface` (Attribute requests).
 The spine register carries the request to the south slices, more than 200 um from the north centre.
 The macro's access time in the kit's view is 218 ps, and the margin of the macro stage is an estimate because that view is typical only.
 
@@ -373,15 +408,15 @@ The cache has one clock domain.
 Each slice builds its own tree from a clock pin at the middle of its inner edge, and the top balances the slices' insertion delay against the top's registers.
 Because the top's timing at sign-off uses the slice's timing model, a flat analysis across the hierarchy checks the paths between the levels.
 
-``rst_n`` is asynchronous at the top and is synchronized by two non-scan flops in ``vc_reset_sync``.
-The other flops have a synchronous reset from a registered reset tree, because ASAP7's scan flops have no asynchronous reset.
-Each slice gets its reset from a flop in the top.
+``rst_n`` may change at any time, and its only load is the first of two non-scan synchronizer flops in ``vc_reset_sync``.
+Both its fall and its rise pass those two flops and two registered stages of the reset tree, and every other flop has a synchronous reset from that tree, because ASAP7's scan flops have no asynchronous reset.
+Each slice gets its reset from a flop in the top and registers it once more, so slices 0 and 1 leave reset one edge after the top.
 For slices 0 and 1 it follows the chip reset, and for slices 2 and 3 it is also set by ``vc_config`` in the drain and power-up sequences.
 The minimum lengths and what each reset clears are given in :doc:`interface` (Resets).
 
 Scan is full scan with the kit's scan flops, stitched by location, and no chain leaves its power domain.
 The slice has 16 chains of about 940 flops.
-The top has 24 chains of at most 1,000 flops (about 20,700 flops at synthesis, 10,240 of them in the response buffer and the output FIFO).
+The top has 24 chains of at most 1,000 flops (20,723 flops at synthesis, 8,192 of them in the response buffer and 2,048 in the output FIFO).
 On ``scan_in`` and ``scan_out`` bits 16K+15 to 16K belong to slice K and bits 87 to 64 to the top.
 Shift runs at 100 MHz, and loading a chain of 1,000 flops takes 10 us.
 Clock gates (``ICGx1``, with SE tied to ``scan_en``) enable the wide registers: the vertex write register, the return registers, the boundary registers, and the entries of the response buffer and the output FIFO.
@@ -409,7 +444,7 @@ The UPF describes the two domains and the clamps.
 
 Power-down starts with a configuration packet that clears the engine's bit in ``ENGINE_ENABLE``.
 The engine then drains, keeps taking the triangles already granted and has its attribute requests and retires served.
-Once it has drained, ``vc_config`` sets the clamp, then the slice reset, and then raises ``tok_drained[K]``.
+At the edge at which draining ends, ``vc_config`` sets the clamp, one edge later the slice reset, and one edge after that it raises ``tok_drained[K]``.
 Power-up starts with a packet that sets the bit once VDD_SW is stable.
 ``vc_config`` holds the slice reset, releases it, opens the clamp, lowers ``tok_drained[K]`` and enables the engine.
 Ordering tokens for the engine wait at the decoder until then.
@@ -728,6 +763,7 @@ The slot table and the CAM's register copies are larger than estimated, which is
      - 75,395
      - 80,167
      - 89,831
+
 Hold buffers and the clock tree come on top at placement (see Floorplan).
 
 .. list-table:: Top
@@ -769,7 +805,7 @@ Hold buffers and the clock tree come on top at placement (see Floorplan).
 
 The unit counts are from synthesis of each unit on its own, which keeps more logic than the flat synthesis of the whole top.
 The requirements estimate the top at 38,000 cells, and the plan's first estimate was 48,000.
-Neither counted the response buffer's 10,240 flops and the 4:1 select into them, so the planned size of the top is corrected to about 65,000 cells, and the cluster to about 350,000.
+Neither counted the response buffer's flops (10,240 in the first design's ten entries) and the 4:1 select into them, so the planned size of the top was corrected to about 65,000 cells, and the cluster to about 350,000.
 ``attr_rsp_ready`` arrives 464 ps into the cycle and cannot stop the slices' registers or a macro read in the 250 ps left.
 The top must therefore hold all beats in flight, ten beats of 1,024 bits in flops, eight in the response buffer and two in the output FIFO.
 Flat synthesis of the top gave 64,638 cells with ten response buffer entries and one output register, and gives 57,798 with eight entries and the output FIFO.
@@ -792,7 +828,7 @@ The testbench uses the project's own models behind the wrappers instead.
    * - run
      - content
    * - ``+test=workload``
-     - sustained workload. Batches of 4 to 32 triangles go to the engines in turn, with at most one miss per triangle, shading latency of 32 to 64 cycles, retire latency of 64 to 256 cycles and one attribute request per triangle. Setup and the interpolator are always ready in the steady window, over which the run prints ``FIGURE tri_per_cycle`` and ``FIGURE beat_per_cycle``. ``FIGURE attr_latency_cycles`` is the largest latency of the run's beats that no vertex write can have delayed, directly or through an earlier beat, and a closing stream of requests with no vertex write in flight makes sure that there are such beats. It gives the activity for power.
+     - sustained workload. Batches of 4 to 32 triangles go to the engines in turn, with at most one miss per triangle, shading latency of 32 to 64 cycles, retire latency of 64 to 256 cycles and one attribute request per triangle. Setup and the interpolator are always ready in the steady window, over which the run prints ``FIGURE tri_per_cycle`` and ``FIGURE beat_per_cycle``. ``FIGURE attr_latency_cycles`` is the largest latency, from the edge that transfers a request to the edge that transfers its beat, over the run's beats other than zero beats. It leaves out a beat later than eight cycles if its engine returned a vertex between the start of the beat's run of reads, less a margin, and its eighth cycle, or if it was requested no later than the transfer of a beat left out before it. ``attr_rsp_ready`` is high throughout the run, so no beat is excused for a low ready, and the figure must be 8. A closing stream of requests with no vertex write in flight makes sure that there are such beats. It gives the activity for power.
    * - ``+test=latency``
      - requests one a cycle with no vertex write in flight, as a run on one slice, in rounds over the slices and in a random order. Every beat must be accepted eight cycles after its request, and the port must take a request in every cycle. The run prints ``FIGURE directed_attr_latency_cycles``.
    * - ``+test=peak``
@@ -802,13 +838,13 @@ The testbench uses the project's own models behind the wrappers instead.
    * - ``+test=order``
      - triangles before their tokens with a full token queue, all-hit triangles behind misses, strips and meshes for the CAM bypass and masking, ``tri_ready`` low at the window edge, runs of more than 64 triangles on one engine with their rate printed, eight runs of one triangle, which must enter the index port as fast as one run of eight, and twelve all-hit triangles, which must enter as fast with 1,030 triangles granted on engine 1 as with their own run alone
    * - ``+test=errors``
-     - each cause of ``tok_error`` and its clearing. With ``attr_rsp_ready`` low and a request offered in every cycle the port must take exactly ten requests, in ten consecutive cycles, and every beat is checked once the ready returns. With ``attr_rsp_ready`` low it must also take a tenth request after a pause with nine held, and then no more. Ten requests for a drained engine, which pass through every entry of the response buffer and the output FIFO, must return zeros over the real beats that the entries held.
+     - each cause of ``tok_error`` and its clearing. With ``attr_rsp_ready`` low and a request offered in every cycle the port must take exactly ten requests, in ten consecutive cycles, and every beat is checked once the ready returns. With ``attr_rsp_ready`` low it must also take a tenth request after a pause with nine held, and then no more. Ten requests for a drained engine, as many as the port holds, then pass through all eight response buffer entries and both FIFO entries, each of which held a real beat, and must return zeros.
    * - ``+test=config``
      - configuration packets in mid-traffic, and engines 0 and 1 disabled in the middle of a run and enabled again
    * - ``+test=resets``
      - the chip reset at its minimum length in mid-traffic, from a random start state and with an access in the first cycle that the ports accept, and the resets of slices 2 and 3 through their sequences
    * - ``+test=power``
-     - slices 2 and 3 powered down and up under traffic, with late retires and attribute requests, a full token queue, tokens right after the enable packet, and the slice outputs forced unknown from ``tok_drained`` until the enable. Drains of engines 1 and 3 that end on a retire, taken at an even and at an odd cycle from the last power-up, must raise ``tok_drained`` a fixed number of cycles after it, two more for engine 3 than for engine 1. Requests for engine 2 taken after its disable packet has been decoded, for triangles that left before it, must get the slice's real beats until the engine has drained. Stray requests for engine 2 while its slice is held in reset, once while it is drained and once across its power-up, must get zero beats in order among requests for vertices of the other engines, and set ``tok_error``.
+     - slices 2 and 3 powered down and up under traffic, with late retires and attribute requests, a full token queue, tokens right after the enable packet, and the slice outputs forced unknown from ``tok_drained`` until the enable. Drains of engines 1 and 3 that end on a retire, taken at an even and at an odd cycle from the last power-up, must raise ``tok_drained`` a fixed number of cycles after it, two more for engine 3 than for engine 1 (3 and 5 cycles in the testbench, which sees ``tok_drained`` at the edge after its rise, so two and four edges as :doc:`interface` (Engine states) gives them). Requests for engine 2 taken after its disable packet has been decoded, for triangles that left before it, must get the slice's real beats until the engine has drained. Stray requests for engine 2 while its slice is held in reset, once while it is drained and once across its power-up, must get zero beats in order among requests for vertices of the other engines, and set ``tok_error``.
    * - ``+test=reuse``
      - slot reuse and the first reuse of each slot, and a mesh as wide as ``CAM_ENTRIES``
    * - ``+test=slots``

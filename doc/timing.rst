@@ -127,8 +127,9 @@ Every scan output is ANDed with ``scan_en``, which case analysis holds at 0 ther
 Attribute port
 ~~~~~~~~~~~~~~
 
-The attribute port's 464 ps on each side leave 250 ps of the cycle inside the cache, and 216 ps for cells and wires once the setup uncertainty and the late derate are taken off.
-Every input of the port ends at a flop under the north edge, and every output leaves from one, so each path inside the cache is a single stage of that 216 ps.
+The attribute port's 464 ps on each side leave 250 ps of the cycle inside the cache, and 216 ps once the setup uncertainty and the late derate are taken off.
+The skew of the port's flops to the mean clock arrival, up to the sign-off limit of 30 ps, and the derates on their unshared clock latency come out of that, and leave 180 ps for cells and wires.
+Every input of the port ends at a flop under the north edge, and every output leaves from one, so each path inside the cache is a single stage.
 The budget is split by path as below, and the specification (Attribute return) derives the figures of the two longest.
 
 .. list-table::
@@ -140,7 +141,7 @@ The budget is split by path as below, and the specification (Attribute return) d
    * - ``attr_req_valid``, ``attr_req_vertex``
      - the port register, the registered ``attr_req_ready`` and the outstanding-request flags, each through a few gates
    * - ``attr_rsp_ready``
-     - the port buffer, a trunk and leaf buffers (two levels) to 68 flops, namely the output FIFO's two valid flags, its head pointer, the 64 group copies of the head pointer and ``attr_rsp_valid``, and one select into each
+     - 68 flops, namely the output FIFO's two valid flags, its head pointer, the 64 group copies of the head pointer and ``attr_rsp_valid``. In the synthesized netlist the ready passes an AND with ``attr_rsp_valid`` by the pin, a trunk and leaf buffers to 56 inputs of next-state gates, the gate and, for one flop of each pair of copies, an inverter.
    * - ``attr_req_ready``, ``attr_rsp_valid``
      - a flop and the port buffer
    * - ``attr_rsp_data``
@@ -148,9 +149,9 @@ The budget is split by path as below, and the specification (Attribute return) d
 
 No clock-gate enable, load enable or data select of the output FIFO's 2,048 data flops is reached by ``attr_rsp_ready``.
 
-``rst_n`` is asynchronous.
-It reaches only the first stage of the two-flop synchronizer in ``vc_reset_sync``, and its path there is bounded by ``set_max_delay -ignore_clock_latency 714`` with the hold check removed (``set_false_path -hold``).
-The bound keeps the wire to the synchronizer short, and the release is resolved by the two stages.
+``rst_n`` is asynchronous in both directions.
+Its only load is the first flop of the two-flop synchronizer in ``vc_reset_sync``, and its path there is bounded by ``set_max_delay -ignore_clock_latency 714`` with the hold check removed (``set_false_path -hold``).
+The bound keeps the wire to the synchronizer short, and both the fall and the rise are resolved by the two flops before they reach the reset tree.
 The port has an input delay of 0 against the mode's clock only so that the bound has a start point.
 
 Port budgets of ``vcache_slice``
