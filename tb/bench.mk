@@ -54,8 +54,9 @@ four-state:
 	tb/run_bench.sh $(BENCH_DIR)/four_state test=resets -- \
 	  $(call simulate,$(BENCH_SOURCES) tb/vcache_tb.sv --top vcache_tb)
 
-# slices 2 and 3 powered down and up under traffic with their outputs forced
-# unknown while off; POWER_X_DESIGN may name a netlist and its cell models
+# slices 2 and 3 powered down and up under the sustained workload, each alone
+# and both together, with their outputs forced unknown while off;
+# POWER_X_DESIGN may name a netlist and its cell models
 POWER_X_DESIGN ?= $(BENCH_RTL) $(BENCH_MODELS)
 power-x:
 	tb/run_bench.sh $(BENCH_DIR)/power_x test=power_x -- \
@@ -74,6 +75,7 @@ GATE_CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdce
 GATE_SOURCES = -nospecify $(GATE_DIR)/cells.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v \
   sim/fakeregfile_64x64.v $(GATE_SLICE_NETLIST)
 GATE_FIGURES := 'triangles a cycle\|registers unknown\|^checked\|cycles after the release\|BENCH FAIL'
+POWER_X_FIGURES := 'enable packet at\|triangles a cycle\|came with\|after its power-down\|^checked\|BENCH FAIL'
 
 .PHONY: four-state-netlist power-x-netlist four-state-netlist-broken power-x-netlist-broken gate-netlists
 
@@ -101,16 +103,19 @@ four-state-netlist: $(GATE_DIR)/cells.v gate-netlists
 	  $(call simulate,$(GATE_SOURCES) $(GATE_TOP_NETLIST) -f tb/bench.f tb/vcache_tb.sv --top vcache_tb)
 	@grep -h $(GATE_FIGURES) $(GATE_DIR)/four_state/test_resets.log
 
-# The power-cycling bench with a second top generated from both netlists: the
-# switched slices lose every register while off, and what their outputs reach
-# on the always-on side is checked for unknowns while they are clamped.
+# The power-cycling bench with a second top generated from both netlists: a
+# switched slice loses every register, clock gate and macro word while off,
+# and what its outputs reach on the always-on side is checked for unknowns in
+# every cycle in which it is clamped. A cycle of unknown state costs about ten
+# of a running slice, so the bench keeps each slice off for a few hundred
+# cycles.
 power-x-netlist: $(GATE_DIR)/cells.v gate-netlists
 	@mkdir -p $(GATE_DIR)/power_x
 	python3 tb/power_x_netlist.py $(GATE_SLICE_NETLIST) $(GATE_TOP_NETLIST) $(GATE_DIR)/power_x/power_x_netlist.sv
 	tb/run_bench.sh $(GATE_DIR)/power_x test=power_x -- \
 	  $(call simulate,$(GATE_SOURCES) $(GATE_TOP_NETLIST) -f tb/bench.f tb/power_x_tb.sv \
 	  $(GATE_DIR)/power_x/power_x_netlist.sv --top power_x_tb --top power_x_netlist)
-	@grep -h $(GATE_FIGURES) $(GATE_DIR)/power_x/test_power_x.log
+	@grep -h $(POWER_X_FIGURES) $(GATE_DIR)/power_x/test_power_x.log
 
 # Each bench once more on a copy of the top with one fault, where it must fail
 # with the message of its check. The register behind tri_valid loses its

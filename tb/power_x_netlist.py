@@ -9,6 +9,7 @@ CELL = re.compile(r'_ASAP7_75t_(R|L|SL)$')
 STATE = re.compile(r'(SDF|DFF|ICG|DHL|DLL)')
 OUTPUTS = ('Y', 'QN', 'Q', 'GCLK', 'CON', 'SN', 'H', 'L')
 CONTROLS = ('clk', 'rst_n', 'scan_en')
+MACROS = ('fakeram_256x128',)
 
 
 def instances(text):
@@ -24,27 +25,59 @@ def bits(connection):
 
 
 def slice_nets(text):
-    # nets behind the clock, reset and scan enable pins, and every register output
+    # nets behind the clock, reset and scan enable pins and behind the other
+    # inputs, every register and clock gate with its output, and the macros
     if not re.search(r'^module vcache_slice\b', text, re.M):
         sys.exit('the slice netlist holds no module vcache_slice')
     inner = {port: [] for port in CONTROLS}
-    registers = []
+    states = []
+    macros = []
+    inputs = set()
+    for high, low, name in re.findall(r'^ input (?:\[(\d+):(\d+)\] )?(\w+);', text, re.M):
+        if name in CONTROLS:
+            continue
+        if high:
+            inputs.update('%s[%d]' % (name, i) for i in range(int(low), int(high) + 1))
+        else:
+            inputs.add(name)
+    readers = []
+    entries = set()
     for cell, name, pins in instances(text):
+        if any(net in inputs for pin, net in pins.items() if pin not in OUTPUTS):
+            if not CELL.search(cell):
+                sys.exit('%s %s reads an input of vcache_slice with no gate between' % (cell, name))
+            readers.append((cell, name, pins))
         for net in pins.values():
             if net in CONTROLS:
                 if not re.match(r'(BUF|INV|HB\d)', cell) or 'Y' not in pins:
                     sys.exit('%s reaches %s %s, which is no buffer or inverter' % (net, cell, name))
                 inner[net].append(pins['Y'])
-        if re.match(r'(SDF|DFF)', cell):
-            output = pins.get('QN') or pins.get('Q')
-            if output:
-                registers.append(output)
+        if not CELL.search(cell):
+            if cell not in MACROS:
+                sys.exit('%s %s in vcache_slice is neither a kit cell nor a known macro' % (cell, name))
+            macros.append(name)
+        elif STATE.match(cell):
+            output = pins.get('QN') or pins.get('Q') or pins.get('GCLK')
+            if not output:
+                sys.exit('%s %s has no output connected' % (cell, name))
+            states.append((name, output))
     for port, nets in inner.items():
         if not nets:
             sys.exit('nothing inside vcache_slice reads %s' % port)
-    if not registers:
+    for cell, name, pins in readers:
+        if STATE.match(cell):
+            sys.exit('%s %s reads an input of vcache_slice with no gate between' % (cell, name))
+        entries.update(pins[pin] for pin in OUTPUTS if pin in pins)
+    if not states:
         sys.exit('no registers found in vcache_slice')
-    return inner, registers
+    return inner, sorted(entries), states, macros
+
+
+def reference(scope, name):
+    # an escaped instance name ends at white space
+    if name.startswith('\\'):
+        return '%s.%s ' % (scope, name)
+    return '%s.%s' % (scope, name)
 
 
 def clamp_frontier(text, slice_name, engine):
@@ -101,6 +134,13 @@ def clamp_frontier(text, slice_name, engine):
     return sorted(frontier)
 
 
+def slice_outputs(text):
+    outputs = re.findall(r'^ output (?:\[\d+:\d+\] )?(\w+);', text, re.M)
+    if not outputs:
+        sys.exit('vcache_slice declares no outputs')
+    return outputs
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('slice_netlist')
@@ -110,10 +150,15 @@ def main():
     arguments = parser.parse_args()
 
     with open(arguments.slice_netlist) as file:
-        inner, registers = slice_nets(file.read())
+        text = file.read()
+    inner, entries, states, macros = slice_nets(text)
+    outputs = slice_outputs(text)
+    for net in entries:
+        if re.sub(r'\[\d+\]$', '', net) in outputs:
+            sys.exit('%s leaves vcache_slice straight from an input gate, and a force on it would reach the top' % net)
     with open(arguments.top_netlist) as file:
         top = file.read()
-    count = len(registers)
+    count = len(states)
     engines = [int(k) for k in arguments.slices.split(',')]
     frontiers = {k: clamp_frontier(top, 'u_slice%d' % k, k) for k in engines}
 
@@ -123,35 +168,60 @@ def main():
         scope = '%s.dut.u_slice%d' % (bench, k)
         frontier = frontiers[k]
 
-        lines.append('  // slice %d state' % k)
+        lines.append('  // slice %d state and outputs' % k)
         lines.append('  function automatic int unknown_%d();' % k)
         lines.append('    return $countbits({')
-        lines.append(',\n'.join('      %s.%s' % (scope, net) for net in registers))
+        lines.append(',\n'.join('      %s.%s' % (scope, net) for _, net in states))
         lines.append("    }, 1'bx, 1'bz);")
         lines.append('  endfunction')
         lines.append('')
+        lines.append('  function automatic int known_outputs_%d();' % k)
+        lines.append('    return $countbits({')
+        lines.append(',\n'.join('      %s.%s' % (scope, port) for port in outputs))
+        lines.append("    }, 1'b0, 1'b1);")
+        lines.append('  endfunction')
+        lines.append('')
 
-        # the slice loses its state while off
+        # Power-down takes reset, scan enable and the gates behind the other
+        # inputs first and the clock a quarter period later. The clock then
+        # gives unknown edges until no register or clock gate is left known,
+        # since a register whose data and scan inputs agree keeps its value on
+        # one unknown edge. Forces on every data net, or on the cells' timing
+        # check notifiers, would slow the whole simulation down.
         lines.append('  always @(posedge %s.off[%d]) begin' % (bench, k))
-        for net in inner['rst_n'] + inner['scan_en']:
+        for net in inner['rst_n'] + inner['scan_en'] + entries:
             lines.append("    force %s.%s = 1'bx;" % (scope, net))
-        lines.append('    #(%s.period_ns / 4.0 * 1ns);' % bench)
+        lines.append('    for (int edge_count = 0; edge_count < 16 && unknown_%d() < %d; edge_count++) begin'
+                     % (k, count))
+        lines.append('      #(%s.period_ns / 4.0 * 1ns);' % bench)
         for net in inner['clk']:
-            lines.append("    force %s.%s = 1'bx;" % (scope, net))
+            lines.append("      force %s.%s = 1'b0;" % (scope, net))
+        lines.append('      #(%s.period_ns / 4.0 * 1ns);' % bench)
+        for net in inner['clk']:
+            lines.append("      force %s.%s = 1'bx;" % (scope, net))
+        lines.append('    end')
+        for name in macros:
+            memory = reference(scope, name) + '.mem'
+            lines.append("    foreach (%s[i])" % memory)
+            lines.append("      %s[i] = 'x;" % memory)
         lines.append('    #(%s.period_ns * 1ns);' % bench)
-        lines.append('    report(%d, unknown_%d(), "after its power-down");' % (k, k))
+        lines.append('    check(%d, unknown_%d(), "after its power-down");' % (k, k))
         lines.append('  end')
         lines.append('')
         lines.append('  always @(negedge %s.off[%d]) begin' % (bench, k))
-        lines.append('    report(%d, unknown_%d(), "at its power-up");' % (k, k))
-        for nets in inner.values():
-            for net in nets:
-                lines.append('    release %s.%s;' % (scope, net))
+        lines.append('    check(%d, unknown_%d(), "at its power-up");' % (k, k))
+        for net in sum(inner.values(), []) + entries:
+            lines.append('    release %s.%s;' % (scope, net))
         lines.append('  end')
         lines.append('')
         lines.append('  always @(negedge %s.tok_drained[%d])' % (bench, k))
         lines.append('    if (%s.settle == 0)' % bench)
         lines.append('      report(%d, unknown_%d(), "as its clamps open");' % (k, k))
+        lines.append('')
+        lines.append('  always @(negedge %s.clk)' % bench)
+        lines.append('    if (%s.off[%d] && known_outputs_%d() != 0)' % (bench, k, k))
+        lines.append('      %s.fail($sformatf("%%0d output bits of slice %d are known while it is off", known_outputs_%d()));'
+                     % (bench, k, k))
         lines.append('')
 
         # behind the clamps of slice k
@@ -173,10 +243,18 @@ def main():
         lines.append('          break;')
         lines.append('        end')
         lines.append('')
-        print('slice %d: %d registers, %d always-on inputs behind its clamps' % (k, count, len(frontier)))
+        print('slice %d: %d registers and clock gates, %d macros, %d input gates, %d outputs, %d always-on inputs behind its clamps'
+              % (k, count, len(macros), len(entries), len(outputs), len(frontier)))
 
     lines.append('  function automatic void report(int k, int unknown, string when);')
-    lines.append('    $display("slice %%0d %%s: %%0d of %d registers unknown", k, when, unknown);' % count)
+    lines.append('    $display("slice %%0d %%s: %%0d of %d registers and clock gates unknown", k, when, unknown);' % count)
+    lines.append('  endfunction')
+    lines.append('')
+    lines.append('  function automatic void check(int k, int unknown, string when);')
+    lines.append('    report(k, unknown, when);')
+    lines.append('    if (unknown != %d)' % count)
+    lines.append('      %s.fail($sformatf("slice %%0d %%s: %%0d registers and clock gates are known", k, when, %d - unknown));'
+                 % (bench, count))
     lines.append('  endfunction')
     lines.append('')
     lines.append('endmodule')
