@@ -844,7 +844,7 @@ The testbench uses the project's own models behind the wrappers instead.
    * - ``+test=resets``
      - the chip reset at its minimum length in mid-traffic, from a random start state and with an access in the first cycle that the ports accept, and the resets of slices 2 and 3 through their sequences
    * - ``+test=power``
-     - slices 2 and 3 powered down and up under traffic, with late retires and attribute requests, a full token queue, tokens right after the enable packet, and the slice outputs forced unknown from ``tok_drained`` until the enable. Drains of engines 1 and 3 that end on a retire, taken at an even and at an odd cycle from the last power-up, must raise ``tok_drained`` a fixed number of cycles after it, two more for engine 3 than for engine 1 (3 and 5 cycles in the testbench, which sees ``tok_drained`` at the edge after its rise, so two and four edges as :doc:`interface` (Engine states) gives them). Requests for engine 2 taken after its disable packet has been decoded, for triangles that left before it, must get the slice's real beats until the engine has drained. Stray requests for engine 2 while its slice is held in reset, once while it is drained and once across its power-up, must get zero beats in order among requests for vertices of the other engines, and set ``tok_error``.
+     - slices 2 and 3 powered down and up under traffic, with late retires and attribute requests, a full token queue, tokens right after the enable packet, and the slice outputs forced unknown from ``tok_drained`` until the enable. Drains of engines 1 and 3 that end on a retire, taken at an even and at an odd cycle from the last power-up, must raise ``tok_drained`` a fixed number of cycles after it, two more for engine 3 than for engine 1 (3 and 5 cycles in the testbench, which sees ``tok_drained`` at the edge after its rise, so two and four edges as :doc:`interface` (Engine states) gives them). Requests for engine 2 taken after its disable packet has been decoded, for triangles that left before it, must get the slice's real beats until the engine has drained. Stray requests for engine 2 while its slice is held in reset, once while it is drained and once across its power-up, must get zero beats in order among requests for vertices of the other engines, and set ``tok_error``. One stray request for engine 2 a trial, followed by requests for vertices of engines 0, 1 and 3, is then taken at every edge from eight before the last retire of engine 2 to eight after the rise of ``tok_drained[2]``, and from eight before to eight after its fall. Every request must get exactly one beat, in order, and the port must never go 64 cycles without a beat while a request is outstanding. A stray taken from the end of draining until the edge before the engine is enabled must get a zero beat and set ``tok_error``, and any other stray must leave ``tok_error`` low and, while the cache holds its slot, get the vertex in that slot.
    * - ``+test=reuse``
      - slot reuse and the first reuse of each slot, and a mesh as wide as ``CAM_ENTRIES``
    * - ``+test=slots``

@@ -170,6 +170,20 @@ class vc_interpolator;
     insert(request);
   endfunction
 
+  // a request that no legal traffic sends, whose outcome its test judges
+  function vc_attr_request stray_request(int engine, int slot, longint at);
+    vc_attr_request request = new();
+    request.triangle = null;
+    request.corner = 0;
+    request.engine = engine;
+    request.slot = slot;
+    request.zero = 0;
+    request.stray = 1;
+    request.due = at;
+    insert(request);
+    return request;
+  endfunction
+
   function void fired();
     scoreboard.attr_request_accepted(presented);
     presented = null;

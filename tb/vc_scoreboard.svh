@@ -21,6 +21,23 @@ class vc_attr_request;
   bit zero;
   longint due;
 
+  // a stray's beat is judged by its test, which reads these
+  bit stray;
+  bit slot_held;
+  longint taken;
+  longint answered;
+  bit answer_zero;
+  bit answer_match;
+
+  function new();
+    stray = 0;
+    slot_held = 0;
+    taken = -1;
+    answered = -1;
+    answer_zero = 0;
+    answer_match = 0;
+  endfunction
+
 endclass
 
 class vc_retire;
@@ -41,6 +58,7 @@ class vc_beat;
   int slot;
   bit zero;
   longint run_start;
+  vc_attr_request stray;
 
 endclass
 
@@ -440,7 +458,17 @@ class vc_scoreboard;
     beat.triangle = request.triangle;
     beat.run_start = -1;
     attr_requests++;
-    if (request.zero) begin
+    if (request.stray) begin
+      // the slice's beat is the vertex that the slot holds now, if any
+      vertex = slot_owner[request.engine][request.slot];
+      request.taken = cycle;
+      request.slot_held = vertex != null;
+      beat.stray = request;
+      beat.data = '0;
+      if (vertex != null)
+        beat.data = vertex_attributes(request.engine, vertex.index);
+      error_cause($sformatf("stray attribute request for engine %0d, which may get a zero beat", request.engine));
+    end else if (request.zero) begin
       if (drained_now[request.engine] !== 1'b1)
         fail($sformatf("testbench: a request planned for drained engine %0d was taken while tok_drained[%0d] is %b",
                        request.engine, request.engine, drained_now[request.engine]));
@@ -474,7 +502,11 @@ class vc_scoreboard;
     end
     beat = beats.pop_front();
     latency = int'(cycle - beat.cycle);
-    if (data !== beat.data)
+    if (beat.stray != null) begin
+      beat.stray.answered = cycle;
+      beat.stray.answer_zero = data === '0;
+      beat.stray.answer_match = beat.stray.slot_held && data === beat.data;
+    end else if (data !== beat.data)
       fail($sformatf("beat for handle (%0d, %0d) requested at cycle %0d: %s", beat.engine, beat.slot,
                      beat.cycle, difference(data, beat.data, 32)));
     if (latency < ATTR_LATENCY)
@@ -487,7 +519,7 @@ class vc_scoreboard;
     beat_zero.push_back(beat.zero);
     beat_clear.push_back(clear_of_writes(beat, latency));
     note($sformatf("beat (%0d, %0d), latency %0d", beat.engine, beat.slot, latency));
-    if (beat.zero)
+    if (beat.zero || beat.stray != null)
       return null;
     requests_open[beat.engine]--;
     beat.triangle.beats_pending--;

@@ -1036,6 +1036,7 @@ module vcache_tb;
 
     served_while_draining();
     strays_in_slice_reset();
+    stray_edges();
   endtask
 
   // R19: requests for engine 2 taken after its disable packet was decoded,
@@ -1169,6 +1170,275 @@ module vcache_tb;
     // engine 2 serves again among the others
     turn_batches(120, PATTERN_REUSE);
     wait_idle(4000, "traffic after the stray requests");
+  endtask
+
+  // R19 at the edges of the drain and of the power-up of engine 2. One stray
+  // request for engine 2 a trial, followed by requests for engines 0, 1 and
+  // 3, is swept over every edge from 8 cycles before the last retire of
+  // engine 2 to 8 after tok_drained[2] rises, and from 8 cycles before to 8
+  // after tok_drained[2] falls. The end of draining and the enable are not
+  // seen at the ports, so each stray is placed from the retire or from the
+  // enable packet by the latencies to tok_drained[2] that a trial without a
+  // stray measures first, and judged by its edge relative to the edge at
+  // which tok_drained[2] changed in its own trial. That edge is one before
+  // the cycle in which the testbench first sees the new value.
+  localparam int STRAY_MARGIN = 8;
+  localparam int STRAY_HANG = 64;
+
+  // Edges relative to the change of tok_drained[2]. The drain ends at edge
+  // D, two edges before the rise, and a stray taken at D or later gets a
+  // zero beat. At power-up the engine is enabled at the edge U of the fall,
+  // and a stray taken at U or later is read from the slice.
+  localparam int DRAIN_ZERO_FIRST = -2;
+  localparam int POWER_SERVED_FIRST = 0;
+
+  int stray_slot = 0;
+
+  // requests for a triangle of each of engines 0, 1 and 3, every corner, held
+  task automatic stray_followers(ref vc_attr_request others[$], input string what);
+    env.interpolator.hold = 1;
+    env.interpolator.every_corner = 1;
+    env.interpolator.per_triangle_min = 3;
+    env.interpolator.per_triangle_max = 3;
+    for (int k = 0; k < ENGINES; k++)
+      if (k != 2)
+        env.batch(k, 1, PATTERN_FRESH);
+    for (int k = 0; k < ENGINES; k++)
+      if (k != 2)
+        wait_granted_out(k, 1000, what);
+    others = env.interpolator.pending;
+    env.interpolator.pending.delete();
+    env.interpolator.every_corner = 0;
+    env.interpolator.per_triangle_min = 1;
+    env.interpolator.per_triangle_max = 1;
+  endtask
+
+  // until every request has its beat and tok_drained[2] has the value
+  task automatic stray_wait(vc_attr_request stray, bit drained, string what);
+    int count = env.scoreboard.beat_cycle.size();
+    longint moved = cycle;
+    longint start = cycle;
+    vc_beat oldest;
+    string text;
+
+    while ((env.interpolator.busy() || env.scoreboard.beats.size() != 0 ||
+            env.scoreboard.drained_seen[2] != drained) && !env.scoreboard.failed) begin
+      cycles(1);
+      if (env.scoreboard.beat_cycle.size() != count || env.scoreboard.beats.size() == 0) begin
+        count = env.scoreboard.beat_cycle.size();
+        moved = cycle;
+      end
+      if (env.scoreboard.beats.size() != 0 && cycle - moved > STRAY_HANG) begin
+        oldest = env.scoreboard.beats[0];
+        text = stray == null ? "no stray" : $sformatf("the stray was taken at cycle %0d", stray.taken);
+        fail($sformatf("%s: the attribute port hangs, no beat for %0d cycles with %0d requests outstanding, the oldest for engine %0d slot %0d taken at cycle %0d (%s, tok_drained %b)",
+                       what, STRAY_HANG, env.scoreboard.beats.size(), oldest.engine, oldest.slot, oldest.cycle, text,
+                       tok_drained));
+      end else if (cycle - start > 1000) begin
+        fail($sformatf("%s: not done within 1000 cycles (tok_drained %b, %0d beats outstanding)", what, tok_drained,
+                       env.scoreboard.beats.size()));
+      end
+    end
+  endtask
+
+  // A served stray must carry the vertex that its slot holds, if any, a zero
+  // one must be all zeros, and tok_error must be high exactly when the beat
+  // is zero. Returns S for the slice's beat and Z for a zero beat.
+  task automatic stray_judge(vc_attr_request stray, int relative, bit zero, string what, output string outcome);
+    outcome = stray.answer_zero ? "Z" : "S";
+    if (stray.answered < 0) begin
+      fail($sformatf("%s: the stray got no beat", what));
+      return;
+    end
+    if (zero && !stray.answer_zero)
+      fail($sformatf("%s: the stray taken at edge %0d from the change of tok_drained[2] got a nonzero beat, expected zeros",
+                     what, relative));
+    if (!zero && stray.slot_held && !stray.answer_match)
+      fail($sformatf("%s: the stray taken at edge %0d from the change of tok_drained[2] did not get the vertex that slot %0d holds%s",
+                     what, relative, stray.slot, stray.answer_zero ? " but zeros" : ""));
+    if (tok_error !== stray.answer_zero)
+      fail($sformatf("%s: the stray taken at edge %0d from the change of tok_drained[2] got a %s beat, and tok_error is %b",
+                     what, relative, stray.answer_zero ? "zero" : "nonzero", tok_error));
+  endtask
+
+  // One drain of engine 2 held open by the retire of its one triangle, with
+  // the stray taken offset cycles after that retire. Returns the cycles from
+  // the retire to the rise of tok_drained[2].
+  task automatic stray_drain(int offset, bit with_stray, output int latency, output string outcome);
+    vc_triangle triangle;
+    vc_retire last = null;
+    vc_attr_request others[$];
+    vc_attr_request stray = null;
+    longint retire_at;
+    longint retired = -1;
+    longint stray_at;
+    int relative;
+    int waited = 0;
+    string what = with_stray ? $sformatf("stray %0d cycles after the last retire of engine 2", offset)
+                             : "drain of engine 2 without a stray";
+
+    latency = 0;
+    outcome = "";
+    wait_idle(2000, what);
+    env.rasterizer.hold = 1;
+    // the next grant takes the oldest triangle not yet granted, which a dropped token may have left
+    env.batch(2, 1, PATTERN_FRESH);
+    triangle = env.scoreboard.triangles[2][env.scoreboard.allowed[2]];
+    while (last == null && waited < 1000 && !env.scoreboard.failed) begin
+      cycles(1);
+      waited++;
+      foreach (env.rasterizer.pending[i])
+        if (env.rasterizer.pending[i].triangle == triangle) begin
+          last = env.rasterizer.pending[i];
+          env.rasterizer.pending.delete(i);
+          break;
+        end
+    end
+    if (last == null) begin
+      fail($sformatf("%s: the triangle of engine 2 was not ready to retire", what));
+      return;
+    end
+    stray_slot = triangle.vertex[0].slot;
+    stray_followers(others, what);
+
+    write_enable(4'hb);
+    while (!env.scoreboard.draining[2] && !env.scoreboard.failed)
+      cycles(1);
+    cycles(2 * STRAY_MARGIN);
+    if (tok_drained[2] !== 1'b0)
+      fail($sformatf("%s: engine 2 drained before the retire of its triangle", what));
+
+    retire_at = cycle + 2 * STRAY_MARGIN;
+    last.due = retire_at;
+    env.rasterizer.insert(last);
+    stray_at = with_stray ? retire_at + offset : retire_at + 6 * STRAY_MARGIN;
+    if (with_stray)
+      stray = env.interpolator.stray_request(2, stray_slot, stray_at);
+    foreach (others[i]) begin
+      others[i].due = stray_at + 1;
+      env.interpolator.insert(others[i]);
+    end
+    env.rasterizer.hold = 0;
+    env.interpolator.hold = 0;
+    while (!triangle.retired && !env.scoreboard.failed && cycle < retire_at + 100)
+      cycles(1);
+    retired = triangle.retired ? cycle : -1;
+    stray_wait(stray, 1, what);
+    if (env.scoreboard.failed)
+      return;
+
+    if (retired != retire_at || (with_stray && stray.taken != stray_at))
+      fail($sformatf("%s: retire taken at %0d (planned %0d), stray at %0d (planned %0d)", what, retired, retire_at,
+                     with_stray ? stray.taken : -1, stray_at));
+    latency = int'(env.scoreboard.drained_rise[2] - retired);
+    if (with_stray) begin
+      relative = int'(stray.taken - (env.scoreboard.drained_rise[2] - 1));
+      stray_judge(stray, relative, relative >= DRAIN_ZERO_FIRST, what, outcome);
+      // a served stray holds the drain until its beat, and tok_drained[2] rises two edges after the drain
+      if (!stray.answer_zero && env.scoreboard.drained_rise[2] - 1 < stray.answered + 2)
+        fail($sformatf("%s: tok_drained[2] rose at edge %0d, less than two edges after the stray's beat at edge %0d",
+                       what, env.scoreboard.drained_rise[2] - 1, stray.answered));
+    end else if (tok_error !== 1'b0) begin
+      fail($sformatf("%s: tok_error is high", what));
+    end
+    if (tok_error === 1'b1)
+      clear_error(what);
+    env.scoreboard.error_causes = 0;
+  endtask
+
+  // One power-up of engine 2 from a packet taken at a planned cycle, with the
+  // stray taken offset cycles from the edge at which tok_drained[2] is
+  // planned to fall. The slot held a vertex before the drain, but the
+  // interface leaves its data undefined after the slice reset, so a served
+  // stray is judged by tok_error alone. Returns the cycles from the packet
+  // to the fall.
+  task automatic stray_power_up(int offset, bit with_stray, int power_up, output int latency,
+                                output string outcome);
+    vc_attr_request others[$];
+    vc_attr_request stray = null;
+    longint enable_at;
+    longint stray_at;
+    int relative;
+    string what = with_stray ? $sformatf("stray %0d cycles from the fall of tok_drained[2]", offset)
+                             : "power-up of engine 2 without a stray";
+
+    latency = 0;
+    outcome = "";
+    wait_idle(2000, what);
+    stray_followers(others, what);
+    enable_at = cycle + STRAY_MARGIN;
+    env.tokens.push(config_packet(REG_ENGINE_ENABLE, 32'hf, 64'h0), enable_at);
+    stray_at = with_stray ? enable_at + power_up - 1 + offset : enable_at + POWER_UP_CYCLES + 2 * STRAY_MARGIN;
+    if (with_stray)
+      stray = env.interpolator.stray_request(2, stray_slot, stray_at);
+    foreach (others[i]) begin
+      others[i].due = stray_at + 1;
+      env.interpolator.insert(others[i]);
+    end
+    env.interpolator.hold = 0;
+    stray_wait(stray, 0, what);
+    if (env.scoreboard.failed)
+      return;
+
+    latency = int'(env.scoreboard.drained_fall[2] - enable_at);
+    if (env.tokens.last_accept != enable_at || (with_stray && stray.taken != stray_at))
+      fail($sformatf("%s: enable packet taken at %0d (planned %0d), stray at %0d (planned %0d)", what,
+                     env.tokens.last_accept, enable_at, with_stray ? stray.taken : -1, stray_at));
+    if (with_stray && latency != power_up)
+      fail($sformatf("%s: tok_drained[2] fell %0d cycles after the enable packet, %0d in the trial that placed the strays",
+                     what, latency, power_up));
+    if (with_stray) begin
+      relative = int'(stray.taken - (env.scoreboard.drained_fall[2] - 1));
+      stray_judge(stray, relative, relative < POWER_SERVED_FIRST, what, outcome);
+    end else if (tok_error !== 1'b0) begin
+      fail($sformatf("%s: tok_error is high", what));
+    end
+    if (tok_error === 1'b1)
+      clear_error(what);
+    env.scoreboard.error_causes = 0;
+  endtask
+
+  task automatic stray_edges();
+    int drain_latency;
+    int power_up;
+    int latency;
+    int drain_trials;
+    int power_trials = 2 * STRAY_MARGIN + 1;
+    string outcome;
+    string drain_seen = "";
+    string power_seen = "";
+
+    for (int k = 0; k < ENGINES; k++) begin
+      env.engine[k].shade_min = 4;
+      env.engine[k].shade_max = 8;
+      env.rasterizer.latency_min[k] = 4;
+      env.rasterizer.latency_max[k] = 8;
+    end
+    stray_drain(0, 0, drain_latency, outcome);
+    stray_power_up(0, 0, 0, power_up, outcome);
+    drain_trials = drain_latency + 2 * STRAY_MARGIN + 1;
+    for (int trial = 0; (trial < drain_trials || trial < power_trials) && !env.scoreboard.failed; trial++) begin
+      stray_drain(trial - STRAY_MARGIN, trial < drain_trials, latency, outcome);
+      drain_seen = {drain_seen, outcome};
+      if (env.scoreboard.failed)
+        break;
+      stray_power_up(trial - STRAY_MARGIN, trial < power_trials, power_up, latency, outcome);
+      power_seen = {power_seen, outcome};
+    end
+    wait_idle(1000, "retires after the strays");
+    for (int k = 0; k < ENGINES; k++) begin
+      env.engine[k].shade_min = 32;
+      env.engine[k].shade_max = 64;
+      env.rasterizer.latency_min[k] = 64;
+      env.rasterizer.latency_max[k] = 256;
+    end
+    if (env.scoreboard.failed)
+      return;
+    $display("R19: a stray for engine 2 taken %0d to %0d edges from its last retire, with tok_drained[2] rising at edge %0d: %s",
+             -STRAY_MARGIN, drain_latency + STRAY_MARGIN, drain_latency - 1, drain_seen);
+    $display("R19: a stray for engine 2 taken %0d to %0d edges from the fall of tok_drained[2], at edge %0d from its enable packet: %s",
+             -STRAY_MARGIN, STRAY_MARGIN, power_up - 1, power_seen);
+    $display("R19: S is the slice's beat, Z a zero beat with tok_error, each followed by 9 requests for engines 0, 1 and 3");
   endtask
 
   // A drain held open by the retires of four triangles alone, released so that
