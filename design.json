@@ -21,6 +21,7 @@
     "rtl/vc_engine_state.sv",
     "rtl/vc_config.sv",
     "rtl/vc_merge.sv",
+    "rtl/vc_ready_select.sv",
     "rtl/vc_attr_return.sv",
     "rtl/vc_retire.sv",
     "rtl/vc_boundary.sv",

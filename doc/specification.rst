@@ -205,10 +205,15 @@ Each bit passes one 2:1 select between the two entries, driven by its group's co
      - 68
      -
 
-In the RTL each of these takes the ready as the select of its last gate, between two next states that are built from registers with the reset already in them.
-A select needs the ready in both polarities, so that form puts 136 select inputs on the ready.
-Synthesis does not keep it: it ANDs the ready with ``attr_rsp_valid`` in one gate by the pin, and that product drives, in both polarities, one next-state gate for each pair of pointer copies (56 inputs), with an inverter behind the gate for the second flop of the pair.
-Path budgets gives both forms.
+The last gate before each of these flops is a kept select, ``vc_ready_select``, which instantiates one ``AO22x1_ASAP7_75t_SL`` of the kit.
+Its output is the ready on ``A1`` ANDed with the next state for an accepted beat on ``A2``, ORed with the complement of the ready on ``B1`` ANDed with the next state for a held beat on ``B2``.
+Both next states are built from registers, with the reset already in them.
+The kit has no 2:1 multiplexer, and the AND-OR cell takes each polarity of the select on one pin.
+The complement comes from one inverter by the pin, shared by all 68 selects.
+Because the cells are instantiated, synthesis cannot merge the ready into the next-state logic, as it did with a select written as logic (an AND with ``attr_rsp_valid`` by the pin driving 56 next-state gate inputs).
+In the synthesized netlist the ready drives exactly the 68 ``A1`` inputs and the inverter, and the inverter drives the 68 ``B1`` inputs.
+The layout adds the buffer tree.
+The simulation model of the cell for RTL is the project's own, and gate-level simulations take the kit's model.
 
 The flags that tell ``vc_config`` which engines have a request outstanding take a request from the edge that transfers it, through ``attr_req_valid`` and the registered ``attr_req_ready``, so a request holds the drain from that edge on.
 They take the FIFO's valid flags, and so see an accepted beat one cycle late.
@@ -240,45 +245,45 @@ A capture flop clocked early takes its skew from the ready path, and a pointer c
 Cells and wires, with the setup of the capturing flop, must therefore fit in 180 ps on each path.
 
 The figures below are read from the kit's SS Liberty tables (SLVT unless named, 0.63 V, 100 C) at the stated loads, with the platform's signal wire of 32 ohm and 0.173 fF a micron, and rounded up to 5 ps.
-The farthest group lies 76 um from the ``attr_rsp_ready`` pin, as far as the farthest response register of run t22.
-The netlist column follows the top's synthesized netlist, in which the flops of the path are ``DFFHQNx1`` and ``DFFHQNx2`` (``SDFHx1`` and ``SDFHx2`` after the scan swap).
+The wire delay is taken as 0.38 RC, for a line with its loads spread evenly along it.
+The farthest group lies 76 um from the ``attr_rsp_ready`` pin, as far as the farthest response register of run t22, and the groups lie on both sides of the pin.
+The flops of the path are ``DFFHQNx1`` and ``DFFHQNx2`` in the synthesized netlist (``SDFHx1`` and ``SDFHx2`` after the scan swap).
+
+The tree assumed has no leaf buffers.
+A buffer by the pin drives the trunk buffer of the ready and the shared inverter, and each of these drives two branches of 76 um, one each way, with its 68 select inputs along them.
 
 .. list-table:: ``attr_rsp_ready`` to the 68 flops
    :header-rows: 1
    :widths: 50 25 25
 
    * - stage
-     - RTL form, 136 select inputs
-     - netlist, 56 inputs behind an AND
-   * - the port's driver (``BUFx2`` RVT, as constrained) into the first gates by the pin, 2.6 fF (port buffer) or 4 fF (AND, inverter and three next-state gates)
-     - 40
-     - 45
-   * - ``AND2x2`` of the ready and ``attr_rsp_valid`` into the trunk buffer, 2.5 fF
-     -
+     - ready, to ``A1``
+     - complement, to ``B1``
+   * - the port's driver (``BUFx2`` RVT, as constrained) into the buffer by the pin (``BUFx6f``), 2 fF with its wire
+     - 35
+     - 35
+   * - ``BUFx6f`` into the trunk buffer and the inverter, 10.8 fF
      - 25
-   * - trunk buffer (``BUFx12f``) driving 2 x 76 um of wire and the leaf buffers, 20 leaves and 49 fF or 8 leaves and 35 fF
+     - 25
+   * - trunk buffer (``BUFx16f``) or the shared inverter (``INVx13``) into 2 x 76 um of wire (26.3 fF) and 68 select inputs (26.5 fF)
      - 40
      - 30
-   * - trunk wire to the farthest leaf, 76 um (2.46 kohm, 13.2 fF) with the leaves on it
-     - 30
+   * - branch wire to the farthest select, 76 um (2.46 kohm) with 34 select inputs along it
      - 25
-   * - leaf buffer or inverter (``BUFx4``, ``INVx3``) to about seven inputs within 10 um, 5 fF, input slew 80 ps
-     - 45
-     - 45
-   * - next-state gate with the ready on one input, ``AO22x1`` (1.5 fF) or ``AO221x1`` and ``XOR2x2`` (1.6 fF)
+     - 25
+   * - kept select (``AO22x1``), input slew 75 to 80 ps, into the flop's D and its wire, 1.5 fF
      - 35
      - 40
-   * - ``INVx1`` to the second flop of a pair
-     -
-     - 15
    * - setup (``SDFHx1``, ``SDFHx2``)
      - 25
      - 25
    * - total, against 180
-     - 215
-     - 250
+     - 185
+     - 180
 
-Three of the 68 flops (the FIFO's valid flags and the head pointer) are RVT in the netlist, with a setup of 35 ps, but take the ready through one gate by the pin and are not the longest.
+Before rounding the two sides take 179 ps and 176 ps.
+Three of the 68 flops (the FIFO's valid flags and the head pointer) are RVT in the synthesized netlist, with a setup of 35 ps, so they meet the budget only if the layout swaps them to SLVT or places them in the near half of a branch.
+The earlier forms took 215 ps with the select written as logic and kept, and 250 ps as synthesis restructured it.
 
 .. list-table:: Head pointer copy to ``attr_rsp_data``
    :header-rows: 1
@@ -304,7 +309,7 @@ Three of the 68 flops (the FIFO's valid flags and the head pointer) are RVT in t
      - 190
 
 The data side of the select is shorter: an entry flop's clock to QN into one select input (60 ps), the select (35 ps) and the port buffer (35 ps) take 130 ps.
-By these estimates the output path meets its 180 ps only with the copies sized to ``SDFHx3`` and driving their selects directly, and the ready path misses by 35 ps in the RTL's form and by 70 ps in the netlist's.
+By these estimates the output path meets its 180 ps only with the copies sized to ``SDFHx3`` and driving their selects directly, and the ready path takes its 180 ps with no margin, and 5 ps more on the ready's own side once rounded.
 Both stay open until the top's routed timing is read, and the design review lists them.
 Two polarities of each copy save the inverter that one flop would need before half of its selects, some 30 ps on the output path, at the cost of 32 flops on the ready's fanout.
 The pointer copies end one path and start the other, so useful skew on them can move margin between the two paths but not add to it.

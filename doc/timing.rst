@@ -141,7 +141,7 @@ The budget is split by path as below, and the specification (Attribute return) d
    * - ``attr_req_valid``, ``attr_req_vertex``
      - the port register, the registered ``attr_req_ready`` and the outstanding-request flags, each through a few gates
    * - ``attr_rsp_ready``
-     - 68 flops, namely the output FIFO's two valid flags, its head pointer, the 64 group copies of the head pointer and ``attr_rsp_valid``. In the synthesized netlist the ready passes an AND with ``attr_rsp_valid`` by the pin, a trunk and leaf buffers to 56 inputs of next-state gates, the gate and, for one flop of each pair of copies, an inverter.
+     - 68 flops, namely the output FIFO's two valid flags, its head pointer, the 64 group copies of the head pointer and ``attr_rsp_valid``. The last gate before each is a kept ``AO22x1`` select, which takes the ready on one input and its complement, from one shared inverter by the pin, on another. The ready passes the port's buffer tree, at most 136 select inputs, the select and the flop's setup.
    * - ``attr_req_ready``, ``attr_rsp_valid``
      - a flop and the port buffer
    * - ``attr_rsp_data``

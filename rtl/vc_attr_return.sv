@@ -61,7 +61,11 @@ module vc_attr_return
   logic                    load_ready;
   logic [ATTR_BITS-1:0]    load_data;
   logic [ENGINE_BITS-1:0]  load_engine;
+  logic                    ready_n;
   logic [FIFO_ENTRIES-1:0] fifo_valid;
+  logic [FIFO_ENTRIES-1:0] fifo_valid_next;
+  logic                    valid_next;
+  logic                    head_next;
   logic                    valid_stay;
   logic                    valid_leave;
   logic                    head_stay;
@@ -72,6 +76,8 @@ module vc_attr_return
   logic                    head;
   logic [GROUPS-1:0]       group_head;
   logic [GROUPS-1:0]       group_head_n;
+  logic [GROUPS-1:0]       group_head_next;
+  logic [GROUPS-1:0]       group_head_n_next;
   logic [ENGINE_BITS-1:0]  fifo_engine [FIFO_ENTRIES];
   logic [FIFO_ENTRIES-1:0][ATTR_BITS-1:0] fifo_data_n;
 
@@ -253,9 +259,13 @@ module vc_attr_return
   end
 
   // Output FIFO flags and pointers. These are the only flops that
-  // attr_rsp_ready reaches. Each takes the ready as the select of
-  // its last gate, between two next states that are built from registers
-  // with the reset already in them.
+  // attr_rsp_ready reaches. The last gate before each is an instantiated
+  // AND-OR select, which synthesis keeps, because it otherwise merges the
+  // ready into the next-state logic and lengthens the late path. Both next
+  // states are built from registers with the reset already in them, and
+  // one inverter at the port gives the complement for every select.
+  assign ready_n = ~attr_rsp_ready;
+
   for (genvar i = 0; i < FIFO_ENTRIES; i++) begin : g_flags
     logic stay;
     logic leave;
@@ -265,8 +275,16 @@ module vc_attr_return
     assign stay = !reset && (fifo_valid[i] || fill[i]);
     assign leave = !reset && ((fifo_valid[i] && !pop[i]) || fill[i]);
 
+    vc_ready_select u_select (
+      .select   (attr_rsp_ready),
+      .select_n (ready_n),
+      .leave    (leave),
+      .stay     (stay),
+      .next     (fifo_valid_next[i])
+    );
+
     always_ff @(posedge clk) begin
-      fifo_valid[i] <= attr_rsp_ready ? leave : stay;
+      fifo_valid[i] <= fifo_valid_next[i];
     end
   end
 
@@ -275,9 +293,25 @@ module vc_attr_return
   assign head_stay = !reset && head;
   assign head_leave = !reset && (head ^ attr_rsp_valid);
 
+  vc_ready_select u_valid_select (
+    .select   (attr_rsp_ready),
+    .select_n (ready_n),
+    .leave    (valid_leave),
+    .stay     (valid_stay),
+    .next     (valid_next)
+  );
+
+  vc_ready_select u_head_select (
+    .select   (attr_rsp_ready),
+    .select_n (ready_n),
+    .leave    (head_leave),
+    .stay     (head_stay),
+    .next     (head_next)
+  );
+
   always_ff @(posedge clk) begin
-    attr_rsp_valid <= attr_rsp_ready ? valid_leave : valid_stay;
-    head <= attr_rsp_ready ? head_leave : head_stay;
+    attr_rsp_valid <= valid_next;
+    head <= head_next;
   end
 
   always_ff @(posedge clk) begin
@@ -322,9 +356,25 @@ module vc_attr_return
     assign stay = !reset && group_head[g];
     assign leave = !reset && (group_head[g] ^ attr_rsp_valid);
 
+    vc_ready_select u_head_select (
+      .select   (attr_rsp_ready),
+      .select_n (ready_n),
+      .leave    (leave),
+      .stay     (stay),
+      .next     (group_head_next[g])
+    );
+
+    vc_ready_select u_head_n_select (
+      .select   (attr_rsp_ready),
+      .select_n (ready_n),
+      .leave    (!leave),
+      .stay     (!stay),
+      .next     (group_head_n_next[g])
+    );
+
     always_ff @(posedge clk) begin
-      group_head[g] <= attr_rsp_ready ? leave : stay;
-      group_head_n[g] <= attr_rsp_ready ? !leave : !stay;
+      group_head[g] <= group_head_next[g];
+      group_head_n[g] <= group_head_n_next[g];
     end
 
     assign attr_rsp_data[g*GROUP_BITS +: GROUP_BITS] =
