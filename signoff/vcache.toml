@@ -46,7 +46,7 @@ lib = "$macro_views/fakeregfile_64x64.lib"
 model = ["sim/fakeregfile_64x64.v"]
 
 [sim]
-models = ["sim/ICGx1_ASAP7_75t_R.v", "sim/AO22x1_ASAP7_75t_SL.v"]
+models = ["sim/ICGx1_ASAP7_75t_R.v", "sim/ICGx4_ASAP7_75t_SL.v", "sim/AO22x1_ASAP7_75t_SL.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }

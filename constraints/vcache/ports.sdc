@@ -48,8 +48,9 @@ set_output_delay {*}$outside -max 357 $token_outputs
 set_output_delay {*}$outside -min 0 $token_outputs
 
 # scan ports
-# In the functional modes the scan ports take the engine ports' budget, although nothing outside samples
-# scan_out there. Mode scan_shift times them at the shift clock.
+# Every scan output is gated with scan_en, so in the functional modes, where scan_en is held low, no path
+# reaches scan_out and its budget here binds only in the flow, which leaves scan_en free. Mode scan_shift
+# times the scan ports at the shift clock.
 set_input_delay {*}$outside -max 286 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 286 $scan_outputs

@@ -25,11 +25,7 @@ foreach iterm $macro_clocks {
 }
 puts "clock tree: [llength $macro_clocks] register file clock pins held off the tree"
 
-# The slices' clock pins are sinks with the insertion delay of their views, so the tree reaches them
-# early by that much. The skew limit keeps the builder from spending skew on data paths.
-estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-  -max_sink_slew $clock_max_sink_slew
+source [file dirname [info script]]/clock_tree.tcl
 set_propagated_clock [all_clocks]
 
 proc centre {box} {

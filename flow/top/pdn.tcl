@@ -13,6 +13,21 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 
+# switched slices' outline, with the channel between them
+set dbu [$block getDbUnitsPerMicron]
+set xmin 1e12
+set ymin 1e12
+set xmax -1e12
+set ymax -1e12
+foreach inst [$block getInsts] {
+  if {![regexp $switched_slices [$inst getName]]} continue
+  set box [$inst getBBox]
+  set xmin [expr {min($xmin, [$box xMin])}]
+  set ymin [expr {min($ymin, [$box yMin])}]
+  set xmax [expr {max($xmax, [$box xMax])}]
+  set ymax [expr {max($ymax, [$box yMax])}]
+}
+
 # top grid
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
@@ -43,32 +58,26 @@ add_pdn_connect -grid spine_macros -layers {M4 M5}
 add_pdn_connect -grid spine_macros -layers {M5 M6}
 add_pdn_connect -grid spine_macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
+# The top grid's M9 is held off the switched slices, which get theirs in the second pass.
+set m9_blockage [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M9] $xmin $ymin $xmax $ymax]
 pdngen
+odb::dbObstruction_destroy $m9_blockage
 
 # switched straps
 # A macro grid with straps would clear the top grid over the east slices and cut their
 # ground off, so VDD_SW is added in a second pass, in the free third of each pitch, over
 # one region that holds both east slices and the channel between them.
 pdngen -reset
-set dbu [$block getDbUnitsPerMicron]
-set xmin 1e12
-set ymin 1e12
-set xmax -1e12
-set ymax -1e12
-foreach inst [$block getInsts] {
-  if {![regexp $switched_slices [$inst getName]]} continue
-  set box [$inst getBBox]
-  set xmin [expr {min($xmin, [$box xMin])}]
-  set ymin [expr {min($ymin, [$box yMin])}]
-  set xmax [expr {max($xmax, [$box xMax])}]
-  set ymax [expr {max($ymax, [$box yMax])}]
-}
 set region [odb::dbRegion_create $block switched]
 odb::dbBox_create $region $xmin $ymin $xmax $ymax
 set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name SWITCHED -region switched -power VDD_SW -ground VSS
 
-# offset from the region's edge that puts a strap in the free third of the top grid's pitch
+# offsets from a region's edge that put a strap on the top grid's pitch, and in its free third
+proc region_offset {core_edge region_edge offset pitch} {
+  set value [expr {fmod(($core_edge - $region_edge) / double($::dbu) + $offset, $pitch)}]
+  return [expr {$value < 0 ? $value + $pitch : $value}]
+}
 set core_box [$block getCoreArea]
 proc switched_offset {core_edge region_edge offset pitch} {
   set value [expr {fmod(($core_edge - $region_edge) / double($::dbu) + $offset + 2.0 * $pitch / 3.0, $pitch)}]
@@ -82,6 +91,10 @@ add_pdn_stripe -grid switched -layer M8 -width $mesh_width -pitch $mesh_pitch -n
   -offset [switched_offset [$core_box yMin] $ymin $m8_offset $mesh_pitch]
 add_pdn_stripe -grid switched -layer M9 -width $mesh_width -pitch $mesh_pitch -nets {VDD_SW} \
   -offset [switched_offset [$core_box xMin] $xmin $m9_offset $mesh_pitch]
+add_pdn_stripe -grid switched -layer M9 -width $mesh_width -pitch $mesh_pitch -nets {VDD_SW} \
+  -offset [region_offset [$core_box xMin] $xmin $m9_offset $mesh_pitch]
+add_pdn_stripe -grid switched -layer M9 -width $mesh_width -pitch $mesh_pitch -nets {VSS} \
+  -offset [region_offset [$core_box xMin] $xmin [expr {$m9_offset + $mesh_pitch / 3.0}] $mesh_pitch]
 add_pdn_connect -grid switched -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid switched -layers {M7 M8}
 add_pdn_connect -grid switched -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
@@ -89,6 +102,42 @@ add_pdn_connect -grid switched -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 define_pdn_grid -name switched_slices -macro -instances $switched_slices -voltage_domains SWITCHED
 add_pdn_connect -grid switched_slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 pdngen
+
+# spine straps
+# The spine's cells reached M7 from their rails only through via stacks at the M7 straps, and a register
+# file's clock buffer 8 um from the nearest one dropped 2.7% with every layer above M6 ideal (run t22).
+# The spine gets M5 and M6 straps of its own in a third pass, over a region that stops short of the
+# slices' edge pins.
+pdngen -reset
+set spine_x0 [$core_box xMin]
+set spine_x1 [$core_box xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "vcache_slice"} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set spine_x0 [expr {max($spine_x0, [$box xMax])}]
+  } else {
+    set spine_x1 [expr {min($spine_x1, [$box xMin])}]
+  }
+}
+set clearance [expr {round($spine_edge_clearance * $dbu)}]
+set spine_region [odb::dbRegion_create $block spine_grid]
+odb::dbBox_create $spine_region [expr {$spine_x0 + $clearance}] [$core_box yMin] [expr {$spine_x1 - $clearance}] [$core_box yMax]
+set_voltage_domain -name CORE -power VDD -ground VSS
+set_voltage_domain -name SPINE -region spine_grid -power VDD -ground VSS
+
+define_pdn_grid -name spine -voltage_domains SPINE
+add_pdn_stripe -grid spine -layer M5 -width $spine_m5_width -pitch $spine_m5_pitch -nets {VDD} \
+  -offset [region_offset [$core_box xMin] [expr {$spine_x0 + $clearance}] $spine_m5_vdd_offset $spine_m5_pitch]
+add_pdn_stripe -grid spine -layer M5 -width $spine_m5_width -pitch $spine_m5_pitch -nets {VSS} \
+  -offset [region_offset [$core_box xMin] [expr {$spine_x0 + $clearance}] $spine_m5_vss_offset $spine_m5_pitch]
+add_pdn_stripe -grid spine -layer M6 -width $spine_m6_width -pitch $spine_m6_pitch -offset $spine_m6_offset \
+  -nets {VDD VSS} -spacing $spine_m6_spacing
+add_pdn_connect -grid spine -layers {M2 M5}
+add_pdn_connect -grid spine -layers {M5 M6}
+add_pdn_connect -grid spine -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+pdngen
+odb::dbRegion_destroy $spine_region
 
 # checks
 foreach inst [$block getInsts] {

@@ -9,7 +9,9 @@ buffer_ports -inputs -outputs
 
 # attribute port registers
 # The registers that drive attr_* and those that capture the attr_* inputs, found from the ports, are
-# held to a strip under the spine's north edge, where the pins are. The port leaves 250 ps inside the
+# held to a strip under the spine's north edge, where the pins are. The output registers are the output
+# FIFO's entries and its read pointer copies, found through the port buffer and the FIFO's select. The port
+# leaves 250 ps inside the
 # cache on each side. Left free, the attr_rsp_data registers sat up to 130 um south of their pins among
 # the response buffer, and the late attr_rsp_ready reached its registers through long buffer chains.
 set dbu [$block getDbUnitsPerMicron]
@@ -26,36 +28,36 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 
-proc driving_register {net} {
-  while {$net ne "NULL"} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+# registers behind a net, through at most this many cells of logic
+proc driving_registers {net depth} {
+  set found {}
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set master [[$driver getMaster] getName]
-    if {[regexp {^S?DF} $master]} {
-      return $driver
-    }
-    if {![regexp {^(BUF|INV)} $master]} {
-      return NULL
-    }
-    set net [[$driver findITerm A] getNet]
   }
-  return NULL
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  if {[regexp {^S?DF} [[$driver getMaster] getName]]} {
+    return [list $driver]
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend found {*}[driving_registers [$iterm getNet] [expr {$depth - 1}]]
+    }
+  }
+  return $found
 }
 
 set attr_registers {}
 foreach port [$block getBTerms] {
   if {[$port getIoType] eq "OUTPUT" && [string match attr_* [$port getName]]} {
-    set register [driving_register [$port getNet]]
-    if {$register ne "NULL"} {
-      lappend attr_registers $register
-    }
+    lappend attr_registers {*}[driving_registers [$port getNet] $attr_port_logic_depth]
   }
 }
 foreach pin [get_fanout -from [get_ports -filter "direction == input" attr_*] -endpoints_only] {
@@ -73,9 +75,63 @@ foreach inst $attr_registers {
   $group addInst $inst
 }
 puts "attribute port: [llength $attr_registers] registers held under the north edge"
-if {[llength $attr_registers] < 1026} {
-  puts "Error: found [llength $attr_registers] attribute port registers, expected at least 1026"
+if {[llength $attr_registers] < 2080} {
+  puts "Error: found [llength $attr_registers] attribute port registers, expected at least 2080"
   exit 1
+}
+
+# boundary registers
+# Each boundary's registers are held in a column along its slice's inner edge, so that no path crosses
+# a slice edge with more than its pin-to-register wire. Left free, a head register of slice 1 sat 147 um
+# from its pin, and flat timing missed across that edge (run t18).
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "vcache_slice"} continue
+  if {![regexp {^u_slice([0-3])$} [$slice getName] -> k]} continue
+  set box [$slice getBBox]
+  set depth [expr {round(([regexp {^u_slice[23]$} [$slice getName]] ? $boundary_depth_switched : $boundary_depth) * $dbu)}]
+  if {[$slice getOrient] eq "R0"} {
+    set x0 [$box xMax]
+    set x1 [expr {$x0 + $depth}]
+  } else {
+    set x1 [$box xMin]
+    set x0 [expr {$x1 - $depth}]
+  }
+  set region [odb::dbRegion_create $block boundary_$k]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 [$box yMin] $x1 [$box yMax]
+  set group [odb::dbGroup_create $region boundary_$k]
+  set count 0
+  set prefix "g_boundary\\\[$k\\\].u_boundary."
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0 && [regexp {^S?DF} [[$inst getMaster] getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  # the switched slices' clamps, and any other cell that a slice output drives but a port buffer, go
+  # with the registers
+  foreach iterm [$slice getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $slice || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+      set port_buffer 0
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]]} {
+          set port_buffer 1
+        }
+      }
+      if {$port_buffer} continue
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "boundary $k: $count registers and slice output loads held along the inner edge of [$slice getName]"
+  if {$count < 1800} {
+    puts "Error: found $count boundary registers of slice $k, expected at least 1800"
+    exit 1
+  }
 }
 
 global_placement -timing_driven -density $place_density

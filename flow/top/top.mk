@@ -10,7 +10,8 @@ TOP_SLICE_LEF ?= $(TOP_SLICE_DIR)/vcache_slice.lef
 TOP_SLICE_LIB ?= $(TOP_SLICE_DIR)/vcache_slice_CORNER.lib
 TOP_SLICE_LIBS := $(foreach corner,SS FF,$(subst CORNER,$(corner),$(TOP_SLICE_LIB)))
 TOP_FLOW_SDC ?= constraints/vcache/flow.sdc
-TOP_SDC_FILES := $(wildcard constraints/vcache/*.sdc)
+# views.sdc serves the hand-off views alone, so no stage of the flow hashes it
+TOP_SDC_FILES := $(filter-out constraints/vcache/views.sdc,$(wildcard constraints/vcache/*.sdc))
 TOP_SCRIPTS := flow/top
 
 # Synthesis takes the slice as an untimed black box. Paths from the slice's registers to the engine
@@ -61,7 +62,7 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.def $(TOP_SCRIPTS)/picture.tcl
 # clock tree, global route with repair, detailed route on its own thread count, then fill and the
 # final database, DEF and netlist
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb FORCE
-	@$(STAMP) $@ $(TOP_DIR)/place.stamp $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/settings/cts.tcl \
+	@$(STAMP) $@ $(TOP_DIR)/place.stamp $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock_tree.tcl $(TOP_SCRIPTS)/settings/cts.tcl \
 	  $(TOP_SCRIPTS)/settings/scan.tcl $(TOP_SCRIPTS)/scan_outputs.tcl flow/slice/scan_reorder.tcl
 
 $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.stamp

@@ -1,7 +1,27 @@
 # clock tree
-# A BUFx12 tree, which the clock wire setting prices on M5 and above. Its cells are SLVT: the top's
-# tree is some 17 levels deep, and with them the slow corner's mean register arrival after routing fell
-# from 581.6 to 510.0 ps (runs t21 and t22); each port path pays the 5% derates on all of it.
+# The trunk, the branches and the taps down to one a tile are laid out by hand, and the builder's BUFx12f
+# trees, which the clock wire setting prices on M5 and above, take the rest. All are SLVT.
+set clock_port_name   clk
+set clock_tree_buffer BUFx16f_ASAP7_75t_SL
+set clock_trunk_step  90.0
+set clock_tile_columns 4
+set clock_tile_rows   8
+set clock_gate_min_sinks 16
+set clock_gate_max_sinks 32
+set clock_gate_master ICGx4_ASAP7_75t_SL
+# The slices' registers lie between 253 and 302 ps below their clock pins at SS (the slice's timing view,
+# run s35); the slices' registers are taken at the middle of that.
+set slice_clock_insertion 278.0
+set clock_balance_tolerance 12.0
+# the top's registers aim this far before the slices' registers at SS
+set clock_slice_lead  20.0
+set clock_top_stages_max 6
+# leaf pads: a chain of up to this many buffers at a time, each taken as this delay, in up to this many
+# passes, each measured again
+set clock_pad_master  BUFx4f_ASAP7_75t_SL
+set clock_pad_delay   25.0
+set clock_pad_chain   2
+set clock_pad_passes  5
 set clock_buffers     {BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew    30
