@@ -14,10 +14,9 @@ set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_max_delay 5000 -from [get_ports scan_en]
 
-# scan ports
-# Every scan output is gated with scan_en, so the functional modes hold it low, and a scan input reaches
-# only scan inputs of flops, which scan_en low leaves unused there. Mode scan_shift times both at the
-# shift clock. With scan_en free the flow would time their setup at the functional budget, so it does
-# not; their hold is still repaired here, as scan_shift needs it.
+# scan outputs
+# Every scan output is gated with scan_en, so the functional modes hold it low and scan_shift times it at
+# the shift clock. With scan_en free the flow would time its setup at the functional budget, so it does
+# not; its hold is still repaired here, as scan_shift needs it. The scan inputs keep their functional
+# budget, since the timer checks a scan flop's scan input whatever scan_en holds.
 set_false_path -setup -to [get_ports scan_out[*]]
-set_false_path -setup -from [get_ports scan_in[*]]

@@ -278,7 +278,8 @@ foreach inst [$block getInsts] {
 # ports' budgets count from the top's mean register arrival, so the top's registers are brought to just
 # before the slices' registers by delay stages that every register of the top shares and no slice does.
 # The lead is hold margin on the thousands of short paths from a slice's output registers into the
-# boundary registers, which have setup to spare. Leaf nets
+# boundary registers, which have setup to spare; at 20 ps the engine ports, which reach the slices'
+# registers through a port buffer alone, missed hold at FF by 2.6 ps in flat timing (run t25). Leaf nets
 # whose registers still arrive early then get a delay buffer of their own; those are the registers on
 # no clock gate, which the gated ones trail by the gate and its tree.
 proc leaf_arrivals {} {

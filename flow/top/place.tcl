@@ -98,7 +98,9 @@ foreach slice [$block getInsts] {
   }
   set region [odb::dbRegion_create $block boundary_$k]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x0 [$box yMin] $x1 [$box yMax]
+  # the attribute port strip along the north edge stays a region of its own
+  set y1 [expr {min([$box yMax], [$core yMax] - round($attr_port_depth * $dbu))}]
+  odb::dbBox_create $region $x0 [$box yMin] $x1 $y1
   set group [odb::dbGroup_create $region boundary_$k]
   set count 0
   set prefix "g_boundary\\\[$k\\\].u_boundary."

@@ -14,7 +14,7 @@ set clock_gate_master ICGx4_ASAP7_75t_SL
 set slice_clock_insertion 278.0
 set clock_balance_tolerance 12.0
 # the top's registers aim this far before the slices' registers at SS
-set clock_slice_lead  20.0
+set clock_slice_lead  10.0
 set clock_top_stages_max 6
 # leaf pads: a chain of up to this many buffers at a time, each taken as this delay, in up to this many
 # passes, each measured again
