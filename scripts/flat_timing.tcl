@@ -140,13 +140,36 @@ if {$unannotated_nets} {
 }
 
 # constraints
-# The clock trees are built, so the SDC's port budgets count from the mean
-# arrival over every register of the flat design, the slices' included. The
-# parasitics are read again because the SDC's set_load comes after them.
+# The clock trees are built, so the SDC's port budgets count from a mean clock
+# arrival. The budgets belong to the top, whose sign-off reads the slices as
+# views and takes the mean over the top's own registers, so while the SDC is
+# read the register query leaves out every register inside a slice. Read flat
+# over all registers, the mean would move with the slices' own trees, and the
+# top's port registers would be judged against registers that no budget names.
+# The parasitics are read again because the SDC's set_load comes after them.
 set ::clock_tree_built 1
+rename all_registers all_registers_flat
+proc all_registers {args} {
+  set top {}
+  set inside 0
+  foreach pin [all_registers_flat {*}$args] {
+    if {[lindex [split [get_full_name $pin] /] 0] in $::slices} {
+      incr inside
+    } else {
+      lappend top $pin
+    }
+  }
+  if {![llength $top] || !$inside} {
+    error "flat timing $::mode $::corner: the register query found [llength $top] top registers and $inside in the\
+      slices, and the port budgets need both to tell them apart"
+  }
+  return $top
+}
 foreach sdc $sdc_files {
   read_sdc $sdc
 }
+rename all_registers {}
+rename all_registers_flat all_registers
 set_propagated_clock [all_clocks]
 read_parasitics
 
