@@ -130,27 +130,20 @@ if {[dict size $reserves] != 6} {
   exit 1
 }
 
-# The rest of the spine keeps a smaller share, tile by tile, so that a repair buffer elsewhere finds a
-# site near its net; a tile that already holds enough free sites loses no decap.
-set spine_x0 [[$block getCoreArea] xMin]
-set spine_x1 [[$block getCoreArea] xMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "vcache_slice"} continue
-  set b [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
-    set spine_x0 [expr {max($spine_x0, [$b xMax])}]
-  } else {
-    set spine_x1 [expr {min($spine_x1, [$b xMin])}]
-  }
-}
+# The rest of the core keeps a smaller share, tile by tile, so that a repair buffer elsewhere finds a
+# site near its net; a tile that already holds enough free sites loses no decap. Without it in the edge
+# strips, the ECO's hold buffers for scan inputs landed 250 um from the slice pins they drive, and those
+# paths missed setup by 1,252 ps (experiment build of run t27).
 set core [$block getCoreArea]
+set spine_x0 [$core xMin]
+set spine_x1 [$core xMax]
 set tile_w [expr {($spine_x1 - $spine_x0) / $spine_reserve_columns}]
 set tile_h [expr {([$core yMax] - [$core yMin]) / $spine_reserve_rows}]
 for {set column 0} {$column < $spine_reserve_columns} {incr column} {
   for {set row 0} {$row < $spine_reserve_rows} {incr row} {
     set x0 [expr {$spine_x0 + $column * $tile_w}]
     set y0 [expr {[$core yMin] + $row * $tile_h}]
-    dict set reserves spine_${column}_$row [list [list $x0 $y0 [expr {$x0 + $tile_w}] [expr {$y0 + $tile_h}]] \
+    dict set reserves tile_${column}_$row [list [list $x0 $y0 [expr {$x0 + $tile_w}] [expr {$y0 + $tile_h}]] \
       $spine_reserve_share]
   }
 }
@@ -207,14 +200,14 @@ dict for {name reserve} $reserves {
   incr removed $count
   if {$row_length == 0} continue
   set free [expr {100.0 * ($row_length - $used) / $row_length}]
-  if {[string match spine_* $name]} {
+  if {[string match tile_* $name]} {
     lappend spine_free $free
     continue
   }
   puts [format "reserve %s: %.1f%% of %.0f um of rows free, %d decaps taken out" $name $free \
     [expr {$row_length / double($dbu)}] $count]
 }
-puts [format "reserve spine tiles: %.1f%% to %.1f%% of rows free" [tcl::mathfunc::min {*}$spine_free] \
+puts [format "reserve tiles: %.1f%% to %.1f%% of rows free" [tcl::mathfunc::min {*}$spine_free] \
   [tcl::mathfunc::max {*}$spine_free]]
 set decap_count 0
 set decap_area 0.0

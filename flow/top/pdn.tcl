@@ -139,6 +139,50 @@ add_pdn_connect -grid spine -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 pdngen
 odb::dbRegion_destroy $spine_region
 
+# The generator gives the M4 landing of these stacks' M4-to-M5 vias a height of 96 nm, an even multiple of
+# M4's minimum width, which the deck forbids (M4.W.3, 21,208 markers in sign-off of run t26); the slice's
+# identical stacks land on 24 nm. Each such via is swapped for a copy with the slice's landing.
+set swaps 0
+foreach via [$block getVias] {
+  if {[string match VIA45_* [$via getName]] || [string match VIA34_* [$via getName]]} {
+    set tall 0
+    foreach box [$via getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M4" && [$box getDY] > $m4_landing_height} {
+        set tall 1
+      }
+    }
+    if {!$tall} continue
+    set copy [odb::dbVia_create $block [$via getName]_m4]
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getName] eq "M4"} {
+        set half_w [expr {min(max(abs([$box xMin]), abs([$box xMax])), $m4_landing_half_width)}]
+        set half_h [expr {$m4_landing_height / 2}]
+        odb::dbBox_create $copy $layer [expr {-$half_w}] [expr {-$half_h}] $half_w $half_h
+      } else {
+        odb::dbBox_create $copy $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    set swapped($via) $copy
+  }
+}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      set via [$box getBlockVia]
+      if {![info exists swapped($via)]} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $swapped($via) $x $y $shape
+      incr swaps
+    }
+  }
+}
+puts "spine straps: $swaps vias with a tall M4 landing replaced"
+
 # checks
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "vcache_slice"} continue

@@ -23,6 +23,9 @@ set spine_m6_pitch      10.8
 set spine_m6_offset     2.826
 set spine_m6_spacing    4.842
 set spine_edge_clearance 2.16
+# M4 landing of the spine stacks' vias, in database units: 24 nm high as in the slice, at most 104 nm wide
+set m4_landing_height     24
+set m4_landing_half_width 52
 
 # mesh
 # Over the switched slices M9 carries VDD_SW in two thirds of each pitch, VDD's and the free one, since

@@ -15,5 +15,5 @@ set reserve_share   0.12
 set reserve_margin  2.0
 set reserve_fab_margin 8.0
 set spine_reserve_share   0.06
-set spine_reserve_columns 4
+set spine_reserve_columns 16
 set spine_reserve_rows    8
