@@ -30,6 +30,7 @@
   "bench": {
     "top": "vcache_tb",
     "files": [
+      "sim/AO22x1_ASAP7_75t_SL.v",
       "rtl/vc_sync.sv",
       "rtl/vc_reset_sync.sv",
       "rtl/vc_rf_128x64.sv",
@@ -38,6 +39,7 @@
       "rtl/vc_engine_state.sv",
       "rtl/vc_config.sv",
       "rtl/vc_merge.sv",
+      "rtl/vc_ready_select.sv",
       "rtl/vc_attr_return.sv",
       "rtl/vc_retire.sv",
       "rtl/vc_boundary.sv",
@@ -53,6 +55,7 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
+      "+test=latency",
       "+test=peak",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",

@@ -174,7 +174,7 @@ It found the ring, the vertex write, the outline arithmetic and the false paths 
      - serious
      - regions along each inner edge for the boundary registers, as for the attribute port registers
      - ``make flat-timing`` with no negative slack across a slice edge
-     - open
+     - boundary columns in the layout (C15); run t25's flat timing has no miss across a slice edge in the functional modes but the scan inputs (C17)
    * - F3
      - ``tri_*`` now leaves the slice through the landing select, which takes 242 ps from ``read_entry`` to the pin, but the interface and timing documents still describe a flop-driven output with a 160 ps need.
      - minor
@@ -276,13 +276,13 @@ The readings are in ``runs/top-closure.rst``; F1 is closed by C3 below.
      - serious
      - fifteen columns on the same pitch, to within 13 um of the edges, and feed points every 2 um along each strap under a pad; then M5 and M6 straps in the top's own grid, since its cells reach M7 from their M2 rails only through via stacks at the M7 straps, which is the likely cause of what remains (not yet measured apart)
      - the top's IR drop in sign-off: with the wider array VDD 3.19%, VSS 2.69% and VDD_SW 2.32% (run t22's layout, IR alone)
-     - open
+     - measured apart on run t22: 2.7% with every layer above M6 ideal, in the rails and stacks; M5 and M6 straps over the spine and VDD_SW on two thirds of M9 over the switched slices (runs t23 on), figures in ``runs/top-closure-t26.rst``
    * - C11
      - The boundaries' ``scan_open`` registers, which gate ``scan_out`` and sit by the scan pins on the die edge, are clocked up to 54.8 ps before the registers' mean at SS. In the functional modes ``scan_out`` carries the engine ports' budget, so they count as port registers, and ``scan_out[80]`` misses output setup by 26.3 ps behind a response register of the same boundary.
      - minor
      - every scan output is the chain's last flop ANDed with ``scan_en``, and the ``scan_open`` registers are gone, so ``scan_out`` is low in the functional modes and no timing path reaches it there. The top's own chains take the same gate when they are stitched in the layout.
      - ``make top-port-clocks`` and the top's slack in sign-off
-     - fixed in the RTL, to be confirmed in sign-off. The gate on the top's own chains is not yet in the stitch.
+     - fixed in the RTL and, for the top's own chains, in the flow's scan outputs step (run t25 on); ``make top-port-clocks`` and sign-off as in ``runs/top-closure-t26.rst``
 
 
 Changes after the first whole sign-off
@@ -361,3 +361,92 @@ A second review of the changed RTL and documents gave R23 to R30.
      - The synthesis script keeps every register (its register policy), so the copies stay.
      - the top's synthesized netlist
      - the netlist holds all 64 copies, each driving the selects of its own group through a buffer of its own
+
+
+Closure of the top, runs t23 to t26
+-----------------------------------
+
+The plan's closure review (R20 to R22) and what the runs of ``runs/top-closure-t26.rst`` found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - R20
+     - The designed tree shares nothing below each slice's clock pin, so at FF about 5 ps is left for the mismatch of the boundary registers and the slices' registers after uncertainty and derate, over about 5,800 endpoints, and the hold cells are in no estimate. Scheduling the boundary registers early costs setup on the landing select into ``tri_position``.
+     - serious
+     - The top's registers are balanced to just before the slices' registers (10 ps at SS), with delay stages that every top register shares and no slice does (specification, Clocks). Slice-to-top paths keep their setup slack of about 250 ps.
+     - flat timing across each slice edge, the top's hold at FF in sign-off
+     - run t25 (20 ps lead): no crossing setup miss but the scan inputs, crossing hold -2.6 ps at FF on engine inputs; 603 hold buffers at the clock tree stage and 1,204 in the ECO. Run t26 takes 10 ps.
+   * - R21
+     - Spine straps on the signal layers take tracks from about 3,300 north-south signals and the east-west return paths.
+     - minor
+     - M5 every 5.4 um for each net and M6 every 10.8 um, chosen at global route: at 2.7 um the via pads took a fifth of M4 at the rails
+     - global route overflow and the router's markers
+     - 1,067 gcell edges with M5 at 2.7 um (experiment), 20 to 36 at 5.4 um (t24, t25), 0 router markers on t25
+   * - R22
+     - Decaps in every free site before routing leave no room for the repair and ECO after routing.
+     - minor
+     - 12% of sites free in the boundary columns, the response buffer and round the fetch-ahead buffer, 6% in each spine tile
+     - the ECO's placement and its setup
+     - run t23, without the fetch-ahead buffer's reserve, put 2,799 hold buffers far from their nets (-357.9 ps after the ECO); t24 and t25 with it: -35.4 and -54.7 ps, 1,204 and 1,285 cells changed
+   * - C12
+     - The builder's tree clocked each clock gate up to 150 ps before its registers, behind two or three levels of tree, and each gate's enable lost that time: -95.5 ps on the boundaries' head gate enables in the experiment.
+     - serious
+     - each gate cloned into clusters of at most 32 of its registers, as ``ICGx4``
+     - the top's setup at the clock tree stage
+     - no enable among the misses after the change
+   * - C13
+     - The engine ports reach the slices' registers through a port buffer alone, and their budgets count from the top's mean register arrival. With the slices' registers 92 ps after the top's, engine inputs missed hold by 77 ps and ``eng*_vtx_ready`` setup by 81 ps at SS.
+     - serious
+     - the top balanced to the slices' registers (R20)
+     - the top's slack in sign-off, flat timing
+     - run t25: engine port hold -2.6 ps at FF in flat timing at a 20 ps lead; t26 takes 10 ps
+   * - C14
+     - An M6 strap that only overlapped a rail's M6 via pad left a notch, which the router flags as Rect Only (382 on run t23, 138 on run t24).
+     - minor
+     - each M6 strap centred on a rail of its own net
+     - the router's markers
+     - 0 on run t25
+   * - C15
+     - The clamps of slices 2 and 3 sat outside the boundary columns, 30 um from the pins, so each bit ran from the pin to its clamp and back, and global routing overflowed along the east columns (819 gcell edges on run t23).
+     - serious
+     - every cell that a slice output drives, but port buffers, joins the boundary column, 18 um deep for the switched slices
+     - global route overflow
+     - 20 gcell edges on run t24
+   * - C16
+     - The attribute port strip overlapped the north slices' boundary columns, and sign-off reads each region as a fence: its placement check failed on 168 cells (sign-off of run t25).
+     - serious
+     - the columns end below the strip
+     - sign-off's placement check
+     - run t26
+   * - C17
+     - The flow of run t25 stopped timing the scan inputs' setup, but the timer checks a scan flop's scan input whatever ``scan_en`` holds, so the functional modes time the scan inputs into the first flops of each chain: flat timing missed by up to 1,012 ps into the slices' chains.
+     - serious
+     - the flow times the scan inputs again at their functional budget
+     - flat timing and the top's slack in sign-off
+     - run t26
+   * - C18
+     - The fetch-ahead buffer's write data takes the merge's window compare, the grant and a 4:1 select of 448 bits in one cycle, and then a hold delay cell for the register files' 50 ps of hold: -54.7 ps at SS after the ECO on run t25 (-32.1 ps before it).
+     - serious
+     - an RTL stage that registers the grant and the write entry, with a bypass for a triangle that becomes the output pointer in the next cycle
+     - the top's setup in sign-off
+     - open, not made
+   * - C19
+     - Three mutants of the top survive the bench: 22 inverts a token bit that the design never reads, 99 forces a state bit on a branch where it already has that value, 106 drops engine 0's run queue clear in the cycle after reset, when nothing can reach it.
+     - minor
+     - none in the design; each proved equal at the ports from reset, or a test that catches it
+     - equivalence checker in reset mode, unit by unit
+     - 22 and 99 proved equal at their units' ports; 106 undecided in two runs of the whole top, open
+   * - C20
+     - The slice's bench file list lacked the kept select cell's wrapper and model and the twelfth run, so the slice's checks that build the bench stopped at once in its sign-off on the new RTL.
+     - serious
+     - the list mended
+     - the slice's bench, coverage, mutants, gate-level, power and IR checks
+     - rerun apart, see ``runs/top-signoff-t26.rst``

@@ -411,6 +411,42 @@ The cache has one clock domain.
 ``core_clk`` runs in ``func`` and ``func_sw_off`` and ``shift_clk`` in ``scan_shift``, both on ``clk``, and the two are exclusive.
 ``clk`` enters at the south centre.
 Each slice builds its own tree from a clock pin at the middle of its inner edge, and the top balances the slices' insertion delay against the top's registers.
+
+The top's tree is laid out by a script of the flow down to one tap a tile, and the tree builder builds only below the taps.
+
+.. list-table:: Top clock tree
+   :header-rows: 1
+   :widths: 25 75
+
+   * - level
+     - structure
+   * - root and trunk
+     - a ``BUFx16f`` by the clock pin at the south centre, one every 90 um north along the spine's middle, between the fetch-ahead buffer's columns, and one at the die's centre
+   * - slices
+     - from the centre, a node for each half, and a branch buffer 2 um inside the spine from each slice's clock pin
+   * - top delay stages
+     - from the centre, ``BUFx16f`` stages that every register of the top shares and no slice does, added until the top's registers reach the slices' registers
+   * - H-tree
+     - half, quarter and sub-quarter nodes over a grid of 4 x 8 tiles of the spine (41.2 x 45.1 um), one tap a tile at the centre of its sinks
+   * - clock gates
+     - every clock gate cloned into clusters of at most 32 of its registers within a tile, as ``ICGx4``, so that it drives them through at most one level of the builder's tree
+   * - below the taps
+     - the builder's ``BUFx12f`` trees, one for each tap and each clock gate copy
+   * - leaf pads
+     - a ``BUFx4f`` chain in front of the registers of a leaf that arrives early, up to the median register
+   * - register files
+     - a leaf buffer of their own, a copy of the nearest leaf and on its net
+
+The slices' registers lie 253 to 302 ps below their clock pins at SS (the slice's timing view, run s35), and the engine ports' budgets count from the top's mean register arrival.
+The top's registers are therefore balanced to the slices' registers, which sit at the slice pin's arrival plus 278 ps at SS.
+The slices' pins are reached as early as the trunk allows, about 184 ps at SS, and the top delay stages take the top's registers to about 462 ps.
+That is more than the 250 ps that a tree for the top alone would give, but the stages are shared by every pair of top registers and cost no setup between them.
+What launch and capture do not share is the part below the quarter nodes, about 200 ps for registers in different quarters and about 100 ps within a tile.
+Clocking a gate 150 ps ahead of its registers, as a gate behind three levels of tree did, took that time from its enable, so the gates are cloned close to their registers.
+
+Below each slice's clock pin nothing is shared.
+Slice-to-top paths leave the slice's register, cross its output path and about 10 um of wire into a boundary register clocked with the slice's registers, and top-to-slice paths do the same the other way.
+Hold at FF across the edge therefore rests on the data paths and the 5% derates on the unshared latency, and the hold cells that the flow adds there are counted in the run records.
 Because the top's timing at sign-off uses the slice's timing model, a flat analysis across the hierarchy checks the paths between the levels.
 
 ``rst_n`` may change at any time, and its only load is the first of two non-scan synchronizer flops in ``vc_reset_sync``.
@@ -590,6 +626,34 @@ The die is two slices high plus one channel, with an edge margin of about 8 um, 
 The channel between the north and south slices is 10.08 um, within the 12 um that the specification allows.
 The floorplan script snaps the slices to a grid on which rows and tracks line up (0.192 um in y, 1.728 um in x), which sets the margins.
 
+Regions, decaps and reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout holds three groups of cells in regions, so that no path crosses a slice edge or reaches a port with more than the wire that the budget allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - region
+     - size
+     - cells
+   * - attribute port
+     - a strip 14 um deep under the spine's north edge
+     - the registers behind ``attr_*`` outputs (the output FIFO's entries and the pointer copies, through the port buffers and the select) and those that ``attr_*`` inputs reach, 2,132 at run t23
+   * - boundary of slice 0 or 1
+     - a column 12 um deep along the slice's inner edge, as high as the slice
+     - the boundary's 1,851 registers and every other cell that a slice output drives
+   * - boundary of slice 2 or 3
+     - a column 18 um deep
+     - the same, with a clamp for each register. At 12 um, with the clamps left outside, each bit ran from the pin to its clamp 30 um away and back, and global routing overflowed along the column.
+
+Empty sites take decaps before detailed routing, where the router sees them, and fillers take only the gaps of one to three sites that no decap fits.
+Fillers alone, placed after routing, made 1.37 million of the 1.5 million instances of run t22's final database (603 MB).
+The boundary columns, the response buffer (the box of the attribute unit's registers and 2 um round it) and the fetch-ahead buffer (its register files and 8 um round them, where the register files' inputs need about 50 ps of hold) keep 12% of their sites free for the repair and the ECO after routing.
+The rest of the spine keeps 6% in each tile of a 4 x 8 grid, so that a repair buffer finds a site near its net.
+The fillers of the final stage then take what the ECO leaves.
+
 Pins and layers
 ~~~~~~~~~~~~~~~
 
@@ -641,7 +705,7 @@ Power grid
    * - slice
      - M1 and M2 rails, M5 straps on a 2.7 um pitch and M6 straps on a 5.4 um pitch, supply pins on the M6 straps. The macros' M4 rails join the M5 straps that cross them.
    * - top
-     - M7 straps that land on the slice pins, and an M8 and M9 mesh fed from the bumps
+     - M1 and M2 rails, M7 straps that land on the slice pins, and an M8 and M9 mesh fed from the bumps. Over the spine, M5 straps every 5.4 um for each net and M6 straps every 10.8 um between the rails and M7. Over the switched slices, M9 carries VDD_SW in two thirds of its pitch.
    * - bumps
      - 50 um pitch. VDD and VSS over the west slices and the spine, VDD_SW and VSS over the east slices only, and a VDD and VSS pair over the fetch-ahead buffer.
 
@@ -671,6 +735,17 @@ The budget is shared as below.
      - equal to 3% at 1.25 times peak
 
 The slice takes the smaller share because its straps are short and fed from above over its whole area.
+
+The spine's cells draw the top's own current, and without straps of their own their M2 rails reach M7 only through via stacks at the M7 straps, every 10.8 um for each net.
+Measured apart on run t22's layout, with every layer above M6 taken as ideal, a register file's clock buffer 8 um from the nearest stack still dropped 2.7% (point load 67 uA through 8 um of rail at about 28 ohm/um for M1 and M2 together), while the spine's cells as a whole draw about 0.44 uA/um² at peak (18 mW over 58,800 um²).
+The distributed load alone needs no straps: a rail between stacks 10.8 um apart drops 0.4 mV at its middle.
+The point loads set the pitch: a clock buffer that draws 67 uA midway between stacks 5.4 um apart drops about 2.5 mV along the rail and 1.3 mV in the stacks, 0.55% in all, so the spine has an M5 strap of each net every 5.4 um, each joined to every rail of its net.
+A pitch of 2.7 um, as in the slice, halved that but took a fifth of M4's tracks at the rails with the stacks' landing pads, and global routing overflowed around the register files' pins (1,067 gcell edges).
+M6 straps every 10.8 um carry the M5 straps' current to M7, each centred on a rail of its own net so that the rails' via pads lie inside it.
+They stop 2.16 um inside the spine, and M6 is left free outside it, where the engine ports run to the slices on M6.
+
+VDD_SW reaches the east slices' pins through the mesh alone: on run t22's layout its drop fell from 1.57% to 0.21% with M8 and M9 taken as ideal.
+VDD draws nothing over the switched slices and reaches the east edge's cells on M8, so M9 there carries VDD_SW on two thirds of its pitch, VDD's and the free one, and VSS on the rest.
 The SRAM power is the specification's figure for each macro.
 
 .. list-table:: SRAM power

@@ -64,3 +64,7 @@ s35,vcache_slice,final and whole sign-off,272.16x168.48,8.5,0.0,19.7 SS / 3.7 FF
 t20,vcache,final,726.34x363.17,-126.5,-103.58,20.5 SS / 7.2 FF,-,0,-,-,-,-,0904512 before its ECO stage,top-closure.rst
 t21,vcache,final after ECO,726.34x363.17,-66.9,-50.94,11.5 SS / 4.3 FF,-,0,-,-,-,-,0904512,top-closure.rst
 t22,vcache,final after ECO and whole sign-off (stopped in the audits),726.34x363.17,-48.8,-33.95,21.2 SS / 1.8 FF,22,0,16531,0.774,103309,0.105,a449782,top-signoff-t22.rst
+t23,vcache,final after ECO,726.34x363.17,-357.9,-8.39,16.6 SS / 1.7 FF,819,382,51561,0.908,219498,0.102,58cc32f before its reserve round the fetch-ahead buffer,top-closure-t26.rst
+t24,vcache,final after ECO,726.34x363.17,-35.4,-1.17,15.9 SS / 2.3 FF,20,138,51227,0.906,217603,0.108,58cc32f before its M6 strap centring,top-closure-t26.rst
+t25,vcache,final after ECO and sign-off (stopped after its placement check failed),726.34x363.17,-54.7,-0.62,14.9 SS / 1.8 FF,36,0,-,-,217069,-,58cc32f,top-closure-t26.rst
+t26,vcache,final after ECO and whole sign-off,726.34x363.17,-42.3,-1.59,23.6 SS / 1.3 FF,36,0,-,-,-,-,9ae12f3,top-signoff-t26.rst

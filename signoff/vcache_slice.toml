@@ -34,7 +34,7 @@ name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
 [sim]
-models = ["sim/ICGx1_ASAP7_75t_R.v"]
+models = ["sim/ICGx1_ASAP7_75t_R.v", "sim/AO22x1_ASAP7_75t_SL.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
