@@ -438,8 +438,8 @@ The top's tree is laid out by a script of the flow down to one tap a tile, and t
      - a leaf buffer of their own, a copy of the nearest leaf and on its net
 
 The slices' registers lie 253 to 302 ps below their clock pins at SS (the slice's timing view, run s35), and the engine ports' budgets count from the top's mean register arrival.
-The top's registers are therefore balanced to the slices' registers, which sit at the slice pin's arrival plus 278 ps at SS.
-The slices' pins are reached as early as the trunk allows, about 184 ps at SS, and the top delay stages take the top's registers to about 462 ps.
+The top's registers are therefore balanced to 10 ps before the slices' registers, which sit at the slice pin's arrival plus 278 ps at SS. The lead is hold margin on the short paths from the slices' output registers into the boundary registers, and more of it costs the engine inputs their hold, which reach the slices' registers through a port buffer alone (-2.6 ps at FF in flat timing at a 20 ps lead).
+The slices' pins are reached as early as the trunk allows, about 184 ps at SS, and the top delay stages take the top's registers to about 446 ps.
 That is more than the 250 ps that a tree for the top alone would give, but the stages are shared by every pair of top registers and cost no setup between them.
 What launch and capture do not share is the part below the quarter nodes, about 200 ps for registers in different quarters and about 100 ps within a tile.
 Clocking a gate 150 ps ahead of its registers, as a gate behind three levels of tree did, took that time from its enable, so the gates are cloned close to their registers.
