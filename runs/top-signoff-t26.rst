@@ -67,7 +67,10 @@ The experiment build and the project's build of run t28 gave the same final DEF,
 
 Run t28's ECO left the fetch-ahead buffer's write data 27 ps worse than run t26's, and the attribute port's ready path met.
 From run to run the ECO's hold buffers on the register files' inputs move these paths by 20 to 30 ps, which is the cause left open as C18.
-Its DRC, IR drop and LVS ran in a second ``--only`` run, given below where it ended within the session.
+Its DRC, IR drop and LVS ran in a second ``--only`` run: LVS passes (7 of 7).
+Its IR figures (VDD 1.77%, VSS 1.94% at ``regfile_clock_buffer_2``, VDD_SW 0.00%) are not valid: the command takes each slice's power from the slice's record, which at that moment held no power figure because the slice's bench did not build, so the slices drew nothing.
+Run t26's figures, with the slices' 75.57 mW each, stand.
+Its DRC had not ended when this record was written.
 
 Slice
 -----
@@ -75,7 +78,8 @@ Slice
 The slice's whole sign-off ran again on the new RTL and bench (``-j 4``, about 66 minutes).
 Every layout check passed again, and its four constraint audits passed in 52 minutes: slack, electrical, DRC on 96 of 476 windows, LVS, routing, equivalence, sdc, constrained, exceptions and clocks.
 The checks that build the bench (bench, coverage, mutants, gatesim, power, IR) stopped at once: the slice's bench file list lacked the kept select cell's wrapper and model, and the twelfth run.
-The file list was mended and those checks ran again apart.
+The file list was mended and those six checks ran again in a run of their own: bench 15 of 15, coverage 3 of 3, gatesim 24 of 24, power 3 of 3, mutants 2 of 2 (survivor 18 of the slot table accepted) and IR drop 2 of 2 pass.
+So every check of the slice passes on the new RTL, but across two runs: a single whole run with the mended list has not been made.
 
 Mutants
 -------
