@@ -144,7 +144,7 @@ Top
    * - ``vc_token_queue``
      - takes 64-bit tokens from ``tok_*`` into the two-port 128x64 queue (``fakeregfile_128x64`` through ``vc_rf_128x64``), reads one a cycle and decodes it. An ordering token becomes a grant to its slice and a run for the merge. A configuration packet writes its register when it reaches the decoder.
    * - ``vc_merge``
-     - numbers the triangles of each slice from its engine's runs. A triangle whose number is the output pointer P goes straight to ``tri_*``, and one numbered P+1 to P+63 is written to the fetch-ahead buffer (seven ``fakeregfile_64x64`` through ``vc_rf_64x64``, 448 bits an entry, of which 410 hold the positions, the engine and the three slots). Beyond P+63 the slice waits. One triangle a cycle leaves from the bypass or the buffer. The merge picks the triangle at P two cycles ahead of the output register, so a triangle written in the cycle before it becomes P is read from the buffer a cycle after its write, with no bubble and no forwarding path.
+     - numbers the triangles of each slice from its engine's runs. A triangle whose number is the output pointer P goes straight to ``tri_*``, and one numbered P+1 to P+63 is written to the fetch-ahead buffer (seven ``fakeregfile_64x64`` through ``vc_rf_64x64``, 448 bits an entry, of which 410 hold the positions, the engine and the three slots). Beyond P+63 the slice waits. The granted triangle is registered for a cycle before its buffer write, so the window compare, the grant and the 448-bit select end at a flop and the register files' write pins have a cycle of their own. One triangle a cycle leaves from the bypass or the buffer. The merge picks the triangle at P two cycles ahead of the output register. A triangle that is P in the cycle after its grant is still in the stage register and is issued from there through the bypass register, so no bubble follows.
    * - ``vc_attr_return``
      - gives each accepted ``attr_req_*`` one of eight response buffer entries in flops at the north centre, sends the read to the slice named in the handle with the entry as its tag, writes the returning beat into its entry through a 4:1 select, and moves the beats in request order into a two-entry output FIFO, which drives ``attr_rsp_*``
    * - ``vc_boundary``
@@ -325,7 +325,7 @@ At one miss and one request per triangle each group is busy two cycles per trian
 The four slices can supply twice what the output takes, provided the work is spread over the engines.
 The fetch-ahead window lets a slice run up to 63 triangles ahead of the output pointer, which absorbs runs of up to 64 triangles on one engine.
 
-The merge sends one triangle a cycle from the bypass or the fetch-ahead buffer. Because it chooses the triangle at P two cycles before the output register, a triangle that becomes P in the cycle after its write is read in time, and no bubble follows.
+The merge sends one triangle a cycle from the bypass or the fetch-ahead buffer. Because it chooses the triangle at P two cycles before the output register, a triangle that becomes P in the cycle after its buffer write is read in time, and one that becomes P while it waits in the stage register ahead of the write goes out through the bypass register, so no bubble follows.
 A slice's triangle queue of 64 covers the shading latency.
 At its quarter share a slice needs about 16 queued triangles to cover 64 cycles of shading, and about 32 at its peak of one triangle every two cycles.
 The top accepts one attribute request a cycle.

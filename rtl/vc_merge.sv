@@ -46,6 +46,10 @@ module vc_merge
   logic [WINDOW_BITS-1:0]                 write_index;
   logic [ENTRY_BITS-1:0]                  write_entry;
   logic [ENTRY_BITS-1:0]                  bypass_entry;
+  logic                                   staged;
+  logic [WINDOW_BITS-1:0]                 staged_index;
+  logic [ENTRY_BITS-1:0]                  staged_entry;
+  logic                                   from_staged;
   logic [WINDOW-1:0]                      present;
   logic                                   from_buffer;
   logic                                   from_bypass;
@@ -257,14 +261,33 @@ module vc_merge
     end
   end
 
+  // The granted entry is registered before the buffer write (review finding C18), so that the window
+  // compare, the grant and the entry select end at a flop and the buffer's write pins have a cycle of
+  // their own. The entry counts as present from the grant on, as before: in the cycle after the grant
+  // it lives only in the stage register, and if it is then the one at the output pointer it is issued
+  // from there through the bypass register, and the buffer is not read.
+  always_ff @(posedge clk) begin
+    if (reset)
+      staged <= 1'b0;
+    else
+      staged <= write;
+  end
+
+  always_ff @(posedge clk) begin
+    staged_index <= write_index;
+    staged_entry <= write_entry;
+  end
+
+  assign from_staged = staged && staged_index == out_ptr[WINDOW_BITS-1:0];
+
   // fetch-ahead buffer
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [BANK_BITS-1:0] bank_data;
 
     if ((b + 1) * BANK_BITS <= ENTRY_BITS) begin : g_full
-      assign bank_data = write_entry[b*BANK_BITS +: BANK_BITS];
+      assign bank_data = staged_entry[b*BANK_BITS +: BANK_BITS];
     end else begin : g_part
-      assign bank_data = {{((b + 1) * BANK_BITS - ENTRY_BITS){1'b0}}, write_entry[ENTRY_BITS-1:b*BANK_BITS]};
+      assign bank_data = {{((b + 1) * BANK_BITS - ENTRY_BITS){1'b0}}, staged_entry[ENTRY_BITS-1:b*BANK_BITS]};
     end
 
     vc_rf_64x64 u_bank (
@@ -272,8 +295,8 @@ module vc_merge
       .read       (issue_buffer),
       .read_addr  (out_ptr[WINDOW_BITS-1:0]),
       .read_data  (read_data[b*BANK_BITS +: BANK_BITS]),
-      .write      (write),
-      .write_addr (write_index),
+      .write      (staged),
+      .write_addr (staged_index),
       .write_data (bank_data)
     );
   end
@@ -303,8 +326,8 @@ module vc_merge
   assign occupancy = 3'(tri_valid) + 3'(skid_entries) + 3'(landing);
   assign space = occupancy <= 3'(2);
   assign issue = space && (from_buffer || from_bypass);
-  assign issue_buffer = space && from_buffer;
-  assign issue_bypass = space && from_bypass;
+  assign issue_buffer = space && from_buffer && !from_staged;
+  assign issue_bypass = space && (from_bypass || from_staged);
   assign head_pop = grant | (at_pointer & {ENGINES{space}});
 
   // out_high_next is the pointer's high part plus one, kept for the window test
@@ -332,7 +355,8 @@ module vc_merge
   );
 
   always_ff @(posedge bypass_clk) begin
-    bypass <= bypass_entry;
+    // at most one of the engines' heads and the stage register is at the pointer
+    bypass <= bypass_entry | (staged_entry & {ENTRY_BITS{from_staged}});
   end
 
   // The buffer word is registered straight from the macro in the cycle
@@ -409,6 +433,9 @@ module vc_merge
     if (!reset) begin
       assert (!(write && present[write_index]));
       assert (!(from_buffer && from_bypass));
+      assert (!(from_staged && from_bypass));
+      assert (!(from_staged && !from_buffer));
+      assert (!(staged && write && staged_index == write_index));
       assert (!(landing && skid_count[1]));
       assert (!(skid_count[1] && !skid_count[0]));
     end

@@ -303,8 +303,19 @@ module vc_tri_queue
   end
 
   assign tri_valid = held_valid[0];
-  assign tri_slot = landing_slot[read_entry];
-  assign tri_position = landing_position[read_entry];
+
+  // The read entry counts 0, 1, 2 and wraps, so its value 3 is never reached; the select still gives that
+  // value an output (all zeros) so that no index leaves the head unknown (review finding F4).
+  always_comb begin
+    tri_slot = '0;
+    tri_position = '0;
+    for (int k = 0; k < LANDING; k++) begin
+      if (read_entry == 2'(k)) begin
+        tri_slot = landing_slot[k];
+        tri_position = landing_position[k];
+      end
+    end
+  end
 
   // a read in flight always has a register to land in
   always_ff @(posedge clk) begin
