@@ -10,6 +10,14 @@ import sys
 
 import pya
 
+
+# KLayout ends a script with status 0 on sys.exit("message") and prints nothing, so a failure prints its
+# message and exits with 1.
+def fail(message):
+    print(message)
+    sys.exit(1)
+
+
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
@@ -19,7 +27,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit(f"stream: no cell {top} in the DEF")
+    fail(f"stream: no cell {top} in the DEF")
 
 # The DEF's vias stay, every other cell is taken from the GDS libraries.
 for cell in layout.each_cell():

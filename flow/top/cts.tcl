@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 # The tree builder gives macros a tree of their own and clocks them well ahead of the registers around
 # them, which costs hold buffers on every macro input. The register files' clock pins leave the clock
 # net while the tree is built. Each register file then gets a leaf buffer of its own beside its clock
-# pins, a copy of the nearest ungated leaf buffer and driven from the same net, so that it is clocked
-# with the registers around it. Hung on a register leaf directly, as on run t19, the register files
+# pins, driven from the same net as the nearest ungated leaf buffer, so that it is clocked with the
+# registers around it. Hung on a register leaf directly, as on run t19, the register files
 # came 40 to 90 ps after the registers' mean at the slow corner, with the registers on those leaves.
 set clock_net [[$block findBTerm clk] getNet]
 set macro_clocks {}
@@ -99,7 +99,16 @@ dict for {name iterms} $register_files {
     puts "Error: no ungated leaf buffer for $name"
     exit 1
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] regfile_clock_buffer_$count]
+  # the strongest buffer of the leaf's own threshold voltage: a register file's two clock pins take
+  # more than a leaf of registers, and a copy of the leaf's own buffer gave them 74.3 ps of slew at TT
+  # on run t26, against the 60 ps allowed
+  set strong_name [regsub {^BUF[^_]*} [[$best getMaster] getName] BUFx12f]
+  set strong [[ord::get_db] findMaster $strong_name]
+  if {$strong eq "NULL"} {
+    puts "Error: no master $strong_name for the register files' leaf buffers"
+    exit 1
+  }
+  set buffer [odb::dbInst_create $block $strong regfile_clock_buffer_$count]
   set net [odb::dbNet_create $block regfile_clock_$count]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
@@ -113,7 +122,7 @@ dict for {name iterms} $register_files {
   set bx [expr {$side < 0 ? [$macro_box xMin] - 2 * $dbu : [$macro_box xMax] + 2 * $dbu}]
   $buffer setLocation $bx $y
   $buffer setPlacementStatus PLACED
-  puts [format "clock tree: %s on %s, a copy of %s %.1f um away" $name [$net getName] [$best getName] \
+  puts [format "clock tree: %s on %s, %s beside %s %.1f um away" $name [$net getName] $strong_name [$best getName] \
     [expr {$best_distance / double($dbu)}]]
   incr count
 }

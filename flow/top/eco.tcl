@@ -43,6 +43,31 @@ unset_dont_use $hold_cells
 set_hold_only [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 
+# Hold repair can leave a few endpoints under zero: on run t28 one engine input into its slice pin kept
+# -0.9 ps at FF behind its port buffer. Each endpoint still under zero at FF gets a delay cell right
+# ahead of it, where its setup slack at SS covers twice the cell's delay.
+set hold_delay_cell HB1xp67_ASAP7_75t_R
+set hold_delay_setup_floor 40.0
+if {[llength [get_lib_cells $hold_delay_cell]] == 0} {
+  error "no library cell $hold_delay_cell"
+}
+set hold_inserted 0
+foreach end [find_timing_paths -path_delay min -scenes FF -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_property $end endpoint]
+  set name [get_full_name $pin]
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup < $hold_delay_setup_floor} {
+    puts [format "eco: hold left at %s (%.1f ps), setup slack %s too small for a delay cell" $name \
+      [get_property $end slack] $setup]
+    continue
+  }
+  insert_buffer -buffer_cell $hold_delay_cell -load_pins [list $pin] -buffer_name eco_hold_delay \
+    -net_name eco_hold_delay_net
+  incr hold_inserted
+  puts [format "eco: delay cell ahead of %s (hold %.1f ps, setup %.1f ps)" $name [get_property $end slack] $setup]
+}
+puts "eco: $hold_inserted delay cells ahead of endpoints that hold repair left"
+
 # Only new and resized cells move while they are made legal.
 set changed {}
 foreach inst [$block getInsts] {
@@ -105,6 +130,7 @@ puts "eco: detailed route: $violations violations, $antennas antenna violations"
 set summary [open $reports/eco_summary.txt w]
 puts $summary "changed_cells [llength $changed]"
 puts $summary "rerouted_nets [dict size $touched]"
+puts $summary "hold_delay_cells $hold_inserted"
 puts $summary "drc_violations $violations"
 puts $summary "antenna_violations $antennas"
 puts $summary "before $before"
