@@ -14,11 +14,10 @@ eq_libraries = $(shell echo 'source flow/common/platform.tcl; puts [cell_librari
 eq_options = --libs "$(eq_libraries)" --wall $(EQ_WALL_S) --memory $(EQ_MEMORY_GB) --threads $(EQ_THREADS)
 
 # Scan flops are stitched into chains in the layout, so every scan output of the slice and the top's
-# own 24 (ports 64 to 87) leave both designs, and scan_en is held 0. The slice's triangle queue reads
-# its three landing registers through a 2-bit select whose value 3 the RTL leaves open (x), and the
-# netlist may give any value there, so the slice's job takes the reference's x as don't care.
+# own 24 (ports 64 to 87) leave both designs, and scan_en is held 0. Neither reference leaves a value
+# unknown, so both jobs keep the reference's x free (any x place fails the check).
 SLICE_EQ_OPTIONS = --top vcache_slice --rtl "$(shell python3 scripts/design_files.py designs/vcache_slice.json)" \
-  --stages $(BUILD)/vcache_slice/stages --drop-output scan_out --golden-x dont_care $(eq_options)
+  --stages $(BUILD)/vcache_slice/stages --drop-output scan_out $(eq_options)
 TOP_EQ_OPTIONS = --top vcache --rtl "$(shell python3 scripts/design_files.py design.json)" \
   --stages $(BUILD)/vcache/stages --drop-output 'scan_out[87:64]' --blackbox vcache_slice $(eq_options)
 
