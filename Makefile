@@ -142,6 +142,19 @@ $(SLICE)/final.gds: $(SLICE)/gds.stamp
 	  -rd out=$@ -rd top=vcache_slice -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
 	  -rd lefs="$(SLICE_GDS_LEFS)" -rd gds="$(SLICE_GDS_LIBRARIES)" -rd empty="fakeram_.*")
 
+# a DEF streamed under a top cell name that it does not hold must stop make with the stream's message
+.PHONY: slice-stream-bad-case
+slice-stream-bad-case: $(SLICE)/final.def
+	@mkdir -p $(SLICE)/cases
+	@if klayout -zz -r flow/slice/stream.py -rd def_file=$(SLICE)/final.def -rd out=$(SLICE)/cases/no_top.gds \
+	  -rd top=vcache_slice_missing -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(SLICE_GDS_LEFS)" \
+	  -rd gds="$(SLICE_GDS_LIBRARIES)" -rd empty="fakeram_.*" > $(SLICE)/cases/no_top.log 2>&1; then \
+	  echo "the stream passed without its top cell, see $(SLICE)/cases/no_top.log"; exit 1; \
+	fi
+	@grep -q "no cell vcache_slice_missing in the DEF" $(SLICE)/cases/no_top.log || \
+	  { tail -n 5 $(SLICE)/cases/no_top.log; echo "the stream failed without its message"; exit 1; }
+	@echo "slice-stream-bad-case: $$(grep -m 1 'no cell' $(SLICE)/cases/no_top.log)"
+
 $(SLICE)/final.png: $(SLICE)/final.def flow/slice/picture.tcl
 	$(call run_stage,$(SLICE),final_picture,env PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=$@ \
 	  $(call picture,flow/slice/picture.tcl))
@@ -286,7 +299,7 @@ endif
 ci: $(CI_TARGETS)
 	$(MAKE) -k ci-sources ci-early ci-floorplan ci-flow ci-supplies ci-supplies-bad-case equivalence equivalence-bad-case \
 	  slice-scan-flush top-scan-flush four-state-netlist power-x-netlist four-state-netlist-broken power-x-netlist-broken \
-	  top-stream-bad-case ir-total-bad-case handoff-bad-case
+	  top-stream-bad-case slice-stream-bad-case ir-total-bad-case handoff-bad-case
 
 # sign-off: both levels rebuilt through GDS, the whole sign-off run at each, slice
 # first, then the project's own scripts; an OPEN verdict exits 0

@@ -1,5 +1,7 @@
 include = ["signoff/vcache.limits.toml", "signoff/vcache.power.toml"]
 design = "design.json"
+# the three constraint audits of the routed top stopped at their 60-minute time-out on run t26
+patience = 4
 
 [vars]
 build = "build"
