@@ -186,7 +186,7 @@ It found the ring, the vertex write, the outline arithmetic and the false paths 
      - minor
      - a select that covers every index
      - equivalence check with unknowns free
-     - open (RTL frozen)
+     - fixed at commit 3c1849c: index 3 gives zeros; the slice's equivalence job with the reference's unknowns free is EQUIVALENT on run s36
    * - F5
      - The exceptions table still named the case analysis on the clamp registers for ``func_sw_off`` and said that no path between registers has a false-path exception.
      - minor
@@ -228,7 +228,7 @@ The readings are in ``runs/top-closure.rst``; F1 is closed by C3 below.
      - serious
      - print and exit with 1
      - the case of C1 fails make
-     - fixed in the top's stream; the slice's stream keeps one such exit (a DEF without its top cell) until the slice is streamed again after its whole sign-off of run s35
+     - fixed in both streams; the slice's since commit 7e8e8b0, whose bad case (``make slice-stream-bad-case``, a top cell that the DEF does not hold) exits 1 with the stream's message
    * - C3
      - F1 measured: the register files hung on register leaves came 40 to 90 ps after the registers' mean at SS on run t19, and the registers on those leaves 24 to 43 ps late with them.
      - serious
@@ -436,8 +436,8 @@ The plan's closure review (R20 to R22) and what the runs of ``runs/top-closure-t
      - The fetch-ahead buffer's write data takes the merge's window compare, the grant and a 4:1 select of 448 bits in one cycle, and then a hold delay cell for the register files' 50 ps of hold: -54.7 ps at SS after the ECO on run t25 (-32.1 ps before it).
      - serious
      - an RTL stage that registers the grant and the write entry, with a bypass for a triangle that becomes the output pointer in the next cycle
-     - the top's setup in sign-off
-     - open, not made
+     - the top's setup in sign-off; the twelve bench runs, which print the same lines as before the change
+     - fixed at commit 3c1849c: on run t29 the path meets, and the top's worst setup is -5.4 ps on ``tok_valid`` (see C21)
    * - C19
      - Three mutants of the top survive the bench: 22 inverts a token bit that the design never reads, 99 forces a state bit on a branch where it already has that value, 106 drops engine 0's run queue clear in the cycle after reset, when nothing can reach it.
      - minor
@@ -450,3 +450,9 @@ The plan's closure review (R20 to R22) and what the runs of ``runs/top-closure-t
      - the list mended
      - the slice's bench, coverage, mutants, gate-level, power and IR checks
      - rerun apart, see ``runs/top-signoff-t26.rst``
+   * - C21
+     - On run t29 the top's one setup miss, -5.4 ps at SS, is ``tok_valid`` into ``u_token.held_count[6]`` through three ``HB1xp67`` hold buffers that earlier stages placed and that keep 23 to 31 ps of hold at FF, on a register whose clock arrives 62 ps before the input budget's reference register under the derates.
+     - minor
+     - none kept: setup repair after hold repair, and taking the buffer with the most hold slack off the path, each made the path worse (runs t30 to t34)
+     - the top's setup in sign-off
+     - open
