@@ -188,3 +188,10 @@ top-scan-flush: $(TOP_FLUSH_NETLIST) $(TOP_FLUSH_SLICE_NETLIST) flow/common/scan
 	python3 flow/common/scan_flush.py $(TOP_FLUSH)/scan_flush_tb.sv --top vcache $(TOP_FLUSH_CHAINS)
 	python3 flow/common/scan_flush.py $(TOP_FLUSH)/broken/scan_flush_tb.sv --top vcache --break $(TOP_FLUSH_BREAK) $(TOP_FLUSH_CHAINS)
 	$(call scan_flush_benches,$(TOP_FLUSH),$(TOP_FLUSH_SOURCES),$(TOP_FLUSH_BREAK))
+
+# the README's picture: the routed top drawn from its GDS, the slices merged; make top-gds-picture
+# writes doc/vcache_final.png
+.PHONY: top-gds-picture
+top-gds-picture: $(TOP_DIR)/final.gds $(TOP_SCRIPTS)/gds_picture.py
+	klayout -zz -r $(TOP_SCRIPTS)/gds_picture.py -rd gds=$(TOP_DIR)/final.gds \
+	  -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd out=doc/vcache_final.png -rd width=800
