@@ -137,3 +137,40 @@ The command's own lines (survivor notes of the mutants check left out; they are 
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    figures: bench_tri_per_cycle=1 bench_beat_per_cycle=1 bench_attr_latency_cycles=8 bench_attr_latency_mean_cycles=9 bench_attr_latency_max_cycles=9 bench_attr_beats_behind_earlier=1467 bench_long_ru
    SIGNOFF PASS vcache_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Run s36
+-------
+
+Run s36 is the slice at commit 3c1849c, built again from an empty build folder with the landing select that covers every index (F4) and the stream's mended error exit (C2).
+``signoff run signoff/vcache_slice.toml -j 4 --record`` ran with the top's flow and sign-off beside it and ended in SIGNOFF FAIL after 120 minutes.
+Twenty-four checks passed, among them slack, electrical, IR drop, DRC on 96 windows, LVS, equivalence, the bench, coverage, gate-level simulation and mutants (survivor 18 of the slot table, accepted).
+The four constraint audits stopped at the 60-minute time-out (``openroad had not finished after 60 minutes (patience = 3 triples every time-out)``); on run s35, with the machine to themselves, they passed in 52 minutes.
+The configuration now sets a patience of 4, and the audits ran again in a run of their own (see below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - s35
+     - s36
+   * - setup at SS
+     - +3.0 ps
+     - +11.0 ps
+   * - hold at FF
+     - +1.6 ps
+     - +7.3 ps
+   * - IR drop
+     - 0.575%
+     - 0.344%
+   * - power at the peak run
+     - 75.57 mW
+     - 76.28 mW
+   * - cells at synthesis
+     - 71,535
+     - 70,906
+   * - utilization with macros
+     - 62.0%
+     - 62.1%
+
+The slice's equivalence job of the project (``make equivalence``) now keeps the reference's unknowns free, and gives EQUIVALENT on run s36 in 35 s.

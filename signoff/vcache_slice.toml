@@ -1,5 +1,8 @@
 include = "signoff/vcache_slice.limits.toml"
 design = "designs/vcache_slice.json"
+# the four constraint audits passed in 52 minutes alone (run s35) and stopped at the 60-minute time-out
+# with the top's sign-off beside them (run s36)
+patience = 4
 
 [vars]
 build = "build"
