@@ -462,3 +462,9 @@ The plan's closure review (R20 to R22) and what the runs of ``runs/top-closure-t
      - a job that pairs the registers by name and takes the gate copies as enables, not written
      - ``make equivalence``
      - open; CI fails on it
+   * - C23
+     - The merge's stage register (C18) was not proved equal to the design before it. An equivalence job of the merge alone, old against new from reset with the register files' models, ended INCONCLUSIVE after 1,800 s, and so did its planted fault (the bypass register ignoring the stage register), which a simulation shows at the ports 7 cycles after reset. A simulation of both versions with inputs outside the protocol (runs pushed to an engine held in clear until the run numbers wrap) makes them differ at cycle 74, where both versions' own assertions fire, so any proof needs the input protocol as an assumption.
+     - minor
+     - a proof under the protocol's assumptions, not made
+     - the twelve bench runs, which print the same lines before and after the change
+     - open
