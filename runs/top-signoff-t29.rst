@@ -44,3 +44,43 @@ Runs of some checks
    figures: period_ns=0.714 setup_slack_ns=-0.005427 hold_slack_ns=0.001949
 
 The hold row was taken off the pending list.
+
+``signoff run signoff/vcache.toml -j 6 --only ir,drc,lvs,routing,grid,power`` on run t29, in a folder of its own::
+
+   PASS  grid         9 of 9 items passed, 868 s
+   PASS  power        3 of 3 items passed, 1700 s
+   PASS  lvs          7 of 7 items passed, 2089 s
+   PASS  routing      6 of 6 items passed, 2294 s
+     fail drop/VDD: 2.0779 % (at most 1.8), 14.5 mV at u_slice0 (144.72, 270.889)
+     fail drop/VDD_SW: 1.917 % (at most 1.8), 13.4 mV at u_slice3 (581.616, 92.329)
+     fail drop/VSS: 2.2667 % (at most 1.8), 15.9 mV at u_slice2 (581.591, 266.873)
+
+Each slice counts with the 76.28 mW of its own run (s36).
+Its DRC had not ended when this record was written.
+
+The project's sum of both levels' drops (``scripts/ir_total.py`` on these reports and run s36's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - rail
+     - worst slice
+     - top at its pins
+     - slice's own
+     - sum at peak (2.4% allowed)
+   * - VDD
+     - u_slice0
+     - 2.078%
+     - 0.255%
+     - 2.332%
+   * - VDD_SW
+     - u_slice3
+     - 1.917%
+     - 0.255%
+     - 2.172%
+   * - VSS
+     - u_slice2
+     - 2.267%
+     - 0.344%
+     - 2.611%
