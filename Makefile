@@ -155,6 +155,12 @@ slice-stream-bad-case: $(SLICE)/final.def
 	  { tail -n 5 $(SLICE)/cases/no_top.log; echo "the stream failed without its message"; exit 1; }
 	@echo "slice-stream-bad-case: $$(grep -m 1 'no cell' $(SLICE)/cases/no_top.log)"
 
+# the README's picture of the slice, drawn from its GDS; make slice-gds-picture writes doc/vcache_slice_final.png
+.PHONY: slice-gds-picture
+slice-gds-picture: $(SLICE)/final.gds flow/common/gds_picture.py
+	klayout -zz -r flow/common/gds_picture.py -rd gds=$(SLICE)/final.gds \
+	  -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd out=doc/vcache_slice_final.png -rd width=800
+
 $(SLICE)/final.png: $(SLICE)/final.def flow/slice/picture.tcl
 	$(call run_stage,$(SLICE),final_picture,env PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=$@ \
 	  $(call picture,flow/slice/picture.tcl))

@@ -192,6 +192,6 @@ top-scan-flush: $(TOP_FLUSH_NETLIST) $(TOP_FLUSH_SLICE_NETLIST) flow/common/scan
 # the README's picture: the routed top drawn from its GDS, the slices merged; make top-gds-picture
 # writes doc/vcache_final.png
 .PHONY: top-gds-picture
-top-gds-picture: $(TOP_DIR)/final.gds $(TOP_SCRIPTS)/gds_picture.py
-	klayout -zz -r $(TOP_SCRIPTS)/gds_picture.py -rd gds=$(TOP_DIR)/final.gds \
+top-gds-picture: $(TOP_DIR)/final.gds flow/common/gds_picture.py
+	klayout -zz -r flow/common/gds_picture.py -rd gds=$(TOP_DIR)/final.gds \
 	  -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd out=doc/vcache_final.png -rd width=800

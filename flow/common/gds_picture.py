@@ -1,5 +1,5 @@
 # klayout -zz -r gds_picture.py -rd gds=GDS -rd lyp=LYP -rd out=PNG -rd width=PIXELS
-# The top's GDS, slices merged, drawn to a PNG: M1 in grey shows the cells and M4 in red the
+# A level's GDS, the top's with the slices merged, drawn to a PNG: M1 in grey shows the cells and M4 in red the
 # east-west routing. The vertical layers, the grid's straps and mesh and the wells fill most of the die
 # and would hide the rest at this scale.
 
