@@ -71,4 +71,7 @@ t26,vcache,final after ECO and whole sign-off,726.34x363.17,-42.3,-1.59,23.6 SS 
 s36,vcache_slice,final and whole sign-off (audits stopped at their time-out),272.16x168.48,1.7,0.0,21.7 SS / 7.4 FF,-,0,12812.9,0.621,86864,0.144,3c1849c,slice-signoff.rst
 t29,vcache,final after ECO and runs of some checks,726.34x363.17,-7.5,-0.0075,10.7 SS / 2.2 FF,-,0,-,-,59062,0.106,7e8e8b0,top-signoff-t29.rst
 t30,vcache,final after ECO (setup and hold repair again),726.34x363.17,-31.7,-,-,-,0,-,-,-,-,7e8e8b0 and an ECO change not kept,top-closure-t29.rst
+t31,vcache,final after ECO (hold buffers off paths under the setup margin, none taken off),726.34x363.17,-7.5,-0.0075,10.7 SS / 2.2 FF,-,0,-,-,-,-,7e8e8b0 and an ECO change not kept,top-closure-t29.rst
+t32,vcache,final after ECO (hold buffers off paths under the setup margin, none taken off),726.34x363.17,-7.5,-0.0075,10.7 SS / 2.2 FF,-,0,-,-,-,-,7e8e8b0 and an ECO change not kept,top-closure-t29.rst
+t33,vcache,final after ECO (hold buffers off paths under the setup margin, none taken off),726.34x363.17,-7.5,-0.0075,10.7 SS / 2.2 FF,-,0,-,-,-,-,7e8e8b0 and an ECO change not kept,top-closure-t29.rst
 t34,vcache,final after ECO (a hold buffer taken off),726.34x363.17,-11.9,-0.0132,11.2 SS / 2.4 FF,-,0,-,-,-,-,7e8e8b0 and an ECO change not kept,top-closure-t29.rst
