@@ -45,7 +45,8 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Hold repair can leave a few endpoints under zero: on run t28 one engine input into its slice pin kept
 # -0.9 ps at FF behind its port buffer. Each endpoint still under zero at FF gets a delay cell right
-# ahead of it, where its setup slack at SS covers twice the cell's delay.
+# ahead of it, where it has at least 40 ps of setup slack: an HB1xp67 with one load adds 24 to 28 ps at
+# SS in run t29's reports.
 set hold_delay_cell HB1xp67_ASAP7_75t_R
 set hold_delay_setup_floor 40.0
 if {[llength [get_lib_cells $hold_delay_cell]] == 0} {
