@@ -457,7 +457,7 @@ The plan's closure review (R20 to R22) and what the runs of ``runs/top-closure-t
      - the top's setup in sign-off
      - open
    * - C22
-     - The project's own equivalence job of the top ends INCONCLUSIVE on run t29 ("no relation between the registers was found") in 1,099 s, in 1,298 s with a 3,000 s budget, and again with copies of clock gates allowed. The routed top holds 22,007 storage elements against the reference's 21,166, the difference being the clock tree's 841 copies of the clock gates (26 clock gates at synthesis, 867 routed), and the job reads both with registers free. The sign-off command's own equivalence check of the same netlist passes (6 of 6).
+     - The project's own equivalence job of the top ends INCONCLUSIVE on run t29 ("no relation between the registers was found") in 1,099 s, in 1,298 s with a 3,000 s budget, and again with copies of clock gates allowed and with clock gates read as enables. The routed top holds 22,007 storage elements against the reference's 21,166, the difference being the clock tree's 841 copies of the clock gates (26 clock gates at synthesis, 867 routed), and the job reads both with registers free. The sign-off command's own equivalence check of the same netlist passes (6 of 6).
      - serious
      - a job that pairs the registers by name and takes the gate copies as enables, not written
      - ``make equivalence``

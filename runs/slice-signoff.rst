@@ -145,7 +145,14 @@ Run s36 is the slice at commit 3c1849c, built again from an empty build folder w
 ``signoff run signoff/vcache_slice.toml -j 4 --record`` ran with the top's flow and sign-off beside it and ended in SIGNOFF FAIL after 120 minutes.
 Twenty-four checks passed, among them slack, electrical, IR drop, DRC on 96 windows, LVS, equivalence, the bench, coverage, gate-level simulation and mutants (survivor 18 of the slot table, accepted).
 The four constraint audits stopped at the 60-minute time-out (``openroad had not finished after 60 minutes (patience = 3 triples every time-out)``); on run s35, with the machine to themselves, they passed in 52 minutes.
-The configuration now sets a patience of 4, and the audits ran again in a run of their own (``--only sdc,constrained,exceptions,clocks``) beside the top's DRC. That run had not ended after 80 minutes, when this record was written, so the four audits of run s36 have no verdict.
+The configuration now sets a patience of 4, and the audits ran again in a run of their own (``--only sdc,constrained,exceptions,clocks``) beside the top's DRC. They passed there in 110 minutes::
+
+   PASS  exceptions   3 of 3 items passed, 6587 s
+   PASS  clocks       10 of 10 items passed, 6589 s
+   PASS  constrained  19 of 19 items passed, 6589 s
+   PASS  sdc          20 of 20 items passed, 6594 s
+
+So every check of run s36 passes, but across two runs, and its record holds the whole run's SIGNOFF FAIL.
 
 .. list-table::
    :header-rows: 1
