@@ -68,7 +68,7 @@ t23,vcache,final after ECO,726.34x363.17,-357.9,-8.39,16.6 SS / 1.7 FF,819,382,5
 t24,vcache,final after ECO,726.34x363.17,-35.4,-1.17,15.9 SS / 2.3 FF,20,138,51227,0.906,217603,0.108,58cc32f before its M6 strap centring,top-closure-t26.rst
 t25,vcache,final after ECO and sign-off (stopped after its placement check failed),726.34x363.17,-54.7,-0.62,14.9 SS / 1.8 FF,36,0,-,-,217069,-,58cc32f,top-closure-t26.rst
 t26,vcache,final after ECO and whole sign-off,726.34x363.17,-42.3,-1.59,23.6 SS / 1.3 FF,36,0,-,-,-,-,9ae12f3,top-signoff-t26.rst
-s36,vcache_slice,final and whole sign-off (audits stopped at their time-out),272.16x168.48,1.7,0.0,21.7 SS / 7.4 FF,-,0,12812.9,0.621,86864,0.144,3c1849c,slice-signoff.rst
+s36,vcache_slice,final and whole sign-off (audits stopped at their time-out and passed in a run of their own),272.16x168.48,1.7,0.0,21.7 SS / 7.4 FF,-,0,12812.9,0.621,86864,0.144,3c1849c,slice-signoff.rst
 t29,vcache,final after ECO and runs of some checks,726.34x363.17,-7.5,-0.0075,10.7 SS / 2.2 FF,-,0,-,-,59062,0.106,7e8e8b0,top-signoff-t29.rst
 t30,vcache,final after ECO (setup and hold repair again),726.34x363.17,-31.7,-,-,-,0,-,-,-,-,7e8e8b0 and an ECO change not kept,top-closure-t29.rst
 t31,vcache,final after ECO (hold buffers off paths under the setup margin, none taken off),726.34x363.17,-7.5,-0.0075,10.7 SS / 2.2 FF,-,0,-,-,-,-,7e8e8b0 and an ECO change not kept,top-closure-t29.rst
