@@ -482,7 +482,47 @@ proc is_buffer {inst} {
   return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]
 }
 
-# The scan inputs of flops and blocks that a net reaches through buffers and inverters.
+# A two-input AND whose other input comes from the scan_en port through buffers alone: the top holds its
+# scan outputs low in functional operation with one at each chain's end.
+proc is_scan_en_gate {inst chain_iterm} {
+  if {![string match AND2* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $chain_iterm || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    while {1} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [expr {[$bterm getName] eq "scan_en"}]
+        }
+      }
+      set driver ""
+      foreach driving [$net getITerms] {
+        if {[$driving isOutputSignal]} {
+          set driver [$driving getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        return 0
+      }
+      set net ""
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set net [$input getNet]
+        }
+      }
+      if {$net eq ""} {
+        return 0
+      }
+    }
+  }
+  return 0
+}
+
+# The scan inputs of flops and blocks that a net reaches through buffers and inverters, and through the
+# scan_en gate at a chain's end.
 proc scan_sinks {net} {
   set found {}
   set waiting [list $net]
@@ -501,7 +541,7 @@ proc scan_sinks {net} {
         }
       } elseif {[is_scan_flop $inst] && $pin eq "SI"} {
         lappend found [list flop $inst $pin]
-      } elseif {[is_buffer $inst]} {
+      } elseif {[is_buffer $inst] || [is_scan_en_gate $inst $iterm]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend waiting [$out getNet]
