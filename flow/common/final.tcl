@@ -15,6 +15,12 @@ filler_placement $fillers
 global_connect
 check_placement
 
+# No stage reads the routing guides after detailed routing, and at the top they hold a fifth of the
+# database, which sets the memory that sign-off reserves.
+foreach net [[ord::get_db_block] getNets] {
+  $net clearGuides
+}
+
 # the database for sign-off, written before extraction
 write_db $out/final.odb
 write_def $out/final.def

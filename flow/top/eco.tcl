@@ -69,6 +69,64 @@ foreach end [find_timing_paths -path_delay min -scenes FF -slack_max 0.0 -group_
 }
 puts "eco: $hold_inserted delay cells ahead of endpoints that hold repair left"
 
+# An input's budget counts from the reference register's clock, so a port register whose clock comes
+# earlier loses that difference from its setup (run t29: u_token.held_count, 62 ps early, -5.4 ps at SS
+# behind three hold buffers). Such a register takes its clock through one pad buffer, if its hold at FF
+# and the setup of the paths that it launches can give up the buffer's delay, which was 17.8 ps at SS
+# and 10.6 ps at FF on run t35's u_token.held_count[3]. The search window is wide because the ECO's
+# estimate reads better than the extraction after routing again: on run t35, u_token.held_count[6]
+# stood at +10.2 ps here and at -5.0 ps in the final report.
+set late_setup_window 20.0
+set late_setup_floor 60.0
+set late_clock_delay_ff 11.0
+set late_hold_floor [expr {$hold_margin + $late_clock_delay_ff}]
+set late_registers [dict create]
+foreach end [find_timing_paths -path_delay max -scenes SS -slack_max $late_setup_window -group_path_count 200 -endpoint_path_count 1] {
+  set start [get_full_name [get_property $end startpoint]]
+  set pin [get_property $end endpoint]
+  set name [get_full_name $pin]
+  if {[llength [get_ports -quiet $start]] == 0} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {[llength $clock_pin] != 1} {
+    continue
+  }
+  set hold 1.0e9
+  foreach data [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_full_name $data] ne [get_full_name $clock_pin]} {
+      set slack [get_property $data slack_min]
+      if {$slack ne "" && $slack < $hold} {
+        set hold $slack
+      }
+    }
+  }
+  set launched 1.0e9
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $output slack_max]
+    if {$slack ne "" && $slack < $launched} {
+      set launched $slack
+    }
+  }
+  if {$hold < $late_hold_floor || $launched < $late_setup_floor} {
+    puts [format "eco: %s from port %s at %.1f ps kept on its clock (hold %.1f ps, launched setup %.1f ps)" \
+      $name $start [get_property $end slack] $hold $launched]
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $clock_pin]]
+  dict lappend late_registers $net $clock_pin
+  puts [format "eco: %s from port %s at %.1f ps takes a late clock (hold %.1f ps, launched setup %.1f ps)" \
+    $name $start [get_property $end slack] $hold $launched]
+}
+set late_buffers 0
+dict for {net pins} $late_registers {
+  insert_buffer -buffer_cell $clock_pad_master -load_pins $pins -buffer_name eco_late_clock \
+    -net_name eco_late_clock_net
+  incr late_buffers
+}
+puts "eco: $late_buffers pad buffers on the clocks of port registers"
+
 # Only new and resized cells move while they are made legal.
 set changed {}
 foreach inst [$block getInsts] {
@@ -132,6 +190,7 @@ set summary [open $reports/eco_summary.txt w]
 puts $summary "changed_cells [llength $changed]"
 puts $summary "rerouted_nets [dict size $touched]"
 puts $summary "hold_delay_cells $hold_inserted"
+puts $summary "late_clock_buffers $late_buffers"
 puts $summary "drc_violations $violations"
 puts $summary "antenna_violations $antennas"
 puts $summary "before $before"
