@@ -7,6 +7,7 @@ trap 'echo "equivalence: setup failed at line $LINENO of $0"; exit 5' ERR
 
 blackbox=()
 drop=()
+fold=()
 golden_x=free
 while [ $# -gt 0 ]; do
   case $1 in
@@ -16,6 +17,7 @@ while [ $# -gt 0 ]; do
     --stages) stages=$2 ;;
     --drop-output) drop+=(--drop-output "$2") ;;
     --blackbox) blackbox+=(--blackbox "$2") ;;
+    --fold-copies) fold=(--fold-copies "$2") ;;
     --libs) libs=$2 ;;
     --rtl) rtl=$2 ;;
     --wall) wall=$2 ;;
@@ -48,6 +50,23 @@ rm -rf "$out"
 mkdir -p "$out/in/stages"
 sha256sum "$netlist" > "$out/inputs.txt"
 
+# netlist copy, scan outputs off
+# Copies that the clock tree made of a clock gate are folded back onto it, so that the checker sees the
+# gates of synthesis. The netlist is refused unless every copy is clocked from the gate's own clock root
+# and its enable and test inputs come from the gate's own nets, or are the same function of the same nets.
+if [ ${#fold[@]} -gt 0 ]; then
+  liberty=()
+  for lib in $libs; do
+    liberty+=(--liberty "$(realpath "$lib")")
+  done
+  fold+=("${liberty[@]}" --fold-report "$out/clock_gate_copies.txt")
+fi
+if ! python3 "$tools/eqcheck_netlist.py" --top "$top" "${drop[@]}" "${fold[@]}" "$netlist" "$out/in/net.v"; then
+  echo "equivalence: the netlist of $top is refused"
+  echo 3 > "$out/status"
+  exit 3
+fi
+
 # reference
 lib_options=()
 lib_list=()
@@ -62,9 +81,8 @@ mv "$out/in/ref_full.v.boxes" "$out/in/boxes.v"
 # Where the reference holds x, dont_care lets the netlist take any value, so the places go on record.
 grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$out/in/ref.findings" > "$out/x_places.txt" || true
 
-# scan outputs off both designs and off the synthesis stages
+# scan outputs off the reference and off the synthesis stages
 python3 "$tools/eqcheck_netlist.py" --top "$top" "${drop[@]}" "$out/in/ref_full.v" "$out/in/ref.v"
-python3 "$tools/eqcheck_netlist.py" --top "$top" "${drop[@]}" "$netlist" "$out/in/net.v"
 cp "$stages/hints.lec" "$stages/ladder.txt" "$out/in/stages/"
 for stage in $(awk -F '\t' '$1 == "stage" {print $3}' "$stages/ladder.txt"); do
   python3 "$tools/eqcheck_netlist.py" --top "$top" "${drop[@]}" "$stages/$stage" "$out/in/stages/$stage"
