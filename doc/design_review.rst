@@ -453,15 +453,15 @@ The plan's closure review (R20 to R22) and what the runs of ``runs/top-closure-t
    * - C21
      - On run t29 the top's one setup miss, -5.4 ps at SS, is ``tok_valid`` into ``u_token.held_count[6]`` through three ``HB1xp67`` hold buffers that earlier stages placed and that keep 23 to 31 ps of hold at FF, on a register whose clock arrives 62 ps before the input budget's reference register under the derates.
      - minor
-     - none kept: setup repair after hold repair, and taking the buffer with the most hold slack off the path, each made the path worse (runs t30 to t34)
-     - the top's setup in sign-off
-     - open
+     - the ECO gives a port register whose setup its early clock costs a late clock through one pad buffer, where its hold at FF and the paths that it launches allow (commit 4f45068); setup repair after hold repair and taking a hold buffer off the path had each made it worse (runs t30 to t34)
+     - the top's setup in the flow, in flat timing and in sign-off
+     - fixed on run t36: setup +2.4 ps at SS in the flow and +1.7 ps in flat timing, hold +2.3 ps and +2.4 ps at FF (``runs/top-closure-t36.rst``)
    * - C22
      - The project's own equivalence job of the top ends INCONCLUSIVE on run t29 ("no relation between the registers was found") in 1,099 s, in 1,298 s with a 3,000 s budget, and again with copies of clock gates allowed and with clock gates read as enables. The routed top holds 22,007 storage elements against the reference's 21,166, the difference being the clock tree's 841 copies of the clock gates (26 clock gates at synthesis, 867 routed), and the job reads both with registers free. The sign-off command's own equivalence check of the same netlist passes (6 of 6).
      - serious
-     - a job that pairs the registers by name and takes the gate copies as enables, not written
-     - ``make equivalence``
-     - open; CI fails on it
+     - the job folds every copy back onto its gate in the checked netlist, after checking that the copy's clock comes from the gate's clock root and its enable and test inputs from the gate's own nets or the same function of them, and refuses the netlist otherwise (commit 049f14e)
+     - ``make equivalence`` and its bad cases: a copy's enable moved (refused) and a merge gate swapped (NOT-EQUIVALENT)
+     - fixed: EQUIVALENT on run t36 in 33 s with 841 copies folded, 34 of them on enables that the router's repair rebuilt and the truth table accepts
    * - C23
      - The merge's stage register (C18) was not proved equal to the design before it. An equivalence job of the merge alone, old against new from reset with the register files' models, ended INCONCLUSIVE after 1,800 s, and so did its planted fault (the bypass register ignoring the stage register), which a simulation shows at the ports 7 cycles after reset. A simulation of both versions with inputs outside the protocol (runs pushed to an engine held in clear until the run numbers wrap) makes them differ at cycle 74, where both versions' own assertions fire, so any proof needs the input protocol as an assumption.
      - minor
