@@ -1,7 +1,8 @@
 include = ["signoff/vcache.limits.toml", "signoff/vcache.power.toml"]
 design = "design.json"
-# the three constraint audits of the routed top stopped at their 60-minute time-out on run t26
-patience = 4
+# The three constraint audits of the routed top stopped at their 60-minute time-out on run t26, and the
+# slice's took over 60 minutes alone on run s37; six gives each tool 120 minutes.
+patience = 6
 
 [vars]
 build = "build"
