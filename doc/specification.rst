@@ -928,7 +928,7 @@ The testbench uses the project's own models behind the wrappers instead.
    * - ``+test=reuse``
      - slot reuse and the first reuse of each slot, and a mesh as wide as ``CAM_ENTRIES``
    * - ``+test=slots``
-     - reference counts with retires held. On engine 0 a count reaches 255 in slots 16, 181 and 230 (where the design hands out the lowest free slot), and a lookup that names the vertex in one corner alone must wait, in each corner in turn. A vertex retired while the cache holds it keeps its slot through later misses. Every slot of engine 0 then holds a count of six, in runs of 256, and every slot of every engine a count of nine, each falling to zero, after which all 256 slots of each engine must be usable at once.
+     - reference counts with retires held. On engine 0 a count reaches 255 in slots 16, 181 and 230 (where the design hands out the lowest free slot), and a lookup that names the vertex in one corner alone must wait, in each corner in turn. A vertex retired while the cache holds it keeps its slot through later misses. Every slot of engine 0 in turn then holds a vertex retired while the cache holds it, while the replacement pointer passes other entries in all three corners, and a triangle of one miss that follows with all 256 slots in use must wait for a retire rather than take a slot still in the cache. Every slot of engine 0 then holds a count of six, in runs of 256, and every slot of every engine a count of nine, each falling to zero, after which all 256 slots of each engine must be usable at once.
 
 In every run, outside reset, ``attr_req_ready`` must be high while fewer than eight requests are outstanding and low while ten are, and ``scan_out[63:0]`` must be low in every cycle while ``scan_en`` is low (the testbench holds it low). Bits 87 to 64 are not checked, because they are tied low in the RTL and the top's chains are stitched in the layout.
 

@@ -1911,6 +1911,158 @@ module vcache_tb;
     retire_now(full, what);
   endtask
 
+  // Triangle (v, v, v) that holds each slot of engine k while its slots are
+  // checked one window at a time, and the slots already checked.
+  vc_triangle slot_holder[SLOTS];
+  bit slot_checked[SLOTS];
+
+  // held slots whose vertex has left the cache, checked or unchecked ones first
+  function automatic void old_slots(int k, int count, bit checked_first, ref int picked[$]);
+    vc_vertex vertex;
+    picked.delete();
+    for (int pass = 0; pass < 2; pass++)
+      for (int s = 0; s < SLOTS && picked.size() < count; s++) begin
+        vertex = env.scoreboard.slot_owner[k][s];
+        if (slot_holder[s] != null && vertex != null && !vertex.in_cache && slot_checked[s] == (checked_first != (pass == 1)))
+          picked.push_back(s);
+      end
+  endfunction
+
+  task automatic release_slots(int slots[$], string what);
+    vc_triangle list[$];
+    foreach (slots[i]) begin
+      list.push_back(slot_holder[slots[i]]);
+      slot_holder[slots[i]] = null;
+    end
+    retire_now(list, what);
+  endtask
+
+  // one triangle (v, v, v) for each index, which then holds its slot
+  task automatic hold_indices(int k, bit [31:0] indices[$], ref vc_triangle list[$], input string what);
+    list.delete();
+    foreach (indices[i])
+      list.push_back(env.add_triangle(k, indices[i], indices[i], indices[i]));
+    env.order(k, indices.size());
+    wait_out(k, 3000, what);
+    if (env.scoreboard.failed)
+      return;
+    foreach (list[i])
+      slot_holder[list[i].vertex[0].slot] = list[i];
+  endtask
+
+  // Every slot of engine k in turn holds a vertex that is retired while the
+  // cache holds it, as one of its newest entries. A triangle of three misses
+  // then replaces older entries in all three corners and takes the last free
+  // slots, so a triangle of one miss behind it must wait for a retire. A slot
+  // freed while its vertex is still cached would be handed to that miss.
+  task automatic retired_while_cached(int k);
+    string what = "slots retired while cached";
+    int window = cam_entries - 8;
+    int rounds = 0;
+    int checked = 0;
+    int waited;
+    int slots[$];
+    bit [31:0] indices[$];
+    bit [31:0] index;
+    bit [31:0] corner[3];
+    bit requested;
+    vc_triangle fresh[$];
+    vc_triangle kept[$];
+    vc_triangle list[$];
+    vc_triangle replacing;
+    vc_triangle waiting;
+
+    env.rasterizer.hold = 1;
+    foreach (slot_holder[s]) begin
+      slot_holder[s] = null;
+      slot_checked[s] = 0;
+    end
+
+    // every slot held, which also replaces every entry retired before
+    do begin
+      indices.delete();
+      for (int s = 0; s < SLOTS; s++)
+        if (env.scoreboard.slot_owner[k][s] == null)
+          indices.push_back(env.fresh_index(k));
+      if (indices.size() != 0)
+        hold_indices(k, indices, list, what);
+      rounds++;
+    end while (indices.size() != 0 && rounds < 8 && !env.scoreboard.failed);
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_holder[s] == null && !env.scoreboard.failed)
+        fail($sformatf("%s: slot %0d of engine %0d is not held by a triangle of its own", what, s, k));
+
+    rounds = 0;
+    while (checked < SLOTS && rounds < 2 * SLOTS / window + 2 && !env.scoreboard.failed) begin
+      old_slots(k, window, 0, slots);
+      release_slots(slots, what);
+      indices.delete();
+      foreach (slots[i])
+        indices.push_back(env.fresh_index(k));
+      hold_indices(k, indices, fresh, what);
+      retire_now(fresh, what);
+      foreach (fresh[i])
+        slot_holder[fresh[i].vertex[0].slot] = null;
+
+      old_slots(k, 3, 1, slots);
+      release_slots(slots, what);
+      for (int c = 0; c < 3; c++)
+        corner[c] = env.fresh_index(k);
+      replacing = env.add_triangle(k, corner[0], corner[1], corner[2]);
+      index = env.fresh_index(k);
+      waiting = env.add_triangle(k, index, index, index);
+      env.order(k, 2);
+      waited = 0;
+      while (replacing.output_cycle < 0 && waited < 1000 && !env.scoreboard.failed) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(64);
+      if (env.scoreboard.failed)
+        return;
+      requested = waiting.accept_cycle >= 0 && waiting.vertex[0].requested;
+      if (replacing.output_cycle < 0 || waiting.accept_cycle < 0 || requested ||
+          env.scoreboard.slots_in_use[k] != SLOTS)
+        fail($sformatf("%s: with %0d slots of engine %0d in use a triangle of one miss did not wait behind one of three (left %0d, entered %0d, requested %0d)",
+                       what, env.scoreboard.slots_in_use[k], k, replacing.output_cycle >= 0,
+                       waiting.accept_cycle >= 0, requested));
+      foreach (fresh[i])
+        if (!fresh[i].vertex[0].in_cache)
+          fail($sformatf("%s: index %h in slot %0d left the cache before the check", what, fresh[i].index[0],
+                         fresh[i].vertex[0].slot));
+      if (env.scoreboard.failed)
+        return;
+
+      // one retire lets the waiting miss go, then hits hold the checked slots again
+      old_slots(k, 1, 1, slots);
+      release_slots(slots, what);
+      wait_out(k, 1000, what);
+      if (env.scoreboard.failed)
+        return;
+      slot_holder[waiting.vertex[0].slot] = waiting;
+      indices.delete();
+      foreach (fresh[i]) begin
+        if (!slot_checked[fresh[i].vertex[0].slot])
+          checked++;
+        slot_checked[fresh[i].vertex[0].slot] = 1;
+        indices.push_back(fresh[i].index[0]);
+      end
+      for (int c = 0; c < 3; c++)
+        indices.push_back(replacing.index[c]);
+      hold_indices(k, indices, kept, what);
+      list = {replacing};
+      retire_now(list, what);
+      rounds++;
+    end
+
+    $display("%s: %0d of %0d slots of engine %0d retired while cached and kept through replacements in all three corners, in %0d rounds",
+             what, checked, SLOTS, k, rounds);
+    if (checked != SLOTS && !env.scoreboard.failed)
+      fail($sformatf("%s: only %0d of %0d slots of engine %0d were checked", what, checked, SLOTS, k));
+    env.rasterizer.hold = 0;
+    wait_idle(6000, what);
+  endtask
+
   // Slot reference counts, which the slot table keeps as a low pair of bits
   // and a high part that steps on their carry and borrow.
   task automatic test_slots();
@@ -1994,6 +2146,8 @@ module vcache_tb;
     wait_idle(12000, "retires of counts of nine");
     for (int k = 0; k < ENGINES; k++)
       exhaust(k, $sformatf("every slot of engine %0d in use after counts of nine", k));
+
+    retired_while_cached(0);
   endtask
 
   initial begin
