@@ -468,3 +468,9 @@ The plan's closure review (R20 to R22) and what the runs of ``runs/top-closure-t
      - a proof under the protocol's assumptions, not made
      - the twelve bench runs, which print the same lines before and after the change
      - open
+   * - C24
+     - The slice's mutant 18 survived the twelve bench runs on runs s36 and s37, and the mutant check accepted it. It inverts the eviction compare of one slot (165) in one corner of the slot table, so that slot is freed while its vertex is still cached whenever another entry is replaced in that corner. The design hands out the lowest free slot, so slot 165 is used only with about 165 slots busy, and the one directed check of a vertex retired while cached used slot 135 alone. Of 15 such compares inverted by hand, the old bench passed 4.
+     - serious
+     - none in the design; ``test=slots`` holds every slot of engine 0 in turn with a vertex retired while cached, through replacements in all three corners, and a one-miss triangle behind them must wait with all 256 slots in use (commit 8131118)
+     - ``test=slots`` on a copy of the RTL with the compare inverted fails ("shade request ... names slot 165, which is still in use"); 15 of the 15 inverted compares fail it
+     - fixed in the bench; the twelve runs pass on the RTL, and the slice's whole sign-off of run s37 ran with the bench before the change
