@@ -181,3 +181,26 @@ So every check of run s36 passes, but across two runs, and its record holds the 
      - 62.1%
 
 The slice's equivalence job of the project (``make equivalence``) now keeps the reference's unknowns free, and gives EQUIVALENT on run s36 in 35 s.
+
+Run s37
+-------
+
+Run s37 is run s36's layout with the routing guides dropped from the final database (commit 4f45068), which took it from 310 to 249 MB.
+Placement, routing, netlist and GDS content are those of run s36, and the flow's figures are unchanged (setup +1.7 ps at SS, hold +7.4 ps at FF).
+``signoff run signoff/vcache_slice.toml -j 8 --record`` ended in SIGNOFF PASS in one run, after 7,094 s (118 minutes).
+For most of that time the top's project scripts ran beside it (flat timing, port clocks, hand-off views, supply check, scan flush and the netlist simulations), and for the last 11 minutes the top's whole sign-off.
+The four constraint audits, which took most of the time, ran one tool a mode, each on one thread::
+
+   PASS  slack        36 of 36 items passed, 1390 s
+   PASS  drc          3 of 3 items passed, 3227 s
+   PASS  mutants      2 of 2 items passed, 3280 s
+   PASS  ir           2 of 2 items passed, 3335 s
+   PASS  exceptions   3 of 3 items passed, 7086 s
+   PASS  clocks       10 of 10 items passed, 7089 s
+   PASS  constrained  19 of 19 items passed, 7089 s
+   PASS  sdc          20 of 20 items passed, 7094 s
+   SIGNOFF PASS vcache_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are run s36's: setup +11.0 ps at SS, hold +21.5 ps at SS and +7.3 ps at FF, IR drop 0.344%, power 76.28 mW at the peak run, clock skew 33.5 ps, clock slew 46.9 ps, utilization 62.1%, 0 DRC markers outside the rules that stock blocks break, on 96 of 476 windows.
+The mutant check passed with survivor 18 of the slot table, which the bench as it was then let through.
+The sharper ``test=slots`` of commit 8131118 catches it (C24), but this run used the bench before that commit, and the slice's mutant check has not run again with it.
