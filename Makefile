@@ -325,13 +325,13 @@ signoff: slice-final slice-gds slice-views top-final top-gds
 IR_TOTAL := $(BUILD)/ir_total
 # IR drop maps of both levels' sign-off runs for the run records: runs/ir/LEVEL_NET.png, and the worst
 # point of each in runs/ir/worst.txt, both written by scripts/ir_map.py
-IR_MAP_NETS := vcache_slice:VDD:0.7 vcache_slice:VSS:0 vcache:VDD:0.7 vcache:VDD_SW:0.7 vcache:VSS:0
+IR_MAP_NETS := vcache_slice:VDD:0.7 vcache_slice:VSS:0 vcache:VDD:0.7 vcache:VSS:0
 IR_MAP_DIE_vcache_slice := 272.16 168.48
 IR_MAP_DIE_vcache := 726.336 363.168
 .PHONY: ir-maps
 ir-maps:
 	@mkdir -p runs/ir
-	@rm -f runs/ir/worst.txt.new
+	@echo "# written by make ir-maps (scripts/ir_map.py) from the sign-off runs' voltage reports" > runs/ir/worst.txt.new
 	@for entry in $(IR_MAP_NETS); do \
 	  level=$${entry%%:*}; rest=$${entry#*:}; net=$${rest%%:*}; supply=$${rest#*:}; \
 	  case $$level in vcache_slice) die="$(IR_MAP_DIE_vcache_slice)"; scale=3 ;; *) die="$(IR_MAP_DIE_vcache)"; scale=1 ;; esac; \

@@ -30,6 +30,7 @@ def write_png(path, pixels):
     with open(path, "wb") as out:
         out.write(b"\x89PNG\r\n\x1a\n")
         out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"tEXt", b"Software\x00scripts/ir_map.py (make ir-maps)"))
         out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
         out.write(chunk(b"IEND", b""))
 
