@@ -7,9 +7,9 @@ Its outline is 726.336 x 363.168 um, and it uses every metal layer up to M9, so 
 The port behaviour is specified in :doc:`interface`, and the port budgets in :doc:`timing`.
 
 The figures in these notes name the run that made them.
-The slice is run s35, which is signed off.
-The top is run t22, which is not signed off, and its figures will change when the top is built again.
-Figures of the top are therefore run t22's, and the views of a later build replace them.
+The slice is run s37 (commit 4f45068), which has the layout of run s36 with the routing guides dropped from its database, and which is signed off (SIGNOFF PASS).
+The top is run t36 (commit 4f45068), which has the layout of run t29 with a new ECO.
+It is not signed off: its IR drop is over the top's share, and its constraint audits had not ended at the time of writing, while every other check of its whole sign-off run passed.
 
 Hand-off views
 --------------
@@ -73,13 +73,14 @@ The views leave out the following:
 * No file gives the order of the flops in a chain. The chains are traced from the netlists, and ``reports/scan`` gives each chain's length and its first, middle and last flop.
 * The UPF describes the cache's own domains. It has no power switch, retention or level shifter, because the rail is switched at the regulator and both rails have the same voltage.
 
-On the build of runs s35 and t22 ``make handoff`` stops on three missing inputs, because the top's whole sign-off run was stopped before it ended: the top's sign-off report (so its DRC and LVS sections), and its VSS voltage map and log.
-Every other view and report is written.
+On the build of runs s37 and t36 every view, the flat timing and the figures under ``reports/pins``, ``reports/clock``, ``reports/scan`` and ``reports/bumps`` are written.
+The timing, IR drop, DRC and LVS reports and ``MANIFEST.tsv`` are not, because the top's sign-off run had not ended when the views were written.
+The target copies each level's timing reports from its sign-off folder without checking which database that run read, as it does for DRC and LVS, so the folder must hold the run of the same build.
 
 Pins
 ----
 
-The pins of the top on run t22 are listed below by interface, as ``reports/pins/vcache_pins.tsv`` gives them.
+The pins of the top on run t36 are listed below by interface, as ``reports/pins/vcache_pins.tsv`` gives them.
 Positions are along the edge, from the die's lower left corner.
 
 .. list-table::
@@ -94,57 +95,57 @@ Positions are along the edge, from the die's lower left corner.
    * - ``attr_req_*``, ``attr_rsp_*``
      - 1,038
      - north
-     - x 285.4 to 440.4
+     - x 288.5 to 437.3
      - M5, M7
    * - ``tri_*``
      - 412
      - north
-     - x 335.0 to 390.2
+     - x 333.8 to 389.4
      - M5, M7
    * - ``ret_*``
      - 28
      - north
-     - x 286.7 to 440.6
+     - x 289.6 to 437.1
      - M5, M7
    * - ``eng0_*``
      - 1,302
      - west
-     - y 228.7 to 345.4
+     - y 228.7 to 338.3
      - M4, M6
    * - ``eng1_*``
      - 1,302
      - west
-     - y 50.1 to 166.8
+     - y 50.1 to 159.8
      - M4, M6
    * - ``eng2_*``
      - 1,302
      - east
-     - y 228.7 to 345.4
+     - y 228.7 to 338.3
      - M4, M6
    * - ``eng3_*``
      - 1,302
      - east
-     - y 50.1 to 166.8
+     - y 50.1 to 159.8
      - M4, M6
    * - ``tok_*``
      - 71
      - south
-     - x 370.2 to 388.1
+     - x 368.9 to 380.9
      - M5, M7
    * - ``clk``, ``scan_en``, ``rst_n``
      - 3
      - south
-     - x 363.180, 368.556 and 391.788
-     - M5
+     - x 363.180, 365.004 and 378.128
+     - M5, M7
    * - ``scan_in``, ``scan_out`` bits 31 to 0 (slices 0 and 1)
      - 64
      - west
-     - y 56.8 to 350.5
+     - y 58.2 to 350.0
      - M4, M6
    * - ``scan_in``, ``scan_out`` bits 63 to 32 (slices 2 and 3)
      - 64
      - east
-     - y 56.8 to 350.5
+     - y 58.2 to 350.0
      - M4, M6
    * - ``scan_in``, ``scan_out`` bits 87 to 64 (the top)
      - 48
@@ -157,9 +158,9 @@ Positions are along the edge, from the die's lower left corner.
      - straps
      - M9
 
-The slice's engine and scan pins face the die edge and its other pins face the spine.
+The slice's engine pins and its scan inputs and outputs face the die edge, and its other pins, ``scan_en`` included, face the spine.
 In R0 (slices 0 and 1) the outer edge is the west edge, and in MY (slices 2 and 3) the east edge.
-``reports/pins/vcache_slice_pins.tsv`` lists the slice's pins of run s35 in its own coordinates.
+``reports/pins/vcache_slice_pins.tsv`` lists the slice's pins of run s37 in its own coordinates.
 
 Clock
 -----
@@ -170,7 +171,7 @@ The slice's ``clk`` pin lies at the middle of its inner edge on M4 (84.252 um fr
 
 The insertion delay at each level's clock pin is given by the clock tree paths of its timing models, as ``reports/clock/clock_tree_paths.tsv`` lists them.
 The figures below are for a rising edge with no slew at the pin, with the derates of the constraints.
-The slice's are run s35's views, and the top's are the views that ``make handoff`` wrote from run t22's database.
+The slice's are run s37's views, and the top's are the views that ``make handoff`` wrote from run t36's database.
 
 .. list-table::
    :header-rows: 1
@@ -180,38 +181,41 @@ The slice's are run s35's views, and the top's are the views that ``make handoff
      - corner
      - min_clock_tree_path (ps)
      - max_clock_tree_path (ps)
-   * - ``vcache_slice``, s35
+   * - ``vcache_slice``, s37
      - SS
-     - 253.0
-     - 302.0
+     - 245.64
+     - 293.47
    * -
      - TT
-     - 189.8
-     - 231.7
+     - 186.02
+     - 223.42
    * -
      - FF
-     - 155.0
-     - 193.5
-   * - ``vcache``, t22
+     - 152.46
+     - 186.15
+   * - ``vcache``, t36
      - SS
-     - 399.1
-     - 492.1
+     - 413.50
+     - 489.82
    * -
      - TT
-     - 311.8
-     - 395.3
+     - 327.99
+     - 387.83
    * -
      - FF
-     - 262.2
-     - 345.9
+     - 281.82
+     - 335.08
 
 Port budgets
 ------------
 
 The port budgets are those of :doc:`timing` (Port budgets of ``vcache``), with every input driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF.
 Each budget counts from the mean clock arrival at the top's own registers.
-The hand-off SDC writes that point as a reference pin, the register whose clock arrival lay nearest the mean on run t22's SS extraction (``g_boundary[0].u_boundary.rsp_data[604]$_DFF_P_/CLK``).
-The top does not meet every budget on run t22: ``attr_rsp_ready`` into the response registers and ``scan_out[80]`` miss at SS, as the README's status lists.
+The hand-off SDC writes that point as a reference pin, the register whose clock arrival lay nearest the mean on run t36's SS extraction (``u_attr.g_fifo[1].data_n[692]$_DFF_P_/CLK``).
+Flat timing of runs t36 and s37 meets every budget in every mode, and its worst slack anywhere is +1.7 ps of setup at SS and +2.4 ps of hold at FF.
+``make top-port-clocks`` finds 0 of 1,069 port registers beyond 35.7 ps of the mean clock arrival (453.5 ps at SS), the worst at +18.5 ps.
+
+Run t36's sign-off gives +1.4 ps of setup at SS (``attr_req_valid``) and +2.0 ps of hold at FF (``attr_req_vertex[9]``) as its worst slack in every mode, port budgets included.
 
 Reset
 -----
@@ -240,11 +244,11 @@ Bits 16K+15 to 16K of ``scan_in`` and ``scan_out`` are the 16 chains of slice K,
    * - each slice
      - 16
      - 948 or 949 (15,172 in all)
-     - s35
+     - s37
    * - the top
      - 24
-     - 903 or 904 (21,692 in all)
-     - t22
+     - 880 or 881 (21,138 in all)
+     - t36
 
 Each chain takes a horizontal band of its level's flops.
 The flops of one leaf of the clock tree follow each other, and the leaves follow a path east along the lower half of the band and back west along the upper half, in the level's own coordinates.
@@ -258,10 +262,11 @@ Supplies and bumps
 VDD and VDD_SW have the same voltage and VSS is common to both.
 VDD feeds the top and slices 0 and 1, and VDD_SW feeds slices 2 and 3.
 The supply check of CI (``make ci-supplies``) holds this on the final database: every supply pin of ``u_slice2`` and ``u_slice3`` is on VDD_SW, those of ``u_slice0``, ``u_slice1``, the top's cells and its register files on VDD, every ground pin on VSS, and each slice's pin shapes are reached in metal by their own rail alone.
+It passes on run t36.
 
 The bumps lie on a 50 um pitch in 15 columns and 7 rows, centred on the die, with power and ground alternating.
 The package must connect each of them to its rail.
-The plan below is that of the build of run t22, made after commit d394c88 widened the array from 13 columns.
+The plan below is that of the build of run t36, with the array that commit d394c88 widened from 13 columns.
 
 .. list-table::
    :header-rows: 1
@@ -286,12 +291,13 @@ The plan below is that of the build of run t22, made after commit d394c88 widene
 
 The columns lie at x = 13.168 + 50i um and the rows at y = 31.584 + 50j um.
 VDD_SW reaches only the bumps over the east slices.
-Each bump is a 16 um pad on the M9 straps of its rail, and the sign-off's IR analysis feeds the grid at points every 2 um along those straps under each pad, 1,088 in all (VDD 312, VSS 584, VDD_SW 192), as ``reports/bumps/power_sources.toml`` lists them.
+Each bump is a 16 um pad on the M9 straps of its rail, and the sign-off's IR analysis feeds the grid at points every 2 um along those straps under each pad, 1,312 in all (VDD 312, VSS 584, VDD_SW 416), as ``reports/bumps/power_sources.toml`` lists them.
 
 The static IR drop limit is 3% on each rail at 1.25 times peak load, which is 2.4% at peak, shared as 0.6% in the slice and 1.8% in the top (:doc:`specification`, Power grid).
 ``make ir-total`` adds, for each slice, the top's drop at the slice's supply terminal to the slice's own worst drop.
-The top's voltage map gives one node for each slice supply terminal, at the slice's centre.
-On the IR maps of run t22's whole sign-off, which still had the 13-column array, the sums miss the limit:
+The top's voltage map gives one node for each slice supply terminal.
+
+On the IR maps of run t36's sign-off, with the slice's own drop from run s37's sign-off, the sums are as follows:
 
 .. list-table::
    :header-rows: 1
@@ -305,32 +311,54 @@ On the IR maps of run t22's whole sign-off, which still had the 13-column array,
      - at 1.25 times (%)
    * - VDD
      - ``u_slice0``
-     - 18.16
-     - 0.381
-     - 2.98
-     - 3.72
+     - 14.545
+     - 0.255
+     - 2.332
+     - 2.916
    * - VDD
      - ``u_slice1``
-     - 18.53
-     - 0.381
-     - 3.03
-     - 3.79
+     - 13.877
+     - 0.255
+     - 2.237
+     - 2.796
    * - VDD_SW
      - ``u_slice2``
-     - 18.97
-     - 0.381
-     - 3.09
-     - 3.86
+     - 11.639
+     - 0.255
+     - 1.917
+     - 2.397
    * - VDD_SW
      - ``u_slice3``
-     - 21.10
-     - 0.381
-     - 3.40
-     - 4.24
+     - 13.419
+     - 0.255
+     - 2.172
+     - 2.714
+   * - VSS
+     - ``u_slice0``
+     - 15.679
+     - 0.344
+     - 2.584 (over 2.4)
+     - 3.230 (over 3.0)
+   * - VSS
+     - ``u_slice1``
+     - 15.517
+     - 0.344
+     - 2.561 (over 2.4)
+     - 3.201 (over 3.0)
+   * - VSS
+     - ``u_slice2``
+     - 15.867
+     - 0.344
+     - 2.611 (over 2.4)
+     - 3.263 (over 3.0)
+   * - VSS
+     - ``u_slice3``
+     - 14.595
+     - 0.344
+     - 2.429 (over 2.4)
+     - 3.036 (over 3.0)
 
-The top's own cells on VDD drop 25.4 mV (3.63% at peak) at (368.3, 164.4) um in the spine.
-The VSS map of that run was not written.
-With the 15-column array, a later IR run on the same layout read 3.19% on VDD, 2.69% on VSS and 2.32% on VDD_SW at the top's worst nodes, and its maps are not in the build, so the sum has not been made for them.
+The top's own cells drop 13.74 mV on VDD (1.963% at peak, at a fill cell at (368.388, 222.750) um in the spine) and 14.94 mV on VSS (2.135%, at ``regfile_clock_buffer_2``, (368.226, 193.320) um). The top's VDD_SW net reaches only the two slice terminals, so it has no cell figure of its own. The sign-off's limit for the top alone is 1.8% at peak, and its drop at the slice terminals (2.08% on VDD, 1.92% on VDD_SW and 2.27% on VSS on run t36) is over it, which is open in the README.
 
 Power manager
 -------------
@@ -387,6 +415,7 @@ Every output of slices 2 and 3 into the top passes an AND gate on the always-on 
 The clamp bits are flops in ``vc_config`` on VDD, set by a chip reset and by the end of a drain, and cleared only at the end of power-up.
 The scan outputs of slices 2 and 3 have a clamp of their own, which follows the clamp bit a cycle late from a register in the boundary and is released while ``scan_en`` is high.
 The UPF gives these gates as isolation at the parent, and the power-cycling simulation of the final netlists checks that no unknown passes them.
+On runs t36 and s37 it passes (``make power-x-netlist``), with the output back at one triangle a cycle 131 to 240 cycles after the enable packet and 6,146 triangles and beats checked.
 
 The engine-side ports of slices 2 and 3 are not clamped, because they leave the cache directly.
 From the rise of ``tok_drained[K]`` until it falls again, which covers the time VDD_SW is off or ramping, engines 2 and 3 must ignore ``engK_idx_ready``, ``engK_req_valid``, ``engK_req_index``, ``engK_req_slot`` and ``engK_vtx_ready``, which are unknown.
@@ -431,11 +460,11 @@ Slice abstract
    * - placement in the top
      - ``u_slice0`` and ``u_slice1`` in R0 on the west, ``u_slice2`` and ``u_slice3`` in MY on the east
    * - outer edge
-     - engine and scan pins on M4 and M6
+     - engine pins, ``scan_in`` and ``scan_out`` on M4 and M6
    * - inner edge
-     - return path, triangle, attribute request, retire, grant and reset pins on M4 and M6, with ``clk`` at the middle on M4
+     - return path, triangle, attribute request, retire, grant, reset and ``scan_en`` pins on M4 and M6, with ``clk`` at the middle on M4
    * - supply pins
-     - VDD and VSS on 96 M6 straps each over the whole slice, with the ends of the M1 and M2 rails at the outline. The top joins the VDD pins of ``u_slice2`` and ``u_slice3`` to VDD_SW.
+     - VDD and VSS on 96 M6 straps each over the whole slice, with the ends of the M1 and M2 rails at the outline and, for VSS, the south ends of 67 M5 straps. The top joins the VDD pins of ``u_slice2`` and ``u_slice3`` to VDD_SW.
    * - obstructions
      - M1 to M6 over the whole outline. The top routes over a slice on M7 only.
    * - timing
