@@ -443,7 +443,7 @@ The plan's closure review (R20 to R22) and what the runs of ``runs/top-closure-t
      - minor
      - none in the design; each proved equal at the ports from reset, or a test that catches it
      - equivalence checker in reset mode, unit by unit
-     - 22 and 99 proved equal at their units' ports; 106 undecided in two runs of the whole top, open
+     - 22 and 99 proved equal at their units' ports on run t26 by jobs kept outside the repository; 106, numbered 107 on the current RTL (run t36's mutant check: ``slice_rst_n`` of engine 0 stuck at 1 in the merge's clear), undecided in two runs of the whole top, open
    * - C20
      - The slice's bench file list lacked the kept select cell's wrapper and model and the twelfth run, so the slice's checks that build the bench stopped at once in its sign-off on the new RTL.
      - serious
