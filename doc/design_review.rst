@@ -473,4 +473,4 @@ The plan's closure review (R20 to R22) and what the runs of ``runs/top-closure-t
      - serious
      - none in the design; ``test=slots`` holds every slot of engine 0 in turn with a vertex retired while cached, through replacements in all three corners, and a one-miss triangle behind them must wait with all 256 slots in use (commit 8131118)
      - ``test=slots`` on a copy of the RTL with the compare inverted fails ("shade request ... names slot 165, which is still in use"); 15 of the 15 inverted compares fail it
-     - fixed in the bench; the twelve runs pass on the RTL, and the slice's whole sign-off of run s37 ran with the bench before the change
+     - fixed: the slice's bench, coverage and mutant checks in a run of their own on run s37 with the new bench pass with no survivor (mutants 100%, control mutants 100%); the slice's whole run of s37 had used the bench before the change

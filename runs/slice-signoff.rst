@@ -203,4 +203,9 @@ The four constraint audits, which took most of the time, ran one tool a mode, ea
 
 Its figures are run s36's: setup +11.0 ps at SS, hold +21.5 ps at SS and +7.3 ps at FF, IR drop 0.344%, power 76.28 mW at the peak run, clock skew 33.5 ps, clock slew 46.9 ps, utilization 62.1%, 0 DRC markers outside the rules that stock blocks break, on 96 of 476 windows.
 The mutant check passed with survivor 18 of the slot table, which the bench as it was then let through.
-The sharper ``test=slots`` of commit 8131118 catches it (C24), but this run used the bench before that commit, and the slice's mutant check has not run again with it.
+The sharper ``test=slots`` of commit 8131118 catches it (C24).
+This run used the bench before that commit, so the bench, coverage and mutant checks ran again with it in a run of their own (``--only bench,coverage,mutants``), and the mutant check found no survivor::
+
+   PASS  bench        15 of 15 items passed, 86 s
+   PASS  coverage     3 of 3 items passed, 90 s
+   PASS  mutants      2 of 2 items passed, 422 s
