@@ -1,7 +1,7 @@
 include = ["signoff/vcache.limits.toml", "signoff/vcache.power.toml"]
 design = "design.json"
 # The three constraint audits of the routed top stopped at their 60-minute time-out on run t26, and the
-# slice's took over 60 minutes alone on run s37; six gives each tool 120 minutes.
+# slice's took 95 minutes on run s37; six doubles the default time-outs.
 patience = 6
 
 [vars]
