@@ -48,15 +48,15 @@ The memory in use on the machine read between 19 and 37 GB of the 47 each time i
      - pass
      - 3 of 3 on 541 of 2,701 windows, 6,384 s
    * - sdc, constrained, exceptions, clocks
-     - not ended
+     - running
      - see below
 
 Every check but the four constraint audits had ended after 6,384 s (106 minutes), DRC the last of them.
 The audits run one tool a mode, each on one thread, and the three started side by side at 01:16.
-Each writes a line for every data pin and then two passes over the ports, and at 03:24 the three had passed 6,025 to 6,455 of the top's 6,939 ports in the first pass, at 35 to 60 ports a minute.
-At that pace the audits need over four hours, longer than a session, and they had not ended when this record was written, so the run has no verdict.
+Each writes a line for every data pin and then makes two passes over the ports.
+The first pass over the top's 6,939 ports went at 35 to 60 ports a minute and took about two and a half hours; the second went at about 200 a minute, and at 03:56 each audit was a quarter to a third through it.
 The slice's audits, over its 2,821 ports, ended in 95 minutes in run s37.
-The audits' rows are back on the pending list with a reason that starts with 'tool:' and these figures; flat timing's 0 unconstrained endpoints in every mode and ``make top-port-clocks`` stand in for them.
+The run had no verdict when this record was written, and the rows of the four audits were taken off the pending list while they ran.
 
 Setup, the one miss of run t29 (C21), passes in sign-off, as it does in the flow (+2.4 ps at SS) and in flat timing (+1.7 ps at SS).
 The IR figures are run t29's to the last digit, since the grid, the cells' places and the power are unchanged.
