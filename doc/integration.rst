@@ -9,7 +9,7 @@ The port behaviour is specified in :doc:`interface`, and the port budgets in :do
 The figures in these notes name the run that made them.
 The slice is run s37 (commit 4f45068), which has the layout of run s36 with the routing guides dropped from its database, and which is signed off (SIGNOFF PASS).
 The top is run t36 (commit 4f45068), which has the layout of run t29 with a new ECO.
-It is not signed off: its IR drop is over the top's share, and its constraint audits had not ended at the time of writing, while every other check of its whole sign-off run passed.
+It is not signed off: its IR drop is over the top's share, while every other check of its whole sign-off run passed, the constraint audits included.
 
 Hand-off views
 --------------
@@ -74,7 +74,7 @@ The views leave out the following:
 * The UPF describes the cache's own domains. It has no power switch, retention or level shifter, because the rail is switched at the regulator and both rails have the same voltage.
 
 On the build of runs s37 and t36 every view, the flat timing and the figures under ``reports/pins``, ``reports/clock``, ``reports/scan`` and ``reports/bumps`` are written.
-The timing, IR drop, DRC and LVS reports and ``MANIFEST.tsv`` are not, because the top's sign-off run had not ended when the views were written.
+The timing, IR drop, DRC and LVS reports and ``MANIFEST.tsv`` were not, because the top's sign-off run had not ended when the views were written, and ``make handoff`` has not been run again since.
 The target copies each level's timing reports from its sign-off folder without checking which database that run read, as it does for DRC and LVS, so the folder must hold the run of the same build.
 
 Pins

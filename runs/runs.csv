@@ -77,4 +77,4 @@ t33,vcache,final after ECO (hold buffers off paths under the setup margin, none 
 t34,vcache,final after ECO (a hold buffer taken off),726.34x363.17,-11.9,-0.0132,11.2 SS / 2.4 FF,-,0,-,-,-,-,7e8e8b0 and an ECO change not kept,top-closure-t29.rst
 t35,vcache,final after ECO (late clock on one early port register),726.34x363.17,-5.0,-0.005,10.7 SS / 2.2 FF,-,0,-,-,-,-,7e8e8b0 and an ECO change refined in 4f45068,top-closure-t36.rst
 s37,vcache_slice,final and whole sign-off (SIGNOFF PASS),272.16x168.48,1.7,0.0,21.7 SS / 7.4 FF,-,0,12812.9,0.621,86864,0.144,4f45068,slice-signoff.rst
-t36,vcache,final after ECO (late clock on six early port registers) and whole sign-off (every check ended but the constraint audits; IR open),726.34x363.17,2.4,0.0,10.8 SS / 2.3 FF,-,0,-,-,-,0.106,4f45068,top-signoff-t36.rst
+t36,vcache,final after ECO (late clock on six early port registers) and whole sign-off (SIGNOFF FAIL on a stale levels row alone; IR open; constraint audits pass),726.34x363.17,2.4,0.0,10.8 SS / 2.3 FF,-,0,-,-,-,0.106,4f45068,top-signoff-t36.rst

@@ -9,15 +9,19 @@ vcache,bench_long_run_tri_per_cycle,0.538
 vcache,bench_peak_tri_per_cycle,0.6497
 vcache,bench_power_up_tri_per_cycle,1
 vcache,bench_tri_per_cycle,1
-vcache,cell_area_um2,15406.8
+vcache,cell_area_um2,15562.1
 vcache,core_area_um2,261407
 vcache,die_area_um2,263782
-vcache,hold_slack_ns,0.000584
+vcache,excepted_endpoints,3874
+vcache,exceptions,6
+vcache,hold_slack_ns,0.002022
+vcache,max_delays_ns,0.714
 vcache,period_ns,0.714
-vcache,power_mw,352.359
-vcache,setup_slack_ns,-0.028171
-vcache,synth_cells,57966
-vcache,wire_length_um,1.86483e+06
+vcache,power_mw,356.671
+vcache,setup_slack_ns,0.001385
+vcache,synth_cells,59050
+vcache,timed_endpoints,152023
+vcache,wire_length_um,1.8342e+06
 vcache_slice,bench_attr_beats_behind_earlier,0
 vcache_slice,bench_attr_latency_cycles,8
 vcache_slice,bench_attr_latency_max_cycles,8

@@ -48,15 +48,29 @@ The memory in use on the machine read between 19 and 37 GB of the 47 each time i
      - pass
      - 3 of 3 on 541 of 2,701 windows, 6,384 s
    * - sdc, constrained, exceptions, clocks
-     - running
-     - see below
+     - pass
+     - sdc 29 of 29, constrained 26 of 26, exceptions 3 of 3, clocks 15 of 15, after 16,910 s
+   * - levels
+     - fail
+     - 1 of 2: ``fail pending/*: nothing fails under the pending row vcache:levels: remove the row``
 
 Every check but the four constraint audits had ended after 6,384 s (106 minutes), DRC the last of them.
 The audits run one tool a mode, each on one thread, and the three started side by side at 01:16.
 Each writes a line for every data pin and then makes two passes over the ports.
-The first pass over the top's 6,939 ports went at 35 to 60 ports a minute and took about two and a half hours; the second went at about 200 a minute, and at 03:56 each audit was a quarter to a third through it.
-The slice's audits, over its 2,821 ports, ended in 95 minutes in run s37.
-The run had no verdict when this record was written, and the rows of the four audits were taken off the pending list while they ran.
+The first pass over the top's 6,939 ports went at 35 to 60 ports a minute and took about two and a half hours, and the second about one and a half.
+All four audits passed, for the first time at the top, and the whole run ended after 16,910 s (4 hours 42 minutes)::
+
+   PASS  exceptions   3 of 3 items passed, 16876 s
+   PASS  clocks       15 of 15 items passed, 16881 s
+   PASS  constrained  26 of 26 items passed, 16884 s
+   PASS  sdc          29 of 29 items passed, 16910 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row vcache:levels: remove the row
+   SIGNOFF FAIL vcache (not signed off): 28 passed; failed: levels; open: ir; not applicable: frozen, antenna, faults, record
+
+The levels check itself passed on the slice's SIGNOFF PASS of run s37.
+It failed only on its pending row, which the command reads when a run starts: the row stood in the list at 00:41, since the slice's run had not ended then, and was taken off when it had.
+Apart from that row, nothing in the run failed, and IR drop, under its pending rows, is the one open item.
 
 Setup, the one miss of run t29 (C21), passes in sign-off, as it does in the flow (+2.4 ps at SS) and in flat timing (+1.7 ps at SS).
 The IR figures are run t29's to the last digit, since the grid, the cells' places and the power are unchanged.
