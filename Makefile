@@ -10,6 +10,7 @@ STAMP := python3 scripts/stamp.py
 .DEFAULT_GOAL := all
 include tools/tools.mk
 include tools/equivalence.mk
+include tools/mutant_proofs.mk
 
 # fragments of the testbench, the models and the top's layout
 -include tb/bench.mk

@@ -442,8 +442,8 @@ The plan's closure review (R20 to R22) and what the runs of ``runs/top-closure-t
      - Three mutants of the top survive the bench: 22 inverts a token bit that the design never reads, 99 forces a state bit on a branch where it already has that value, 106 drops engine 0's run queue clear in the cycle after reset, when nothing can reach it.
      - minor
      - none in the design; each proved equal at the ports from reset, or a test that catches it
-     - equivalence checker in reset mode, unit by unit
-     - 22 and 99 proved equal at their units' ports on run t26 by jobs kept outside the repository; 106, numbered 107 on the current RTL (run t36's mutant check: ``slice_rst_n`` of engine 0 stuck at 1 in the merge's clear), undecided in two runs of the whole top, open
+     - equivalence checker in reset mode, unit by unit (``make mutant-proofs``)
+     - fixed: ``make mutant-proofs`` proves 22 (``vc_token_queue``), 99 (``vc_engine_state``) and 107, formerly 106 (the token queue, engine states and merge with one reset net), equal at their groups' ports from a 32-cycle reset, each after its planted fault is found different; the whole top as the group stayed undecided
    * - C20
      - The slice's bench file list lacked the kept select cell's wrapper and model and the twelfth run, so the slice's checks that build the bench stopped at once in its sign-off on the new RTL.
      - serious
