@@ -112,12 +112,17 @@ $(HANDOFF_TOP_SDC): $(HANDOFF)/sdc/vcache_%.sdc: $(HANDOFF)/stamps/vcache.stamp
 	$(call run_stage,$(HANDOFF),vcache_sdc_$*,$(HANDOFF_TOP_ENV) HANDOFF_VIEW=constraints HANDOFF_CORNER=SS \
 	  HANDOFF_MODE=$* HANDOFF_SDC=constraints/vcache/$*.sdc $(handoff_layout))
 
-# sign-off reports: timing of every mode and corner, IR drop, DRC and LVS
+# sign-off reports: timing of every mode and corner, IR drop, DRC and LVS, each only from a sign-off run
+# that read the build's final DEF and GDS of its level
+handoff_signoff_read = python3 scripts/view_summary.py inputs $(HANDOFF_SIGNOFF)/$(1)/report.json \
+  $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds > /dev/null
+
 $(HANDOFF)/reports/timing/index.tsv: FORCE
 	@rm -rf $(dir $@)
 	@mkdir -p $(dir $@)
 	@status=0; \
 	for level in $(HANDOFF_LEVELS); do \
+	  $(call handoff_signoff_read,$$level) || { status=1; continue; }; \
 	  modes="$(HANDOFF_SLICE_MODES)"; [ $$level = vcache ] && modes="$(HANDOFF_TOP_MODES)"; \
 	  for mode in $$modes; do for corner in $(HANDOFF_CORNERS); do for check in setup hold; do \
 	    source=$(HANDOFF_SIGNOFF)/$$level/timing/$$mode/$$corner/$$check.rpt; \
@@ -134,6 +139,7 @@ $(HANDOFF)/reports/ir/ir_total.txt: FORCE
 	@mkdir -p $(dir $@)
 	@status=0; \
 	for level in $(HANDOFF_LEVELS); do \
+	  $(call handoff_signoff_read,$$level) || { status=1; continue; }; \
 	  nets="$(HANDOFF_SLICE_NETS)"; [ $$level = vcache ] && nets="$(HANDOFF_TOP_NETS)"; \
 	  for net in $$nets; do \
 	    source=$(HANDOFF_SIGNOFF)/$$level/ir/$$net.log; \

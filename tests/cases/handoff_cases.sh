@@ -93,8 +93,27 @@ bad_case views_not_final "does not name the final database" \
 # a build without the top's layout, and sign-off runs without their reports
 bad_case layout_missing "handoff: $out/empty/final.gds is missing" \
   make -C "$root" --no-print-directory HANDOFF="$out/handoff" HANDOFF_TOP="$out/empty" "$out/handoff/gds/vcache.gds"
+# Sign-off runs that read another layout, and runs that read this build's layout but left no timing
+# reports. The second needs the build's final DEF and GDS of both levels, as CI builds them before this.
+fake_digest=$(printf 'c%.0s' {1..64})
+for level in vcache_slice vcache; do
+  mkdir -p "$out/other_signoff/$level" "$out/bare_signoff/$level"
+  printf '{"name": "%s", "inputs": {"build/%s/final.def": "%s", "build/%s/final.gds": "%s"}}\n' \
+    "$level" "$level" "$fake_digest" "$level" "$fake_digest" > "$out/other_signoff/$level/report.json"
+  def_digest=$(sha256sum < "$root/build/$level/final.def" | cut -d ' ' -f 1)
+  gds_digest=$(sha256sum < "$root/build/$level/final.gds" | cut -d ' ' -f 1)
+  printf '{"name": "%s", "inputs": {"build/%s/final.def": "%s", "build/%s/final.gds": "%s"}}\n' \
+    "$level" "$level" "$def_digest" "$level" "$gds_digest" > "$out/bare_signoff/$level/report.json"
+done
+bad_case timing_other_layout "is not the build/vcache_slice/final.def that" \
+  make -C "$root" --no-print-directory HANDOFF="$out/handoff" HANDOFF_SIGNOFF="$out/other_signoff" \
+  "$out/handoff/reports/timing/index.tsv"
+bad_case ir_other_layout "is not the build/vcache_slice/final.def that" \
+  make -C "$root" --no-print-directory HANDOFF="$out/handoff" HANDOFF_SIGNOFF="$out/other_signoff" \
+  "$out/handoff/reports/ir/ir_total.txt"
 bad_case timing_missing "timing/func/SS/setup.rpt is missing or empty" \
-  make -C "$root" --no-print-directory HANDOFF="$out/handoff" HANDOFF_SIGNOFF="$out/empty" "$out/handoff/reports/timing/index.tsv"
+  make -C "$root" --no-print-directory HANDOFF="$out/handoff" HANDOFF_SIGNOFF="$out/bare_signoff" \
+  "$out/handoff/reports/timing/index.tsv"
 
 echo "hand-off bad cases: $seen seen to fail, $missed missed"
 [ "$missed" -eq 0 ]
