@@ -705,7 +705,7 @@ Power grid
    * - slice
      - M1 and M2 rails, M5 straps on a 2.7 um pitch and M6 straps on a 5.4 um pitch, supply pins on the M6 straps. The macros' M4 rails join the M5 straps that cross them.
    * - top
-     - M1 and M2 rails, M7 straps that land on the slice pins, and an M8 and M9 mesh fed from the bumps. Over the spine, M5 straps every 5.4 um for each net and M6 straps every 10.8 um between the rails and M7. Over the switched slices, M9 carries VDD_SW in two thirds of its pitch.
+     - M1 and M2 rails, M7 straps that land on the slice pins, and an M8 and M9 mesh fed from the bumps. Over the spine, M5 straps every 5.4 um for each net and M6 straps every 10.8 um between the rails and M7. M8 has straps of 1.8 um in thirds of a 12 um pitch (VDD, VSS, and VDD_SW over the switched slices), M9 straps of 1.8 um in halves of a 6 um pitch (VDD and VSS, and over the switched slices VDD_SW and VSS).
    * - bumps
      - 50 um pitch. VDD and VSS over the west slices and the spine, VDD_SW and VSS over the east slices only, and a VDD and VSS pair over the fetch-ahead buffer.
 
@@ -745,7 +745,12 @@ M6 straps every 10.8 um carry the M5 straps' current to M7, each centred on a ra
 They stop 2.16 um inside the spine, and M6 is left free outside it, where the engine ports run to the slices on M6.
 
 VDD_SW reaches the east slices' pins through the mesh alone: on run t22's layout its drop fell from 1.57% to 0.21% with M8 and M9 taken as ideal.
-VDD draws nothing over the switched slices and reaches the east edge's cells on M8, so M9 there carries VDD_SW on two thirds of its pitch, VDD's and the free one, and VSS on the rest.
+Up to run t36 the mesh had straps of 1.6 um in thirds of a 12 um pitch on both layers, 13% of each layer for each net, and the slices' terminals dropped 2.08% on VDD, 1.92% on VDD_SW and 2.27% on VSS in sign-off, so the mesh took most of the top's share.
+M8 runs east-west over the whole die and carries VDD to the cells east of the switched slices, so it keeps three nets in thirds of its pitch, with VDD_SW in the third that is free elsewhere.
+The layout tool lays a strap between straps of an earlier pass only where each gap is over twice the 1.0 um spacing of wide metal, so at a 12 um pitch M8's straps are 1.8 um wide (15% of the layer for each net).
+M9 runs north-south and needs two nets in each part of the die, VDD and VSS over the west slices and the spine, VDD_SW and VSS over the switched slices, so it has straps of 1.8 um in halves of a 6 um pitch (30% of the layer for each net), VDD_SW in VDD's place.
+VDD draws nothing over the switched slices and reaches the east edge's cells on M8.
+The mesh is laid a second time, after routing, on the routed database: signals route on M1 to M7 and the M7 straps stay, so no cell or wire moves, while placement follows the whole grid (with the wider mesh already in the grid stage, placement moved 17,008 cells and the routed top missed setup by 130 ps).
 The SRAM power is the specification's figure for each macro.
 
 .. list-table:: SRAM power

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/../flow/top/settings/bumps.tcl
 
 set out $::env(FLOW_OUT)
-read_db $out/pdn.odb
+read_db $out/grid.odb
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 

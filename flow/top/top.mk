@@ -23,7 +23,7 @@ TOP_ENV = env FLOW_LEVEL=vcache FLOW_OUT=$(TOP_DIR) FLOW_THREADS=$(FLOW_THREADS)
   FLOW_SDC="$(TOP_FLOW_SDC)" FLOW_NETLIST=$(TOP_DIR)/synth.v MACRO_VIEW_DIR=$(VIEWS) \
   FLOW_TOP_LAYER=M7 TOP_SLICE_LEF=$(TOP_SLICE_LEF) FLOW_BLOCK_LIBS="$(TOP_SLICE_LIB)"
 
-.PHONY: top-floorplan top-pdn top-place top-picture top-cts top-grt top-route top-eco top-final top-gds top
+.PHONY: top-floorplan top-pdn top-place top-picture top-cts top-grt top-route top-eco top-grid top-final top-gds top
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v FORCE
 	@$(STAMP) $@ --text "$(LAYOUT_VERSION) threads=$(FLOW_THREADS)" $(TOP_DIR)/synth.stamp \
@@ -40,12 +40,6 @@ $(TOP_DIR)/pdn.stamp: $(TOP_DIR)/floorplan.odb FORCE
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.stamp
 	$(call run_stage,$(TOP_DIR),pdn,$(TOP_ENV) $(call layout,$(TOP_SCRIPTS)/pdn.tcl))
 
-# the bump plan and the sign-off feed points read from the grid
-$(TOP_DIR)/bumps.stamp: $(TOP_DIR)/pdn.odb FORCE
-	@$(STAMP) $@ $(TOP_DIR)/pdn.stamp scripts/top_bumps.tcl $(TOP_SCRIPTS)/settings/bumps.tcl
-
-$(TOP_DIR)/bumps.tsv $(TOP_DIR)/power_sources.toml &: $(TOP_DIR)/bumps.stamp
-	$(call run_stage,$(TOP_DIR),bumps,$(TOP_ENV) $(call layout,scripts/top_bumps.tcl))
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/pdn.odb $(TOP_SLICE_LIBS) FORCE
 	@$(STAMP) $@ $(TOP_DIR)/pdn.stamp $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/settings/place.tcl \
@@ -93,11 +87,26 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	$(call run_stage,$(TOP_DIR),eco,$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
 	  $(let FLOW_THREADS,$(TOP_ROUTE_THREADS),$(call layout,$(TOP_SCRIPTS)/eco.tcl)))
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb FORCE
-	@$(STAMP) $@ $(TOP_DIR)/eco.stamp flow/common/final.tcl
+# the M8 and M9 mesh laid again on the routed database, above the signal layers
+$(TOP_DIR)/grid.stamp: $(TOP_DIR)/eco.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/eco.stamp $(TOP_SCRIPTS)/upper_grid.tcl $(TOP_SCRIPTS)/settings/upper_grid.tcl \
+	  $(TOP_SCRIPTS)/settings/pdn.tcl
+
+$(TOP_DIR)/grid.odb: $(TOP_DIR)/grid.stamp
+	$(call run_stage,$(TOP_DIR),grid,$(TOP_ENV) $(call layout,$(TOP_SCRIPTS)/upper_grid.tcl))
+
+# the bump plan and the sign-off feed points read from the final mesh
+$(TOP_DIR)/bumps.stamp: $(TOP_DIR)/grid.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/grid.stamp scripts/top_bumps.tcl $(TOP_SCRIPTS)/settings/bumps.tcl
+
+$(TOP_DIR)/bumps.tsv $(TOP_DIR)/power_sources.toml &: $(TOP_DIR)/bumps.stamp
+	$(call run_stage,$(TOP_DIR),bumps,$(TOP_ENV) $(call layout,scripts/top_bumps.tcl))
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/grid.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/grid.stamp flow/common/final.tcl
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/final.stamp
-	$(call run_stage,$(TOP_DIR),final,$(TOP_ENV) FLOW_FINAL_FROM=eco $(call layout,flow/common/final.tcl))
+	$(call run_stage,$(TOP_DIR),final,$(TOP_ENV) FLOW_FINAL_FROM=grid $(call layout,flow/common/final.tcl))
 
 # GDS: the routed DEF streamed with the standard-cell layouts, and the slice's own GDS merged in place of
 # its abstract; only the SRAM abstracts stay empty
@@ -156,6 +165,7 @@ top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
+top-grid: $(TOP_DIR)/grid.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.png $(TOP_DIR)/power_sources.toml
 top-gds: $(TOP_DIR)/final.gds
 top: top-final top-gds
