@@ -308,17 +308,35 @@ ci: $(CI_TARGETS)
 	  slice-scan-flush top-scan-flush four-state-netlist power-x-netlist four-state-netlist-broken power-x-netlist-broken \
 	  top-stream-bad-case slice-stream-bad-case ir-total-bad-case handoff-bad-case
 
-# sign-off: both levels rebuilt through GDS, the whole sign-off run at each, slice
-# first, then the project's own scripts; an OPEN verdict exits 0
+# sign-off: both levels rebuilt through GDS, then the whole sign-off run at each level with --record and
+# the project's own scripts; an OPEN verdict exits 0. SIGNOFF_FLAGS=--release makes the runs release runs.
+# The top's run reads only the slice's views and layout, and its levels check reads the slice's verdict at
+# its end, so the two runs overlap: the top's starts SIGNOFF_TOP_DELAY minutes after the slice's. Each run
+# sizes its own memory by its database, and each spends most of its time in three constraint audits, one
+# tool a mode (the slice's from about 23 minutes after its start to its end at 118 minutes on run s37, the
+# top's from 35 minutes to 4 hours 42 minutes on run t36). With 80 minutes the top's audits begin about
+# when the slice's end, and only the top's first checks run beside the slice's audits, as they did for 11
+# minutes on runs s37 and t36 with at most 37 GB of 47 in use. The scripts run once the slice's run has
+# ended, beside the top's audits, and the IR sum once both have ended. Each run's output is in
+# build/signoff/LEVEL.log; its last lines are printed.
 SIGNOFF_SCRIPTS := ci-supplies equivalence slice-scan-flush top-scan-flush four-state-netlist power-x-netlist flat-timing \
-  top-port-clocks ir-total
+  top-port-clocks
+SIGNOFF_TOP_DELAY ?= 80
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: slice-final slice-gds slice-views top-final top-gds
+	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/vcache_slice.toml -j 4 --record || status=1; \
-	signoff run signoff/vcache.toml -j 4 --record || status=1; \
+	signoff run signoff/vcache_slice.toml -j 4 --record $(SIGNOFF_FLAGS) > $(BUILD)/signoff/vcache_slice.log 2>&1 & slice=$$!; \
+	sleep $$(( $(SIGNOFF_TOP_DELAY) * 60 )); \
+	signoff run signoff/vcache.toml -j 8 --record $(SIGNOFF_FLAGS) > $(BUILD)/signoff/vcache.log 2>&1 & top=$$!; \
+	wait $$slice || status=1; \
+	tail -n 4 $(BUILD)/signoff/vcache_slice.log; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
+	wait $$top || status=1; \
+	tail -n 4 $(BUILD)/signoff/vcache.log; \
+	$(MAKE) ir-total || status=1; \
 	exit $$status
 
 # Static IR drop of both levels added by rail, read from the sign-off runs of the build: the top's drop at
