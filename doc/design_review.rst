@@ -276,7 +276,7 @@ The readings are in ``runs/top-closure.rst``; F1 is closed by C3 below.
      - serious
      - fifteen columns on the same pitch, to within 13 um of the edges, and feed points every 2 um along each strap under a pad; then M5 and M6 straps in the top's own grid, since its cells reach M7 from their M2 rails only through via stacks at the M7 straps, which is the likely cause of what remains (not yet measured apart)
      - the top's IR drop in sign-off: with the wider array VDD 3.19%, VSS 2.69% and VDD_SW 2.32% (run t22's layout, IR alone)
-     - measured apart on run t22: 2.7% with every layer above M6 ideal, in the rails and stacks; M5 and M6 straps over the spine and VDD_SW on two thirds of M9 over the switched slices (runs t23 on), figures in ``runs/top-closure-t26.rst``
+     - measured apart on run t22: 2.7% with every layer above M6 ideal, in the rails and stacks; M5 and M6 straps over the spine and VDD_SW on two thirds of M9 over the switched slices (runs t23 on), figures in ``runs/top-closure-t26.rst``. Run t37 lays a denser M8 and M9 mesh on the routed database (M9 in halves of a 6 um pitch, 30% of the layer a net): VDD 1.67% and VDD_SW 1.79% pass, the cluster sums pass on every rail, and VSS is 1.82% at a register files' clock buffer at a rail's end, 4.4 um from its nearest stack. Run t38's ECO moves such buffers along their rows to the stacks: VDD 1.67%, VDD_SW 1.79%, VSS 1.67% in ``--only ir``, within 1.8% (``runs/top-closure-t37.rst``); a whole sign-off run of run t38 is still to be made
    * - C11
      - The boundaries' ``scan_open`` registers, which gate ``scan_out`` and sit by the scan pins on the die edge, are clocked up to 54.8 ps before the registers' mean at SS. In the functional modes ``scan_out`` carries the engine ports' budget, so they count as port registers, and ``scan_out[80]`` misses output setup by 26.3 ps behind a response register of the same boundary.
      - minor

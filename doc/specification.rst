@@ -750,7 +750,9 @@ M8 runs east-west over the whole die and carries VDD to the cells east of the sw
 The layout tool lays a strap between straps of an earlier pass only where each gap is over twice the 1.0 um spacing of wide metal, so at a 12 um pitch M8's straps are 1.8 um wide (15% of the layer for each net).
 M9 runs north-south and needs two nets in each part of the die, VDD and VSS over the west slices and the spine, VDD_SW and VSS over the switched slices, so it has straps of 1.8 um in halves of a 6 um pitch (30% of the layer for each net), VDD_SW in VDD's place.
 VDD draws nothing over the switched slices and reaches the east edge's cells on M8.
-The mesh is laid a second time, after routing, on the routed database: signals route on M1 to M7 and the M7 straps stay, so no cell or wire moves, while placement follows the whole grid (with the wider mesh already in the grid stage, placement moved 17,008 cells and the routed top missed setup by 130 ps).
+The grid stage still lays the mesh of run t36 (1.6 um straps in thirds of a 12 um pitch on both layers), which the placement follows, and a stage after the ECO removes it and lays the mesh above on the routed database: signals route on M1 to M7 and the M7 straps stay, so no cell or wire moves (with the new mesh in the grid stage, placement moved 17,008 cells and the routed top missed setup by 130 ps).
+The register files' clock buffers draw about 63 uA each at peak, the most of any of the top's cells, and the clock tree puts each at the end of a row beside its register file, where a rail can reach its nearest stack 4.4 um away: at about 21 ohm/um for M1 and M2 together that alone dropped 6 mV (run t37: 1.82% on VSS against 1.8%).
+The ECO moves such a buffer along its row, within 8 um, to the free place where its farther rail is nearest a stack, when that rail's stack is more than 2 um away and the move gains at least 1 um.
 The SRAM power is the specification's figure for each macro.
 
 .. list-table:: SRAM power

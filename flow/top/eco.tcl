@@ -127,17 +127,153 @@ dict for {net pins} $late_registers {
 }
 puts "eco: $late_buffers pad buffers on the clocks of port registers"
 
-# Only new and resized cells move while they are made legal.
-set changed {}
+# A register file's clock buffer draws about 63 uA at peak, the most of any cell of the top, and the clock
+# tree puts it at the end of a row beside its register file, where the row's rails may reach their nearest
+# stack only several um away: on run t37 regfile_clock_buffer_2 drew its current through 4.4 um of VSS rail
+# (about 21 ohm/um for M1 and M2 together) and dropped 12.8 mV, 1.82% against 1.8%, where the spine's
+# cells around it dropped 3.7 mV. A buffer whose farther rail is more than 2 um from a stack moves along
+# its row, within 8 um, to the free place (fill and decaps aside) where its farther rail is nearest a
+# stack, if that gains at least 1 um; the fill and decaps there are taken out, detailed placement makes
+# it legal, and its two nets are routed again.
+set rail_stack_reach 2.0
+set rail_gain 1.0
+set rail_search 8.0
+proc rail_stacks {block} {
+  # the x of each stack from the M2 rails upwards, by net and rail height
+  set stacks [dict create]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        set bottom [expr {$via ne "NULL" ? [[$via getBottomLayer] getName] : [[[$box getTechVia] getBottomLayer] getName]}]
+        if {$bottom ne "M2"} continue
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend stacks "$name $y" [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  return $stacks
+}
+proc stack_distance {stacks net y x} {
+  if {![dict exists $stacks "$net $y"]} {
+    return 1e12
+  }
+  set best 1e12
+  foreach sx [dict get $stacks "$net $y"] {
+    set best [expr {min($best, abs($sx - $x))}]
+  }
+  return $best
+}
+proc rail_reach {stacks inst} {
+  # the farther of the cell's two rails from its nearest stack, from the cell's middle
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set worst 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni {VDD VSS}} continue
+    foreach y [list [$box yMin] [$box yMax]] {
+      set d [stack_distance $stacks [$net getName] $y $x]
+      if {$d < 1e12} {
+        set worst [expr {max($worst, $d)}]
+      }
+    }
+  }
+  return $worst
+}
+set stacks [rail_stacks $block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ir_moved {}
+set regfile_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match regfile_clock_buffer_* [$inst getName]]} {
+    lappend regfile_buffers $inst
+  }
+}
+foreach inst $regfile_buffers {
+  set box [$inst getBBox]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set width [$box getDX]
+  set reach [rail_reach $stacks $inst]
+  if {$reach <= $rail_stack_reach * $dbu} continue
+  # the nearest left edge on the site grid from which both rails reach a stack within the limit
+  set vss_y [expr {[stack_distance $stacks VSS $y0 [$box xMin]] < 1e12 ? $y0 : $y1}]
+  set vdd_y [expr {$vss_y == $y0 ? $y1 : $y0}]
+  # the cells of the row that stay, other than fill and decaps
+  set fixed {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set ob [$other getBBox]
+    if {[$ob yMin] >= $y1 || [$ob yMax] <= $y0} continue
+    if {abs([$ob xMin] - [$box xMin]) > ($rail_search + 5.0) * $dbu} continue
+    set master [[$other getMaster] getName]
+    if {[string match DECAP* $master] || [string match FILLER* $master]} continue
+    lappend fixed [list [$ob xMin] [$ob xMax]]
+  }
+  # the free place on the row, within the search, whose farther rail is nearest a stack
+  set target ""
+  set target_reach $reach
+  for {set step 1} {$step * $site_width <= $rail_search * $dbu} {incr step} {
+    foreach sign {-1 1} {
+      set left [expr {[$box xMin] + $sign * $step * $site_width}]
+      set middle [expr {$left + $width / 2}]
+      set free 1
+      foreach span $fixed {
+        if {[lindex $span 0] < $left + $width && [lindex $span 1] > $left} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} continue
+      set cost [expr {max([stack_distance $stacks VSS $vss_y $middle], [stack_distance $stacks VDD $vdd_y $middle])}]
+      if {$cost < $target_reach} {
+        set target $left
+        set target_reach $cost
+      }
+    }
+  }
+  if {$target eq "" || $target_reach > $reach - $rail_gain * $dbu} {
+    puts [format "eco: %s: its rails %.1f um from a stack, and no free place within %.1f um gains %.1f um" \
+      [$inst getName] [expr {$reach / double($dbu)}] $rail_search $rail_gain]
+    continue
+  }
+  # fill and decaps in the way, with a site to spare on each side
+  set cleared 0
+  foreach other [$block getInsts] {
+    set master [[$other getMaster] getName]
+    if {![string match DECAP* $master] && ![string match FILLER* $master]} continue
+    set ob [$other getBBox]
+    if {[$ob yMin] >= $y1 || [$ob yMax] <= $y0} continue
+    if {[$ob xMax] <= $target - $site_width || [$ob xMin] >= $target + $width + $site_width} continue
+    odb::dbInst_destroy $other
+    incr cleared
+  }
+  puts [format "eco: %s moves %.3f um along its row, its rails %.1f um from a stack before, %d fill cells cleared" \
+    [$inst getName] [expr {($target - [$box xMin]) / double($dbu)}] [expr {$reach / double($dbu)}] $cleared]
+  $inst setLocation $target $y0
+  lappend ir_moved $inst
+}
+
+# Only new and resized cells, and the buffers moved above, move while they are made legal.
+set changed $ir_moved
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $standing $name] || [lindex [dict get $standing $name] 1] ne [[$inst getMaster] getName]} {
+  if {$inst in $ir_moved} {
+    continue
+  } elseif {![dict exists $standing $name] || [lindex [dict get $standing $name] 1] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
+foreach inst $ir_moved {
+  puts [format "eco: %s placed with its rails %.1f um from a stack" [$inst getName] \
+    [expr {[rail_reach $stacks $inst] / double($dbu)}]]
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -191,6 +327,7 @@ puts $summary "changed_cells [llength $changed]"
 puts $summary "rerouted_nets [dict size $touched]"
 puts $summary "hold_delay_cells $hold_inserted"
 puts $summary "late_clock_buffers $late_buffers"
+puts $summary "rail_moved_buffers [llength $ir_moved]"
 puts $summary "drc_violations $violations"
 puts $summary "antenna_violations $antennas"
 puts $summary "before $before"
