@@ -8,8 +8,8 @@ The port behaviour is specified in :doc:`interface`, and the port budgets in :do
 
 The figures in these notes name the run that made them.
 The slice is run s37 (commit 4f45068), which has the layout of run s36 with the routing guides dropped from its database, and which is signed off (SIGNOFF PASS).
-The top is run t36 (commit 4f45068), which has the layout of run t29 with a new ECO.
-It is not signed off: its IR drop is over the top's share, while every other check of its whole sign-off run passed, the constraint audits included.
+The top is run t38 (commit 4788832): run t36's routed layout (run t29's with a new ECO) with the register files' clock buffers moved to their rails' stacks in the ECO and its M8 and M9 mesh laid again after it.
+It is not signed off: the sign-off's IR drop and slack checks pass on it, each in a run of its own, but no whole sign-off run has been made on it; the whole run of run t37, which differs from it only in five clock buffers, found IR drop on VSS over the top's share at one of those buffers, and every other check passing.
 
 Hand-off views
 --------------
@@ -73,14 +73,14 @@ The views leave out the following:
 * No file gives the order of the flops in a chain. The chains are traced from the netlists, and ``reports/scan`` gives each chain's length and its first, middle and last flop.
 * The UPF describes the cache's own domains. It has no power switch, retention or level shifter, because the rail is switched at the regulator and both rails have the same voltage.
 
-On the build of runs s37 and t36 every view, the flat timing and the figures under ``reports/pins``, ``reports/clock``, ``reports/scan`` and ``reports/bumps`` are written.
-The timing, IR drop, DRC and LVS reports and ``MANIFEST.tsv`` were not, because the top's sign-off run had not ended when the views were written, and ``make handoff`` has not been run again since.
-The target copies each level's timing reports from its sign-off folder without checking which database that run read, as it does for DRC and LVS, so the folder must hold the run of the same build.
+On the build of runs s37 and t38 every view, the flat timing and the figures under ``reports/pins``, ``reports/clock``, ``reports/scan`` and ``reports/bumps`` are written.
+The timing, IR drop, DRC and LVS reports and ``MANIFEST.tsv`` are not, because no whole sign-off run has read run t38's layout.
+The target copies timing, IR drop, DRC and LVS reports only from a sign-off run that read the build's final DEF and GDS of the level, and fails otherwise.
 
 Pins
 ----
 
-The pins of the top on run t36 are listed below by interface, as ``reports/pins/vcache_pins.tsv`` gives them.
+The pins of the top on run t38 (the same as on run t36) are listed below by interface, as ``reports/pins/vcache_pins.tsv`` gives them.
 Positions are along the edge, from the die's lower left corner.
 
 .. list-table::
@@ -171,7 +171,7 @@ The slice's ``clk`` pin lies at the middle of its inner edge on M4 (84.252 um fr
 
 The insertion delay at each level's clock pin is given by the clock tree paths of its timing models, as ``reports/clock/clock_tree_paths.tsv`` lists them.
 The figures below are for a rising edge with no slew at the pin, with the derates of the constraints.
-The slice's are run s37's views, and the top's are the views that ``make handoff`` wrote from run t36's database.
+The slice's are run s37's views, and the top's are the views that ``make handoff`` wrote from run t38's database.
 
 .. list-table::
    :header-rows: 1
@@ -193,29 +193,29 @@ The slice's are run s37's views, and the top's are the views that ``make handoff
      - FF
      - 152.46
      - 186.15
-   * - ``vcache``, t36
+   * - ``vcache``, t38
      - SS
-     - 413.50
-     - 489.82
+     - 414.54
+     - 490.89
    * -
      - TT
-     - 327.99
-     - 387.83
+     - 328.83
+     - 388.69
    * -
      - FF
-     - 281.82
-     - 335.08
+     - 282.43
+     - 335.82
 
 Port budgets
 ------------
 
 The port budgets are those of :doc:`timing` (Port budgets of ``vcache``), with every input driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF.
 Each budget counts from the mean clock arrival at the top's own registers.
-The hand-off SDC writes that point as a reference pin, the register whose clock arrival lay nearest the mean on run t36's SS extraction (``u_attr.g_fifo[1].data_n[692]$_DFF_P_/CLK``).
-Flat timing of runs t36 and s37 meets every budget in every mode, and its worst slack anywhere is +1.7 ps of setup at SS and +2.4 ps of hold at FF.
-``make top-port-clocks`` finds 0 of 1,069 port registers beyond 35.7 ps of the mean clock arrival (453.5 ps at SS), the worst at +18.5 ps.
+The hand-off SDC writes that point as a reference pin, the register whose clock arrival lay nearest the mean on run t38's SS extraction (``u_attr.g_entry[6].data_n[373]$_DFF_P_/CLK``).
+Flat timing of runs t38 and s37 meets every budget in every mode, and its worst slack anywhere is +0.6 ps of setup at SS and +2.3 ps of hold at FF.
+``make top-port-clocks`` finds 0 of 992 port registers beyond 35.7 ps of the mean clock arrival (454.4 ps at SS), the worst at +18.8 ps.
 
-Run t36's sign-off gives +1.4 ps of setup at SS (``attr_req_valid``) and +2.0 ps of hold at FF (``attr_req_vertex[9]``) as its worst slack in every mode, port budgets included.
+The sign-off's slack check on run t38 gives +1.5 ps of setup at SS (``attr_req_valid``) and +1.4 ps of hold at FF (``attr_req_vertex[9]``) as its worst slack in every mode, port budgets included.
 
 Reset
 -----
@@ -248,7 +248,7 @@ Bits 16K+15 to 16K of ``scan_in`` and ``scan_out`` are the 16 chains of slice K,
    * - the top
      - 24
      - 880 or 881 (21,138 in all)
-     - t36
+     - t38 (the same as t36)
 
 Each chain takes a horizontal band of its level's flops.
 The flops of one leaf of the clock tree follow each other, and the leaves follow a path east along the lower half of the band and back west along the upper half, in the level's own coordinates.
@@ -262,11 +262,11 @@ Supplies and bumps
 VDD and VDD_SW have the same voltage and VSS is common to both.
 VDD feeds the top and slices 0 and 1, and VDD_SW feeds slices 2 and 3.
 The supply check of CI (``make ci-supplies``) holds this on the final database: every supply pin of ``u_slice2`` and ``u_slice3`` is on VDD_SW, those of ``u_slice0``, ``u_slice1``, the top's cells and its register files on VDD, every ground pin on VSS, and each slice's pin shapes are reached in metal by their own rail alone.
-It passes on run t36.
+It passes on runs t37 and t38.
 
 The bumps lie on a 50 um pitch in 15 columns and 7 rows, centred on the die, with power and ground alternating.
 The package must connect each of them to its rail.
-The plan below is that of the build of run t36, with the array that commit d394c88 widened from 13 columns.
+The plan below is that of the build of runs t37 and t38, with the array that commit d394c88 widened from 13 columns.
 
 .. list-table::
    :header-rows: 1
@@ -291,13 +291,14 @@ The plan below is that of the build of run t36, with the array that commit d394c
 
 The columns lie at x = 13.168 + 50i um and the rows at y = 31.584 + 50j um.
 VDD_SW reaches only the bumps over the east slices.
-Each bump is a 16 um pad on the M9 straps of its rail, and the sign-off's IR analysis feeds the grid at points every 2 um along those straps under each pad, 1,312 in all (VDD 312, VSS 584, VDD_SW 416), as ``reports/bumps/power_sources.toml`` lists them.
+Each bump is a 16 um pad on the M9 straps of its rail, and the sign-off's IR analysis feeds the grid at points every 2 um along those straps under each pad, 2,200 in all on run t37 (VDD 680, VSS 1,104, VDD_SW 416), as ``reports/bumps/power_sources.toml`` lists them.
+M9 has straps of 1.8 um in halves of a 6 um pitch (VDD and VSS, and VDD_SW and VSS over the switched slices) and M8 straps of 1.8 um in thirds of a 12 um pitch (:doc:`specification`, Power grid), so a pad covers two or three straps of its rail.
 
 The static IR drop limit is 3% on each rail at 1.25 times peak load, which is 2.4% at peak, shared as 0.6% in the slice and 1.8% in the top (:doc:`specification`, Power grid).
 ``make ir-total`` adds, for each slice, the top's drop at the slice's supply terminal to the slice's own worst drop.
 The top's voltage map gives one node for each slice supply terminal.
 
-On the IR maps of run t36's sign-off, with the slice's own drop from run s37's sign-off, the sums are as follows:
+On the IR maps of run t38 (``signoff run ... --only ir``, in a folder of its own), with the slice's own drop from run s37's sign-off, the sums are as follows, each within 2.4% at peak and 3% at 1.25 times peak (run t37's are the same, since only the top's cells moved):
 
 .. list-table::
    :header-rows: 1
@@ -311,54 +312,56 @@ On the IR maps of run t36's sign-off, with the slice's own drop from run s37's s
      - at 1.25 times (%)
    * - VDD
      - ``u_slice0``
-     - 14.545
+     - 11.714
      - 0.255
-     - 2.332
-     - 2.916
+     - 1.928
+     - 2.410
    * - VDD
      - ``u_slice1``
-     - 13.877
+     - 11.246
      - 0.255
-     - 2.237
-     - 2.796
+     - 1.861
+     - 2.326
    * - VDD_SW
      - ``u_slice2``
-     - 11.639
+     - 10.601
      - 0.255
-     - 1.917
-     - 2.397
+     - 1.769
+     - 2.211
    * - VDD_SW
      - ``u_slice3``
-     - 13.419
+     - 12.512
      - 0.255
-     - 2.172
-     - 2.714
+     - 2.042
+     - 2.552
    * - VSS
      - ``u_slice0``
-     - 15.679
+     - 11.724
      - 0.344
-     - 2.584 (over 2.4)
-     - 3.230 (over 3.0)
+     - 2.019
+     - 2.523
    * - VSS
      - ``u_slice1``
-     - 15.517
+     - 11.690
      - 0.344
-     - 2.561 (over 2.4)
-     - 3.201 (over 3.0)
+     - 2.014
+     - 2.517
    * - VSS
      - ``u_slice2``
-     - 15.867
+     - 11.482
      - 0.344
-     - 2.611 (over 2.4)
-     - 3.263 (over 3.0)
+     - 1.984
+     - 2.480
    * - VSS
      - ``u_slice3``
-     - 14.595
+     - 9.749
      - 0.344
-     - 2.429 (over 2.4)
-     - 3.036 (over 3.0)
+     - 1.737
+     - 2.171
 
-The top's own cells drop 13.74 mV on VDD (1.963% at peak, at a fill cell at (368.388, 222.750) um in the spine) and 14.94 mV on VSS (2.135%, at ``regfile_clock_buffer_2``, (368.226, 193.320) um). The top's VDD_SW net reaches only the two slice terminals, so it has no cell figure of its own. The sign-off's limit for the top alone is 1.8% at peak, and its drop at the slice terminals (2.08% on VDD, 1.92% on VDD_SW and 2.27% on VSS on run t36) is over it, which is open in the README.
+On run t36, with the earlier mesh, the VSS sums were over 2.4% at every slice (2.43% to 2.61%).
+The top's own cells drop 9.89 mV on VDD (1.413% at peak, at a fill cell at (144.342, 360.450) um) and 9.02 mV on VSS (1.288%, at ``rebuffer18255``, (368.523, 164.160) um). The top's VDD_SW net reaches only the two slice terminals, so it has no cell figure of its own. The sign-off's limit for the top alone is 1.8% at peak, and VDD (1.67%), VDD_SW (1.79%) and VSS (1.67%) are within it on run t38.
+On run t37 VSS was 12.76 mV (1.823%) at ``regfile_clock_buffer_2``, at the end of a row beside the register files whose rail reached its nearest stack 4.4 um away; run t38's ECO moves such buffers to the stacks.
 
 Power manager
 -------------
@@ -415,7 +418,7 @@ Every output of slices 2 and 3 into the top passes an AND gate on the always-on 
 The clamp bits are flops in ``vc_config`` on VDD, set by a chip reset and by the end of a drain, and cleared only at the end of power-up.
 The scan outputs of slices 2 and 3 have a clamp of their own, which follows the clamp bit a cycle late from a register in the boundary and is released while ``scan_en`` is high.
 The UPF gives these gates as isolation at the parent, and the power-cycling simulation of the final netlists checks that no unknown passes them.
-On runs t36 and s37 it passes (``make power-x-netlist``), with the output back at one triangle a cycle 131 to 240 cycles after the enable packet and 6,146 triangles and beats checked.
+On runs t38 and s37 it passes (``make power-x-netlist``), with the output back at one triangle a cycle 131 to 240 cycles after the enable packet and 6,146 triangles and beats checked.
 
 The engine-side ports of slices 2 and 3 are not clamped, because they leave the cache directly.
 From the rise of ``tok_drained[K]`` until it falls again, which covers the time VDD_SW is off or ramping, engines 2 and 3 must ignore ``engK_idx_ready``, ``engK_req_valid``, ``engK_req_index``, ``engK_req_slot`` and ``engK_vtx_ready``, which are unknown.
