@@ -1,13 +1,17 @@
-# klayout -zz -r gds_picture.py -rd gds=GDS -rd lyp=LYP -rd out=PNG -rd width=PIXELS
-# A level's GDS, the top's with the slices merged, drawn to a PNG: M1 in grey shows the cells and M4 in red the
-# east-west routing. The vertical layers, the grid's straps and mesh and the wells fill most of the die
-# and would hide the rest at this scale.
+# klayout -zz -r gds_picture.py -rd gds=GDS -rd lyp=LYP -rd out=PNG -rd width=PIXELS [-rd layers=M2:a0a0a0,M4:c03030]
+#   [-rd box=X0;Y0;X1;Y1]
+# A level's GDS, the top's with the slices merged, drawn to a PNG: by default M1 in grey shows the cells and M4
+# in red the east-west routing. The vertical layers, the grid's straps and mesh and the wells fill most of the
+# die and would hide the rest at this scale. layers names the layers and their colours, drawn in the
+# layer table's order, and box (in um) draws only that part of the die.
 
 import sys
 
 import pya
 
 colours = {"M1": 0xa0a0a0, "M4": 0xc03030}
+if globals().get("layers"):
+    colours = {name: int(colour, 16) for name, colour in (item.split(":") for item in layers.split(","))}
 
 view = pya.LayoutView()
 view.load_layout(gds, True)
@@ -37,8 +41,13 @@ if shown == 0:
     sys.exit(1)
 
 view.zoom_fit()
+if globals().get("box"):
+    x0, y0, x1, y1 = (float(value) for value in box.split(";"))
+    view.zoom_box(pya.DBox(x0, y0, x1, y1))
+    shape = pya.DBox(x0, y0, x1, y1)
+else:
+    shape = view.cellview(0).layout().top_cell().dbbox()
 pixels = int(width)
-box = view.cellview(0).layout().top_cell().dbbox()
-height = int(pixels * box.height() / box.width())
+height = int(pixels * shape.height() / shape.width())
 view.save_image(out, pixels, height)
 print(f"gds_picture: wrote {out}, {pixels} x {height}, {shown} layers shown")

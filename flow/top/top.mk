@@ -205,3 +205,6 @@ top-scan-flush: $(TOP_FLUSH_NETLIST) $(TOP_FLUSH_SLICE_NETLIST) flow/common/scan
 top-gds-picture: $(TOP_DIR)/final.gds flow/common/gds_picture.py
 	klayout -zz -r flow/common/gds_picture.py -rd gds=$(TOP_DIR)/final.gds \
 	  -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd out=doc/vcache_final.png -rd width=800
+	klayout -zz -r flow/common/gds_picture.py -rd gds=$(TOP_DIR)/final.gds \
+	  -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd out=doc/vcache_spine.png -rd width=800 \
+	  -rd layers=M2:a0a0a0,M3:3060c0,M4:c03030 -rd "box=250;0;480;363.168"
