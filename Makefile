@@ -310,28 +310,29 @@ ci: $(CI_TARGETS)
 
 # sign-off: both levels rebuilt through GDS, then the whole sign-off run at each level with --record and
 # the project's own scripts; an OPEN verdict exits 0. SIGNOFF_FLAGS=--release makes the runs release runs.
-# The top's run reads only the slice's views and layout, and its levels check reads the slice's verdict at
-# its end, so the two runs overlap: the top's starts SIGNOFF_TOP_DELAY minutes after the slice's. Each run
-# sizes its own memory by its database, and each spends most of its time in three constraint audits, one
-# tool a mode (the slice's from about 23 minutes after its start to its end at 118 minutes on run s37, the
-# top's from 35 minutes to 4 hours 42 minutes on run t36). With 80 minutes the top's audits begin about
-# when the slice's end, and only the top's first checks run beside the slice's audits, as they did for 11
-# minutes on runs s37 and t36 with at most 37 GB of 47 in use. The scripts run once the slice's run has
-# ended, beside the top's audits, and the IR sum once both have ended. Each run's output is in
-# build/signoff/LEVEL.log; its last lines are printed.
+# Each run sizes its memory by its own database against the whole machine, not by what the other leaves
+# free, so the runs overlap only where both fit. The top's run holds about 22 GB through its constraint
+# audits, which take most of its 4 h 42 min, and up to about 35 GB in its first 106 minutes (LVS, IR,
+# routing, DRC); the slice's run holds up to about 17 GB (runs t37 and s37). So the top's run goes first,
+# and the slice's whole run SIGNOFF_SLICE_DELAY minutes later, beside the top's audits; the scripts follow
+# the slice's run, and the IR sum both. The top's power and IR drop count each slice with the power of the
+# slice's own run, so a run of the slice's power check alone comes first, in the slice's own folder, where
+# the slice's whole run replaces it; make ir-total fails if the two powers differ. The top's levels check
+# reads the slice's verdict at the end of the top's run. Each run's output is in build/signoff/LEVEL.log.
 SIGNOFF_SCRIPTS := ci-supplies equivalence slice-scan-flush top-scan-flush four-state-netlist power-x-netlist flat-timing \
   top-port-clocks
-SIGNOFF_TOP_DELAY ?= 80
+SIGNOFF_SLICE_DELAY ?= 110
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: slice-final slice-gds slice-views top-final top-gds
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/vcache_slice.toml -j 4 --record $(SIGNOFF_FLAGS) > $(BUILD)/signoff/vcache_slice.log 2>&1 & slice=$$!; \
-	sleep $$(( $(SIGNOFF_TOP_DELAY) * 60 )); \
-	signoff run signoff/vcache.toml -j 8 --record $(SIGNOFF_FLAGS) > $(BUILD)/signoff/vcache.log 2>&1 & top=$$!; \
-	wait $$slice || status=1; \
+	signoff run signoff/vcache_slice.toml -j 8 --only power > $(BUILD)/signoff/vcache_slice_power.log 2>&1 || status=1; \
+	tail -n 2 $(BUILD)/signoff/vcache_slice_power.log; \
+	signoff run signoff/vcache.toml -j 10 --record $(SIGNOFF_FLAGS) > $(BUILD)/signoff/vcache.log 2>&1 & top=$$!; \
+	sleep $$(( $(SIGNOFF_SLICE_DELAY) * 60 )); \
+	signoff run signoff/vcache_slice.toml -j 4 --record $(SIGNOFF_FLAGS) > $(BUILD)/signoff/vcache_slice.log 2>&1 || status=1; \
 	tail -n 4 $(BUILD)/signoff/vcache_slice.log; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	wait $$top || status=1; \

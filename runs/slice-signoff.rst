@@ -209,3 +209,23 @@ This run used the bench before that commit, so the bench, coverage and mutant ch
    PASS  bench        15 of 15 items passed, 86 s
    PASS  coverage     3 of 3 items passed, 90 s
    PASS  mutants      2 of 2 items passed, 422 s
+
+Release run on run s37
+----------------------
+
+``signoff run signoff/vcache_slice.toml -j 4 --release --out build/signoff_s37_release`` on run s37's build, at commit 394e67f, started at 09:52 beside the top's constraint audits of run t37, in a folder of its own so that the top's levels check still read the run of the build's own folder.
+The release bars leave nothing open, and the run ended in SIGNOFF PASS after 7,420 s (124 minutes; 118 minutes alone on run s37), with the same figures as run s37::
+
+   PASS  drc          3 of 3 items passed, 7230 s
+   PASS  exceptions   3 of 3 items passed, 7308 s
+   PASS  clocks       10 of 10 items passed, 7310 s
+   PASS  constrained  19 of 19 items passed, 7311 s
+   PASS  sdc          20 of 20 items passed, 7315 s
+   PASS  mutants      2 of 2 items passed, 7420 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS vcache_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +11.0 ps at SS, hold +7.3 ps at FF, power 76.284 mW, 70,906 cells at synthesis, and the bench's figures as before; the mutant check found no survivor with the sharper slot test.
+With the top's audits beside it, the machine's memory in use read at most 42 GB of 47 at two-minute intervals.
+This run is not the release of the block: that needs ``make signoff`` from an empty build folder and the top's release run.
