@@ -213,7 +213,7 @@ This run used the bench before that commit, so the bench, coverage and mutant ch
 Release run on run s37
 ----------------------
 
-``signoff run signoff/vcache_slice.toml -j 4 --release --out build/signoff_s37_release`` on run s37's build, at commit 394e67f, started at 09:52 beside the top's constraint audits of run t37, in a folder of its own so that the top's levels check still read the run of the build's own folder.
+``signoff run signoff/vcache_slice.toml -j 4 --release --out build/signoff_s37_release`` on run s37's build, at commit 4788832, started at 09:52 beside the top's constraint audits of run t37, in a folder of its own so that the top's levels check still read the run of the build's own folder.
 The release bars leave nothing open, and the run ended in SIGNOFF PASS after 7,420 s (124 minutes; 118 minutes alone on run s37), with the same figures as run s37::
 
    PASS  drc          3 of 3 items passed, 7230 s
