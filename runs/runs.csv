@@ -79,5 +79,5 @@ t35,vcache,final after ECO (late clock on one early port register),726.34x363.17
 s37,vcache_slice,final and whole sign-off (SIGNOFF PASS),272.16x168.48,1.7,0.0,21.7 SS / 7.4 FF,-,0,12812.9,0.621,86864,0.144,4f45068,slice-signoff.rst
 t36,vcache,final after ECO (late clock on six early port registers) and whole sign-off (SIGNOFF FAIL on a stale levels row alone; IR open; constraint audits pass),726.34x363.17,2.4,0.0,10.8 SS / 2.3 FF,-,0,-,-,-,0.106,4f45068,top-signoff-t36.rst
 t37a,vcache,final with the denser mesh in the grid stage (not kept: placement moved 17008 cells),726.34x363.17,-130.3,-1.1556,16.9 SS / 5.3 FF,34 gcell edges,0,-,-,-,0.096,8af1e5e and an uncommitted grid change,top-closure-t37.rst
-t37,vcache,final after the upper grid stage (t36 routed with the M8 and M9 mesh laid again),726.34x363.17,1.5,0.0,10.5 SS / 2.4 FF,-,0,-,0.928,-,0.106,8bb89ce,top-closure-t37.rst
+t37,vcache,final after the upper grid stage (t36 routed with the M8 and M9 mesh laid again) and whole sign-off (SIGNOFF OPEN; IR on VSS the one open item),726.34x363.17,1.5,0.0,10.5 SS / 2.4 FF,-,0,-,0.928,-,0.106,8bb89ce,top-closure-t37.rst
 t38,vcache,final after the ECO with the register files clock buffers moved to their rail stacks and the upper grid stage,726.34x363.17,1.3,0.0,10.4 SS / 2.4 FF,-,0,-,0.928,-,0.106,4788832,top-closure-t37.rst

@@ -14,11 +14,11 @@ vcache,core_area_um2,261407
 vcache,die_area_um2,263782
 vcache,excepted_endpoints,3874
 vcache,exceptions,6
-vcache,hold_slack_ns,0.002022
+vcache,hold_slack_ns,0.001826
 vcache,max_delays_ns,0.714
 vcache,period_ns,0.714
-vcache,power_mw,356.671
-vcache,setup_slack_ns,0.001385
+vcache,power_mw,356.655
+vcache,setup_slack_ns,0.001135
 vcache,synth_cells,59050
 vcache,timed_endpoints,152023
 vcache,wire_length_um,1.8342e+06
