@@ -81,3 +81,4 @@ t36,vcache,final after ECO (late clock on six early port registers) and whole si
 t37a,vcache,final with the denser mesh in the grid stage (not kept: placement moved 17008 cells),726.34x363.17,-130.3,-1.1556,16.9 SS / 5.3 FF,34 gcell edges,0,-,-,-,0.096,8af1e5e and an uncommitted grid change,top-closure-t37.rst
 t37,vcache,final after the upper grid stage (t36 routed with the M8 and M9 mesh laid again) and whole sign-off (SIGNOFF OPEN; IR on VSS the one open item),726.34x363.17,1.5,0.0,10.5 SS / 2.4 FF,-,0,-,0.928,-,0.106,8bb89ce,top-closure-t37.rst
 t38,vcache,final after the ECO with the register files clock buffers moved to their rail stacks and the upper grid stage,726.34x363.17,1.3,0.0,10.4 SS / 2.4 FF,-,0,-,0.928,-,0.106,4788832,top-closure-t37.rst
+s37r,vcache_slice,release run of the s37 build (SIGNOFF PASS with --release),272.16x168.48,11.0 (sign-off),0.0,21.5 SS / 7.3 FF,-,0,12812.9,0.621,86864,0.144,4788832,slice-signoff.rst

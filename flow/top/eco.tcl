@@ -199,8 +199,8 @@ foreach inst $regfile_buffers {
   set width [$box getDX]
   set reach [rail_reach $stacks $inst]
   if {$reach <= $rail_stack_reach * $dbu} continue
-  # the nearest left edge on the site grid from which both rails reach a stack within the limit
-  set vss_y [expr {[stack_distance $stacks VSS $y0 [$box xMin]] < 1e12 ? $y0 : $y1}]
+  # the cell's VSS rail is the edge on which VSS has stacks, and VDD's the other
+  set vss_y [expr {[dict exists $stacks "VSS $y0"] ? $y0 : $y1}]
   set vdd_y [expr {$vss_y == $y0 ? $y1 : $y0}]
   # the cells of the row that stay, other than fill and decaps
   set fixed {}
