@@ -309,7 +309,8 @@ ci: $(CI_TARGETS)
 	  top-stream-bad-case slice-stream-bad-case ir-total-bad-case handoff-bad-case
 
 # sign-off: both levels rebuilt through GDS, then the whole sign-off run at each level with --record and
-# the project's own scripts; an OPEN verdict exits 0. SIGNOFF_FLAGS=--release makes the runs release runs.
+# the project's own scripts; an OPEN verdict exits 0. SIGNOFF_FLAGS=--release makes the runs release runs,
+# which compare their figures with runs/signoff.csv and refuse --record, so they run without it.
 # Each run sizes its memory by its own database against the whole machine, not by what the other leaves
 # free, so the runs overlap only where both fit. The top's run holds about 22 GB through its constraint
 # audits, which take most of its 4 h 42 min, and up to about 35 GB in its first 106 minutes (LVS, IR,
@@ -323,6 +324,7 @@ SIGNOFF_SCRIPTS := ci-supplies equivalence slice-scan-flush top-scan-flush four-
   top-port-clocks
 SIGNOFF_SLICE_DELAY ?= 110
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD := $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 
 .PHONY: signoff
 signoff: slice-final slice-gds slice-views top-final top-gds
@@ -330,9 +332,9 @@ signoff: slice-final slice-gds slice-views top-final top-gds
 	status=0; \
 	signoff run signoff/vcache_slice.toml -j 8 --only power > $(BUILD)/signoff/vcache_slice_power.log 2>&1 || status=1; \
 	tail -n 2 $(BUILD)/signoff/vcache_slice_power.log; \
-	signoff run signoff/vcache.toml -j 10 --record $(SIGNOFF_FLAGS) > $(BUILD)/signoff/vcache.log 2>&1 & top=$$!; \
+	signoff run signoff/vcache.toml -j 10 $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/vcache.log 2>&1 & top=$$!; \
 	sleep $$(( $(SIGNOFF_SLICE_DELAY) * 60 )); \
-	signoff run signoff/vcache_slice.toml -j 4 --record $(SIGNOFF_FLAGS) > $(BUILD)/signoff/vcache_slice.log 2>&1 || status=1; \
+	signoff run signoff/vcache_slice.toml -j 4 $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/vcache_slice.log 2>&1 || status=1; \
 	tail -n 4 $(BUILD)/signoff/vcache_slice.log; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	wait $$top || status=1; \
