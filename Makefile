@@ -373,4 +373,17 @@ ir-total:
 ir-total-bad-case:
 	@python3 tests/cases/ir_total_cases.py $(IR_TOTAL)/cases
 
+# proof of the merge's stage register (C23): both merges in one miter under the input protocol. Each part
+# exits 1 unless an unbounded engine proves it; the bad case plants the review's bypass fault
+MERGE_PROOF := $(BUILD)/merge_proof
+MERGE_PROOF_RUN := python3 verif/merge_proof/run_merge_proof.py --build $(MERGE_PROOF)
+
+.PHONY: merge-proof merge-proof-bad-case
+merge-proof:
+	$(MERGE_PROOF_RUN) --part numbering --task induction
+	$(MERGE_PROOF_RUN) --part equivalence --task induction
+
+merge-proof-bad-case:
+	$(MERGE_PROOF_RUN) --part outputs --task bmc --bad
+
 FORCE:
