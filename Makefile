@@ -311,18 +311,14 @@ ci: $(CI_TARGETS)
 # sign-off: both levels rebuilt through GDS, then the whole sign-off run at each level with --record and
 # the project's own scripts; an OPEN verdict exits 0. SIGNOFF_FLAGS=--release makes the runs release runs,
 # which compare their figures with runs/signoff.csv and refuse --record, so they run without it.
-# Each run sizes its memory by its own database against the whole machine, not by what the other leaves
-# free, so the runs overlap only where both fit. The top's run holds about 22 GB through its constraint
-# audits, which take most of its 4 h 42 min, and up to about 35 GB in its first 106 minutes (LVS, IR,
-# routing, DRC); the slice's run holds up to about 17 GB (runs t37 and s37). So the top's run goes first,
-# and the slice's whole run SIGNOFF_SLICE_DELAY minutes later, beside the top's audits; the scripts follow
-# the slice's run, and the IR sum both. The top's power and IR drop count each slice with the power of the
-# slice's own run, so a run of the slice's power check alone comes first, in the slice's own folder, where
-# the slice's whole run replaces it; make ir-total fails if the two powers differ. The top's levels check
-# reads the slice's verdict at the end of the top's run. Each run's output is in build/signoff/LEVEL.log.
+# The top counts each slice with the power of the slice's own whole run, and its levels check wants that
+# run's PASS on the same GDS. On run t38, started after a slice run of the power check alone and beside the
+# slice's whole run, the top took the slices at 0 W in its power and IR drop and failed levels, although
+# the slice's run had passed by the top's end. So the slice's whole run comes first, then the scripts (about 8 minutes, kept out of the top's first two hours, which hold up to
+# 38 GB), then the top's run, and the IR sum after both.
+# Each run's output is in build/signoff/LEVEL.log.
 SIGNOFF_SCRIPTS := ci-supplies equivalence slice-scan-flush top-scan-flush four-state-netlist power-x-netlist flat-timing \
   top-port-clocks
-SIGNOFF_SLICE_DELAY ?= 110
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD := $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 
@@ -330,14 +326,10 @@ SIGNOFF_RECORD := $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 signoff: slice-final slice-gds slice-views top-final top-gds
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/vcache_slice.toml -j 8 --only power > $(BUILD)/signoff/vcache_slice_power.log 2>&1 || status=1; \
-	tail -n 2 $(BUILD)/signoff/vcache_slice_power.log; \
-	signoff run signoff/vcache.toml -j 10 $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/vcache.log 2>&1 & top=$$!; \
-	sleep $$(( $(SIGNOFF_SLICE_DELAY) * 60 )); \
-	signoff run signoff/vcache_slice.toml -j 4 $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/vcache_slice.log 2>&1 || status=1; \
+	signoff run signoff/vcache_slice.toml -j 12 $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/vcache_slice.log 2>&1 || status=1; \
 	tail -n 4 $(BUILD)/signoff/vcache_slice.log; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
-	wait $$top || status=1; \
+	signoff run signoff/vcache.toml -j 10 $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/vcache.log 2>&1 || status=1; \
 	tail -n 4 $(BUILD)/signoff/vcache.log; \
 	$(MAKE) ir-total || status=1; \
 	exit $$status
