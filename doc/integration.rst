@@ -9,7 +9,7 @@ The port behaviour is specified in :doc:`interface`, and the port budgets in :do
 The figures in these notes name the run that made them.
 The slice is run s37 (commit 4f45068), which has the layout of run s36 with the routing guides dropped from its database, and which is signed off (SIGNOFF PASS).
 The top is run t38 (commit 4788832): run t36's routed layout (run t29's with a new ECO) with the register files' clock buffers moved to their rails' stacks in the ECO and its M8 and M9 mesh laid again after it.
-It is not signed off: the sign-off's IR drop and slack checks pass on it, each in a run of its own, but no whole sign-off run has been made on it; the whole run of run t37, which differs from it only in five clock buffers, found IR drop on VSS over the top's share at one of those buffers, and every other check passing.
+It is not signed off. The sign-off's IR drop and slack checks pass on it, each in a run of its own, and its one whole run, a release run, passed every check but levels and record, which failed because the slices were counted at 0 W when the slice's own whole run had not yet passed.
 
 Hand-off views
 --------------
@@ -74,7 +74,7 @@ The views leave out the following:
 * The UPF describes the cache's own domains. It has no power switch, retention or level shifter, because the rail is switched at the regulator and both rails have the same voltage.
 
 On the build of runs s37 and t38 every view, the flat timing and the figures under ``reports/pins``, ``reports/clock``, ``reports/scan`` and ``reports/bumps`` are written.
-The timing, IR drop, DRC and LVS reports and ``MANIFEST.tsv`` are not, because no whole sign-off run has read run t38's layout.
+The timing, IR drop, DRC and LVS reports and ``MANIFEST.tsv`` are not, because the one whole sign-off run on run t38's layout counted the slices at 0 W in its power and IR drop.
 The target copies timing, IR drop, DRC and LVS reports only from a sign-off run that read the build's final DEF and GDS of the level, and fails otherwise.
 
 Pins

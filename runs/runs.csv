@@ -82,3 +82,5 @@ t37a,vcache,final with the denser mesh in the grid stage (not kept: placement mo
 t37,vcache,final after the upper grid stage (t36 routed with the M8 and M9 mesh laid again) and whole sign-off (SIGNOFF OPEN; IR on VSS the one open item),726.34x363.17,1.5,0.0,10.5 SS / 2.4 FF,-,0,-,0.928,-,0.106,8bb89ce,top-closure-t37.rst
 t38,vcache,final after the ECO with the register files clock buffers moved to their rail stacks and the upper grid stage,726.34x363.17,1.3,0.0,10.4 SS / 2.4 FF,-,0,-,0.928,-,0.106,4788832,top-closure-t37.rst
 s37r,vcache_slice,release run of the s37 build (SIGNOFF PASS with --release),272.16x168.48,11.0 (sign-off),0.0,21.5 SS / 7.3 FF,-,0,12812.9,0.621,86864,0.144,4788832,slice-signoff.rst
+t38r,vcache,release run of the t38 layout rebuilt from a clean clone (SIGNOFF FAIL: levels and record; the slices taken at 0 W),726.34x363.17,1.5 (sign-off),0.0,14.0 SS / 1.4 FF,-,0,-,0.928,-,0.106,a3c20f4,top-signoff-t38.rst
+s37r2,vcache_slice,release run of the s37 layout rebuilt from a clean clone (SIGNOFF PASS with --release),272.16x168.48,11.0 (sign-off),0.0,21.5 SS / 7.3 FF,-,0,12813,0.621,86864,0.144,a3c20f4,top-signoff-t38.rst
