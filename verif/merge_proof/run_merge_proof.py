@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -124,7 +125,7 @@ def remove_clock_gates(flat, model):
 
 def run_sby(build, task, limit, model):
     workdir = build / task
-    env = dict(__import__("os").environ, MERGE_PROOF_MODEL=str(model))
+    env = dict(os.environ, MERGE_PROOF_MODEL=str(model))
     command = ["timeout", "--signal=TERM", "--kill-after=60", str(limit),
                "sby", "-f", "-d", str(workdir), str(HERE / "merge_proof.sby"), task]
     start = time.time()
