@@ -19,8 +19,8 @@ module vc_index_in
   input  logic                        lookup_advance
 );
 
-  // eight runs of up to 256 triangles can be granted ahead of the index port
-  localparam int REMAIN_BITS = GRANT_BITS + 4;
+  // RUNS_IN_FLIGHT runs of up to 256 triangles, 8,192 in all, can be granted ahead of the index port
+  localparam int REMAIN_BITS = GRANT_BITS + $clog2(RUNS_IN_FLIGHT) + 1;
 
   logic                        grant_pending;
   logic [REMAIN_BITS-1:0]      grant_size;

@@ -22,11 +22,11 @@ module vc_merge
 );
 
   // Sequence numbers span the window and every run in flight, at most
-  // 64 + 32 x 256 numbers ahead of the output pointer.
-  localparam int SEQ_BITS = 14;
+  // 64 + 4 x 32 x 256 = 32,832 numbers ahead of the output pointer.
   localparam int WINDOW = 64;
   localparam int WINDOW_BITS = $clog2(WINDOW);
-  localparam int RUNS = 8;
+  localparam int RUNS = RUNS_IN_FLIGHT;
+  localparam int SEQ_BITS = $clog2(WINDOW + ENGINES * RUNS * (2 ** GRANT_BITS) + 1);
   localparam int QUEUED = RUNS - 1;
   localparam int RUN_BITS = $clog2(RUNS);
   localparam int HELD_BITS = 7;
@@ -110,7 +110,7 @@ module vc_merge
   // Runs of each engine and the number of its next triangle. The window is
   // tested by comparing the number with the output pointer, high and low
   // parts apart, so no subtraction lies on the issue path. The run being
-  // numbered is held in number and left, so seven more wait in the queue.
+  // numbered is held in number and left, so RUNS - 1 more wait in the queue.
   for (genvar k = 0; k < ENGINES; k++) begin : g_engine
     logic [SEQ_BITS-1:0]   run_start [QUEUED];
     logic [GRANT_BITS-1:0] run_length [QUEUED];
@@ -221,7 +221,7 @@ module vc_merge
       if (!clear) begin
         assert (!head_valid[k] || current || queued != '0);
         assert (!(sent && held == '0));
-        assert (!(current && SEQ_BITS'(number - out_ptr) > SEQ_BITS'(WINDOW + 4 * RUNS * 256)));
+        assert (!(current && SEQ_BITS'(number - out_ptr) > SEQ_BITS'(WINDOW + ENGINES * RUNS * (2 ** GRANT_BITS))));
       end
     end
   end

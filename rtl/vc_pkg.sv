@@ -20,6 +20,8 @@ package vc_pkg;
 
   // ordering grants to a slice
   localparam int GRANT_BITS     = 8;
+  // runs of one engine in flight from the decoder to the merge
+  localparam int RUNS_IN_FLIGHT = 32;
 
   // token channel
   localparam int TOKEN_BITS     = 64;

@@ -10,7 +10,7 @@ package vc_tb_pkg;
   localparam int ATTR_HELD = RESPONSE_ENTRIES + OUTPUT_ENTRIES;
   localparam int SLICE_SCAN_BITS = 64;
   localparam int TOKEN_QUEUE = 128;
-  localparam int RUNS_IN_FLIGHT = 8;
+  localparam int RUNS_IN_FLIGHT = 32;
   localparam int MAX_RUN = 256;
 
   // A slice's vertex write waits only while its attribute macros are read in

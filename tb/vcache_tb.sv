@@ -229,6 +229,101 @@ module vcache_tb;
       $display("FIGURE peak_tri_per_cycle %0.4f", env.tri_rate(64, total - 32));
   endtask
 
+  // Runs of run_length triangles handed to the engines in turn, each engine
+  // shading in exactly latency cycles and sending a strip of its own, so
+  // every triangle after its first misses one index. The tokens go out ahead
+  // of their triangles. About 12,000 triangles are sent, a whole number of
+  // rounds over the engines, and the rate is taken over the middle two thirds.
+  task automatic turns(int run_length, int latency);
+    int round = ENGINES * run_length;
+    int total = (12000 + round - 1) / round * round;
+    int first = total / 6;
+    int last = total - total / 6;
+    string prefix = $sformatf("runs_of_%0d_shade_%0d_", run_length, latency);
+    bit [31:0] base;
+    longint start;
+    longint span;
+    int beats = 0;
+    real tri_rate;
+    real beat_rate;
+
+    if (run_length < 1 || run_length > MAX_RUN) begin
+      fail($sformatf("no run of %0d triangles fits the count field", run_length));
+      return;
+    end
+    enable_engines(4'hf);
+    for (int k = 0; k < ENGINES; k++) begin
+      env.engine[k].shade_min = latency;
+      env.engine[k].shade_max = latency;
+      env.rasterizer.latency_min[k] = 0;
+      env.rasterizer.latency_max[k] = 2;
+      env.engine[k].hold = 1;
+    end
+
+    // strips, winding alternating
+    for (int i = 0; i < total / ENGINES; i++)
+      for (int k = 0; k < ENGINES; k++) begin
+        base = 32'(k + 1) << 28;
+        if (i % 2 == 0)
+          void'(env.add_triangle(k, base + i, base + i + 1, base + i + 2));
+        else
+          void'(env.add_triangle(k, base + i + 1, base + i, base + i + 2));
+      end
+    for (int turn = 0; turn < total / run_length; turn++)
+      env.order(turn % ENGINES, run_length);
+    while (env.tokens.queue.size() == total / run_length && !env.scoreboard.failed)
+      cycles(1);
+    for (int k = 0; k < ENGINES; k++)
+      env.engine[k].hold = 0;
+    wait_idle(4 * total, $sformatf("runs of %0d at %0d cycles of shading", run_length, latency));
+    if (env.scoreboard.failed)
+      return;
+
+    start = env.scoreboard.output_cycle[first];
+    span = env.scoreboard.output_cycle[last] - start;
+    foreach (env.scoreboard.beat_cycle[i])
+      if (env.scoreboard.beat_cycle[i] >= start && env.scoreboard.beat_cycle[i] < start + span)
+        beats++;
+    tri_rate = real'(last - first) / real'(span);
+    beat_rate = real'(beats) / real'(span);
+    $display("runs of %0d in turn at %0d cycles of shading: triangles %0d to %0d in %0d cycles, %0d beats, %0d cycles without a triangle",
+             run_length, latency, first, last, span, beats, span - (last - first));
+    $display("FIGURE %stri_per_cycle %0.4f", prefix, tri_rate);
+    $display("FIGURE %sbeat_per_cycle %0.4f", prefix, beat_rate);
+    if (tri_rate < 1.0 || beat_rate < 1.0)
+      fail($sformatf("runs of %0d in turn at %0d cycles of shading gave %0.4f triangles and %0.4f beats a cycle, below 1.0",
+                     run_length, latency, tri_rate, beat_rate));
+  endtask
+
+  // the three cases, each after a chip reset, or one case from the plusargs
+  task automatic test_turns();
+    int run_length = 0;
+    int latency = 0;
+    bit chosen;
+
+    cycle_limit = 160000;
+    chosen = $value$plusargs("run_length=%d", run_length);
+    chosen |= $value$plusargs("shade_latency=%d", latency);
+    if (chosen) begin
+      turns(run_length > 0 ? run_length : 1, latency > 0 ? latency : 64);
+      return;
+    end
+
+    turns(1, 24);
+    if (env.scoreboard.failed)
+      return;
+    reset_assert();
+    reset_release();
+    cycles(ACCEPT_CYCLES);
+    turns(1, 64);
+    if (env.scoreboard.failed)
+      return;
+    reset_assert();
+    reset_release();
+    cycles(ACCEPT_CYCLES);
+    turns(2, 64);
+  endtask
+
   task automatic test_stalls();
     int count = 0;
     int size;
@@ -367,8 +462,10 @@ module vcache_tb;
     int first;
     int last;
     int count;
+    int entered[ENGINES];
     string text;
 
+    cycle_limit = 100000;
     enable_engines(4'hf);
 
     // R1: all-hit triangles behind a triangle that waits for a shade
@@ -452,14 +549,17 @@ module vcache_tb;
     wait_idle(3000, "window edge");
     env.setup.stall = 0;
 
-    // triangles sent before their tokens while the token queue is full; the
-    // ninth run of the held engine stops the decoder
+    // Triangles sent before their tokens while the token queue is full. The
+    // held engine's first RUNS_IN_FLIGHT runs and the 30 runs of engines 1 to
+    // 3 behind them are decoded, and its next run stops the decoder.
     env.engine[0].hold = 1;
-    for (int i = 0; i < 9; i++)
+    for (int k = 1; k < ENGINES; k++)
+      entered[k] = env.scoreboard.accepted[k];
+    for (int i = 0; i < RUNS_IN_FLIGHT + 1; i++)
       void'(env.add_triangle(0, a, b, c));
     for (int i = 0; i < 170; i++)
       env.make_triangle(1 + i % 3, PATTERN_REUSE);
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < RUNS_IN_FLIGHT; i++)
       env.order(0, 1);
     for (int i = 0; i < 30; i++)
       env.order(1 + i % 3, 1);
@@ -475,6 +575,10 @@ module vcache_tb;
     if (env.tokens.blocked - previous < 32)
       fail("the token queue did not fill behind the held engine");
     cycles(100);
+    for (int k = 1; k < ENGINES; k++)
+      if (env.scoreboard.accepted[k] - entered[k] != 10)
+        fail($sformatf("with engine 0 held behind %0d runs of one triangle, engine %0d took %0d triangles, expected the 10 of its runs decoded before the next run of engine 0",
+                       RUNS_IN_FLIGHT, k, env.scoreboard.accepted[k] - entered[k]));
     env.engine[0].hold = 0;
     wait_idle(4000, "full token queue");
 
@@ -499,43 +603,72 @@ module vcache_tb;
   endfunction
 
   // The index port takes a triangle a cycle however much grant is left, up
-  // to eight runs of 256. Twelve all-hit triangles enter once with only their
-  // own run granted and once with 1,030 triangles granted before the engine
-  // presents the first.
+  // to RUNS_IN_FLIGHT runs of 256. Twelve all-hit triangles enter once with
+  // only their own run granted and once at the head of RUNS_IN_FLIGHT runs
+  // of 256, granted before the engine presents the first. The next engine
+  // then holds back with as many runs granted, and an all-hit run of a
+  // third engine behind them must be decoded while both wait. That run is
+  // numbered twice the largest grant past the output pointer and reaches the
+  // head of its slice while the pointer stands, and it must still leave last.
   task automatic grant_depth(int k);
     bit [31:0] corner[3];
+    bit [31:0] far[3];
     longint span[2];
+    int granted[2];
     int first;
+    int next = (k + 1) % ENGINES;
+    int third = (k + 2) % ENGINES;
+    int waited;
+    vc_triangle behind;
 
     cached_corners(k, corner, "grant depth setup");
+    cached_corners(third, far, "grant depth setup");
+    granted[0] = 12;
+    granted[1] = RUNS_IN_FLIGHT * MAX_RUN;
     for (int trial = 0; trial < 2; trial++) begin
       first = env.scoreboard.triangles[k].size();
       env.engine[k].hold = 1;
       for (int i = 0; i < 12; i++)
         void'(env.add_triangle(k, corner[i % 3], corner[(i + 1) % 3], corner[(i + 2) % 3]));
-      if (trial == 0) begin
-        env.order(k, 12);
-      end else begin
-        for (int i = 12; i < 4 * MAX_RUN + 6; i++)
-          env.make_triangle(k, PATTERN_REUSE);
-        for (int i = 0; i < 4; i++)
-          env.order(k, MAX_RUN);
-        env.order(k, 6);
+      for (int i = 12; i < granted[trial]; i++)
+        env.make_triangle(k, PATTERN_REUSE);
+      for (int sent = 0; sent < granted[trial]; sent += MAX_RUN)
+        env.order(k, (granted[trial] - sent < MAX_RUN) ? granted[trial] - sent : MAX_RUN);
+
+      if (trial == 1) begin
+        env.engine[next].hold = 1;
+        for (int sent = 0; sent < granted[trial]; sent += MAX_RUN)
+          env.batch(next, MAX_RUN, PATTERN_REUSE);
+        behind = env.add_triangle(third, far[0], far[1], far[2]);
+        env.order(third, 1);
+        waited = 0;
+        while (behind.accept_cycle < 0 && waited < 1000 && !env.scoreboard.failed) begin
+          cycles(1);
+          waited++;
+        end
+        if (behind.accept_cycle < 0)
+          fail($sformatf("engines %0d and %0d held back with %0d runs of %0d granted each, and the run of engine %0d behind them was not decoded within %0d cycles",
+                         k, next, RUNS_IN_FLIGHT, MAX_RUN, third, waited));
+        cycles(64);
       end
+
       while (env.tokens.queue.size() != 0 && !env.scoreboard.failed)
         cycles(1);
       cycles(16);
       env.engine[k].hold = 0;
-      wait_idle(6000, "grant depth");
+      env.engine[next].hold = 0;
+      wait_idle(6000 + 8 * granted[trial], "grant depth");
       if (env.scoreboard.failed)
         return;
       span[trial] = accept_span(k, first, 12);
     end
-    $display("engine %0d index port: twelve triangles in %0d cycles with 12 granted, in %0d with 1030 granted", k,
-             span[0] + 1, span[1] + 1);
+    $display("engine %0d index port: twelve triangles in %0d cycles with %0d granted, in %0d with %0d granted",
+             k, span[0] + 1, granted[0], span[1] + 1, granted[1]);
+    $display("%0d triangles of engines %0d and %0d granted before either presented one, then a run of engine %0d, left in order",
+             2 * granted[1], k, next, third);
     if (span[1] != span[0])
-      fail($sformatf("engine %0d took twelve triangles in %0d cycles with 1030 granted, in %0d with 12 granted", k,
-                     span[1] + 1, span[0] + 1));
+      fail($sformatf("engine %0d took twelve triangles in %0d cycles with %0d granted, in %0d with %0d granted", k,
+                     span[1] + 1, granted[1], span[0] + 1, granted[0]));
   endtask
 
   // Eight runs of one triangle, decoded one a cycle, must enter the index port
@@ -968,7 +1101,7 @@ module vcache_tb;
     // R7: the disable of engine 3 waits behind a full token queue
     start = cycle;
     env.engine[0].hold = 1;
-    for (int i = 0; i < 9; i++)
+    for (int i = 0; i < RUNS_IN_FLIGHT + 1; i++)
       env.batch(0, 1, PATTERN_REUSE);
     for (int i = 0; i < 150; i++)
       env.batch(i % 2 == 0 ? 1 : 3, 1, PATTERN_REUSE);
@@ -2168,6 +2301,7 @@ module vcache_tb;
       "workload": test_workload();
       "latency": test_latency();
       "peak": test_peak();
+      "turns": test_turns();
       "stalls": test_stalls();
       "order": test_order();
       "errors": test_errors();
