@@ -57,7 +57,6 @@
       "+test=workload",
       "+test=latency",
       "+test=peak",
-      "+test=turns",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=order",

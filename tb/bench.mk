@@ -7,7 +7,7 @@ BENCH_DIR := $(BUILD)/tb
 BENCH_RTL = rtl/vc_pkg.sv $(filter-out rtl/vc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS = $(sort $(wildcard sim/*.v))
 BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) -f tb/bench.f
-BENCH_RUNS := test=workload test=latency test=peak test=turns test=stalls,seed=1 test=stalls,seed=2 test=order test=errors \
+BENCH_RUNS := test=workload test=latency test=peak test=stalls,seed=1 test=stalls,seed=2 test=order test=errors \
   test=config test=resets test=power test=reuse test=slots
 BENCH_BINARY := $(BENCH_DIR)/verilator/vcache_tb
 

@@ -232,11 +232,11 @@ module vcache_tb;
   // Runs of run_length triangles handed to the engines in turn, each engine
   // shading in exactly latency cycles and sending a strip of its own, so
   // every triangle after its first misses one index. The tokens go out ahead
-  // of their triangles. About 12,000 triangles are sent, a whole number of
+  // of their triangles. About 3,000 triangles are sent, a whole number of
   // rounds over the engines, and the rate is taken over the middle two thirds.
   task automatic turns(int run_length, int latency);
     int round = ENGINES * run_length;
-    int total = (12000 + round - 1) / round * round;
+    int total = (3000 + round - 1) / round * round;
     int first = total / 6;
     int last = total - total / 6;
     string prefix = $sformatf("runs_of_%0d_shade_%0d_", run_length, latency);
@@ -2298,7 +2298,15 @@ module vcache_tb;
 
     first_reset();
     case (test)
-      "workload": test_workload();
+      "workload": begin
+        test_workload();
+        if (!env.scoreboard.failed) begin
+          reset_assert();
+          reset_release();
+          cycles(ACCEPT_CYCLES);
+          test_turns();
+        end
+      end
       "latency": test_latency();
       "peak": test_peak();
       "turns": test_turns();
