@@ -304,7 +304,8 @@ ifneq ($(wildcard flow/top/top.mk),)
 CI_TARGETS += top-place top-final top-gds
 endif
 ci: $(CI_TARGETS)
-	$(MAKE) -k ci-sources ci-early ci-floorplan ci-flow ci-supplies ci-supplies-bad-case equivalence equivalence-bad-case \
+	$(MAKE) -k ci-sources ci-early ci-floorplan ci-flow ci-supplies ci-supplies-bad-case ci-isolation ci-isolation-bad-case \
+	  equivalence equivalence-bad-case \
 	  slice-scan-flush top-scan-flush four-state-netlist power-x-netlist four-state-netlist-broken power-x-netlist-broken \
 	  top-stream-bad-case slice-stream-bad-case ir-total-bad-case handoff-bad-case
 
@@ -317,7 +318,7 @@ ci: $(CI_TARGETS)
 # the slice's run had passed by the top's end. So the slice's whole run comes first, then the scripts (about 8 minutes, kept out of the top's first two hours, which hold up to
 # 38 GB), then the top's run, and the IR sum after both.
 # Each run's output is in build/signoff/LEVEL.log.
-SIGNOFF_SCRIPTS := ci-supplies equivalence slice-scan-flush top-scan-flush four-state-netlist power-x-netlist flat-timing \
+SIGNOFF_SCRIPTS := ci-supplies ci-isolation equivalence slice-scan-flush top-scan-flush four-state-netlist power-x-netlist flat-timing \
   top-port-clocks
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD := $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)

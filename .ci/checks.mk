@@ -53,3 +53,16 @@ ci-supplies:
 .PHONY: ci-supplies-bad-case
 ci-supplies-bad-case:
 	@BUILD=$(BUILD) tests/cases/supplies_cases.sh $(CI_OUT)/supplies
+
+# the isolation that the top's UPF gives, against the top's final netlist with the slices as black boxes
+ISOLATION_NETLIST ?= $(BUILD)/vcache/final.v
+ISOLATION_OPTIONS = --block $(BUILD)/vcache_slice/final.v --liberty $(KIT_VIEWS) \
+  $(foreach family,INVBUF SIMPLE AO OA SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_*VT_TT_*.lib*))
+
+.PHONY: ci-isolation ci-isolation-bad-case
+ci-isolation:
+	@python3 scripts/check_isolation.py --upf upf/vcache.upf --netlist $(ISOLATION_NETLIST) $(ISOLATION_OPTIONS)
+
+# the isolation check's bad cases, on changed copies of the UPF and of the netlist
+ci-isolation-bad-case:
+	@tests/cases/isolation_cases.sh $(CI_OUT)/isolation $(ISOLATION_NETLIST) $(ISOLATION_OPTIONS)

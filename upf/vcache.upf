@@ -40,29 +40,36 @@ add_pst_state func_sw_off -pst vcache_modes -state {on off ground}
 
 # clamps
 # The clamps are AND gates in the RTL, between each slice pin and its boundary
-# register, so these strategies describe logic that is already there.
-# attr_rsp_tag has no gate of its own, because each entry select that it
-# decodes is gated by the clamped attr_rsp_valid.
+# register, so these strategies describe logic that is already there. The
+# signal is named at the output of the clamp register in vc_config, because
+# the netlist keeps the register's name and renames the nets to the gates.
 set_isolation clamp_slice2 -domain SWITCHED \
   -elements {u_slice2/tri_valid u_slice2/tri_slot u_slice2/tri_position \
-    u_slice2/attr_rsp_valid u_slice2/attr_rsp_tag u_slice2/attr_rsp_data} \
-  -applies_to outputs -isolation_signal {clamp[2]} -isolation_sense high -clamp_value 0 \
-  -isolation_supply_set always_on -location parent
+    u_slice2/attr_rsp_valid u_slice2/attr_rsp_data} \
+  -applies_to outputs -isolation_signal {u_config/g_engine[2].u_state/clamp} -isolation_sense high \
+  -clamp_value 0 -isolation_supply_set always_on -location parent
 set_isolation clamp_slice3 -domain SWITCHED \
   -elements {u_slice3/tri_valid u_slice3/tri_slot u_slice3/tri_position \
-    u_slice3/attr_rsp_valid u_slice3/attr_rsp_tag u_slice3/attr_rsp_data} \
-  -applies_to outputs -isolation_signal {clamp[3]} -isolation_sense high -clamp_value 0 \
-  -isolation_supply_set always_on -location parent
+    u_slice3/attr_rsp_valid u_slice3/attr_rsp_data} \
+  -applies_to outputs -isolation_signal {u_config/g_engine[3].u_state/clamp} -isolation_sense high \
+  -clamp_value 0 -isolation_supply_set always_on -location parent
+
+# response tags
+# attr_rsp_tag has no gate. Its only load is the decode of the entry select,
+# which the clamped attr_rsp_valid gates, so no register takes the tag while
+# the slice is off.
+set_isolation tag_slice2 -domain SWITCHED -elements {u_slice2/attr_rsp_tag} -no_isolation
+set_isolation tag_slice3 -domain SWITCHED -elements {u_slice3/attr_rsp_tag} -no_isolation
 
 # scan clamps
-# The scan clamp has its own enable, which scan_en also releases. Scan shift
-# runs with both supplies on, so only the enable's register counts while the
-# slice is off.
+# Each scan output is ANDed with scan_en at the boundary. Scan shift runs with
+# both supplies on, and scan_en is low in the functional modes, so it holds
+# the outputs at 0 while the slice is off.
 set_isolation scan_clamp_slice2 -domain SWITCHED -elements {u_slice2/scan_out} \
-  -applies_to outputs -isolation_signal {g_boundary[2].u_boundary/scan_open} -isolation_sense low \
+  -applies_to outputs -isolation_signal {scan_en} -isolation_sense low \
   -clamp_value 0 -isolation_supply_set always_on -location parent
 set_isolation scan_clamp_slice3 -domain SWITCHED -elements {u_slice3/scan_out} \
-  -applies_to outputs -isolation_signal {g_boundary[3].u_boundary/scan_open} -isolation_sense low \
+  -applies_to outputs -isolation_signal {scan_en} -isolation_sense low \
   -clamp_value 0 -isolation_supply_set always_on -location parent
 
 # engine ports
