@@ -45,7 +45,7 @@ The layout tool runs each view in a session of its own, on four threads.
      - each mode's constraints read on the final database after an SS extraction and written out resolved, in ps, with the budget reference pins named
    * - UPF
      - ``upf/vcache.upf``, ``upf/vcache_slice.upf``
-     - copies of ``upf/``: VDD, VDD_SW and VSS, the domains ``CORE`` and ``SWITCHED``, the clamps of slices 2 and 3 as isolation at the parent, the scan clamps, the unclamped engine ports and the power states of ``func`` and ``func_sw_off``
+     - copies of ``upf/``: VDD, VDD_SW and VSS, the domains ``CORE`` and ``SWITCHED``, the clamps of slices 2 and 3 as isolation at the parent, the AND gates of their scan outputs as isolation at the parent with ``scan_en`` as their control (active low), the engine ports and ``attr_rsp_tag`` without isolation, and the power states of ``func`` and ``func_sw_off``
    * - timing reports
      - ``reports/timing/LEVEL_MODE_CORNER_setup.rpt`` and ``_hold.rpt``
      - the sign-off runs, every mode of each level at SS, TT and FF
@@ -254,7 +254,8 @@ Each chain takes a horizontal band of its level's flops.
 The flops of one leaf of the clock tree follow each other, and the leaves follow a path east along the lower half of the band and back west along the upper half, in the level's own coordinates.
 Each flop passes its inverted output (QN) to the next scan input, so the data is inverted at every flop of a chain.
 A chain stays inside one power domain, and the top's chains hold only VDD flops.
-The scan outputs of slices 2 and 3 pass the scan clamp in the top, which is released while ``scan_en`` is high.
+The scan outputs of slices 2 and 3 pass no clamp.
+Like every scan output, each is ANDed with ``scan_en`` alone in the top, so it is low whenever ``scan_en`` is low, whatever the slice drives.
 
 Supplies and bumps
 ------------------
@@ -414,11 +415,15 @@ Engines 0 and 1 can be disabled and enabled with the same packets, without a cha
 Clamps
 ------
 
-Every output of slices 2 and 3 into the top passes an AND gate on the always-on side, between the slice pin and its boundary register, which holds the output at 0 while the slice's clamp bit is set.
+Every output of slices 2 and 3 into the top except ``attr_rsp_tag`` passes an AND gate on the always-on side, between the slice pin and its boundary register, which holds the output at 0 while the slice's clamp bit is set.
+``attr_rsp_tag`` needs no gate, because each entry select decoded from it is gated by the clamped ``attr_rsp_valid``.
 The clamp bits are flops in ``vc_config`` on VDD, set by a chip reset and by the end of a drain, and cleared only at the end of power-up.
-The scan outputs of slices 2 and 3 have a clamp of their own, which follows the clamp bit a cycle late from a register in the boundary and is released while ``scan_en`` is high.
-The UPF gives these gates as isolation at the parent, and the power-cycling simulation of the final netlists checks that no unknown passes them.
+The UPF gives these gates as isolation at the parent and declares ``attr_rsp_tag`` without isolation, and the power-cycling simulation of the final netlists checks that no unknown passes them.
 On runs t38 and s37 it passes (``make power-x-netlist``), with the output back at one triangle a cycle 131 to 240 cycles after the enable packet and 6,146 triangles and beats checked.
+
+The scan outputs of slices 2 and 3 pass no clamp.
+Each is ANDed with ``scan_en`` alone in ``vc_boundary``, and ``scan_en`` is low in every mode in which VDD_SW may be off.
+The UPF gives this gate as isolation at the parent with ``scan_en`` as its control, active low.
 
 The engine-side ports of slices 2 and 3 are not clamped, because they leave the cache directly.
 From the rise of ``tok_drained[K]`` until it falls again, which covers the time VDD_SW is off or ramping, engines 2 and 3 must ignore ``engK_idx_ready``, ``engK_req_valid``, ``engK_req_index``, ``engK_req_slot`` and ``engK_vtx_ready``, which are unknown.
@@ -429,6 +434,9 @@ Geometry engines
 ----------------
 
 Engine K hands triangles only to its index port, in the order of its runs, and must answer each shade request with one vertex.
+Only a chip reset, and for engines 2 and 3 a power cycle, empties an engine's cache.
+Disabling engine 0 or 1 keeps it.
+An engine must therefore not give another vertex an index that its cache may still hold.
 
 Rasterizer and interpolator
 ---------------------------
@@ -447,7 +455,8 @@ Token source
 
 Ordering tokens must be sent in API order, and each must name the engine and the length of a run that the geometry distributor hands to that engine in the same order.
 Tokens and triangles may be sent in either order, because a triangle waits at its index port until its token has been decoded.
-Runs of 64 triangles or fewer, handed to the engines in turn, keep the output at one triangle a cycle while misses stay at one a triangle or fewer.
+Runs of 64 triangles or fewer, handed to the engines in turn, keep the output at one triangle a cycle while misses stay at one a triangle or fewer, at shading latencies up to 64 cycles.
+Each engine can have 32 runs in flight, and a triangle takes its shading latency plus 13 cycles from the decoding of its token to the merge, so runs of one triangle keep the rate up to 115 cycles of shading.
 
 Slice abstract
 --------------

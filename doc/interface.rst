@@ -127,7 +127,9 @@ Tokens
 
 ``tok_data`` carries one token a transfer.
 Tokens are decoded one a cycle in the order they were accepted.
-The token queue holds 128 tokens, and ``tok_ready`` is low while it is full.
+A token transferred at edge n into an empty queue is decoded in the cycle that ends at edge n + 4.
+The token queue holds 128 tokens that have been accepted and not yet decoded, the one waiting at the decoder included.
+``tok_ready`` is high in a cycle exactly when fewer than 128 were held after the previous edge.
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +161,9 @@ API order is the order of the ordering tokens, and within a run the engine's own
 Decoding the token allows engine K's index port to take n more triangles.
 Until then ``engK_idx_ready`` stays low for them, so tokens and triangles may be sent in either order and a triangle never waits anywhere for its token but at the index port.
 
-Each engine has at most eight runs in flight in the merge.
+Each engine has at most 32 runs in flight in the merge.
 A run is in flight from the decoding of its token until its last triangle has reached the merge.
-The decoder waits while the engine of the next ordering token has eight, and ``tok_ready`` falls once the queue behind it is full.
+The decoder waits while the engine of the next ordering token has 32, and ``tok_ready`` then falls once 128 tokens are held.
 
 A configuration packet writes its register when it reaches the decoder, after every earlier token and before every later one.
 
@@ -189,7 +191,7 @@ Registers
      - a write clears ``tok_error``
 
 A write to any other address sets ``tok_error`` and changes nothing.
-A write to ``ENGINE_ENABLE`` that changes the bit of an engine which is draining or enabling waits at the decoder until that engine's sequence has ended, and so do the tokens behind it.
+A write to ``ENGINE_ENABLE`` that changes bit K waits at the decoder until ``tok_drained[K]`` has answered the engine's last change (risen after a disable, fallen after an enable), and so do the tokens behind it.
 A bit written with the value that it already holds has no effect.
 
 Engine states
@@ -218,7 +220,7 @@ After a chip reset engines 0 and 1 are enabled, and engines 2 and 3 are drained,
      - 1
      - entered when ``ENGINE_ENABLE[K]`` is set. An ordering token for K waits at the decoder, with the tokens behind it, until the engine is enabled. Attribute requests and retires for K are treated as for a drained engine.
 
-Draining ends at an edge D, the first edge before which all of the following held for a whole cycle:
+Draining ends at an edge D, the first edge before which all of the following held for a whole cycle of the draining state:
 
 * every triangle of the runs decoded for K has reached the merge,
 * the merge holds no triangle of K,
@@ -279,7 +281,8 @@ Because a request holds the drain from the edge that transfers it, a request tra
 * an attribute request for an engine that is not enabled or draining after the edge that transfers it (see Engine states),
 * a retire for an engine that is drained or enabling, or for an engine that has no triangle output and not yet retired.
 
-A write to ``ERROR_CLEAR`` in the same cycle as a new error leaves ``tok_error`` high.
+A write to ``ERROR_CLEAR`` that acts at edge E, the edge that ends the cycle in which it is decoded, clears the errors of the tokens ahead of it and of the attribute requests and retires transferred at edge E - 2 or earlier.
+An error of a token behind it, or of a request or retire transferred at E - 1 or later, leaves ``tok_error`` high.
 
 Lookup and shading
 ------------------
@@ -305,6 +308,7 @@ Triangle output
 
 Each triangle leaves on ``tri_*`` in API order once its three vertices have been written.
 ``tri_vertex`` names the engine and the three slots, and ``tri_position`` gives the positions of the three vertices as the engine returned them.
+A stall leaves no bubble: while the triangles next in API order have reached the merge, every edge at which ``tri_ready`` is high transfers one.
 The merge holds a triangle of engine K only if it is at most 63 triangles ahead, in API order, of the merge's output pointer, and a slice further ahead waits, so all engines share one 64-triangle window. The output pointer names the next triangle that the merge issues toward ``tri_*``, and it runs at most three triangles ahead of the oldest triangle not yet accepted there, because the output register and two skid registers lie between them.
 At one miss a triangle or fewer, and with runs handed to the engines in turn, the cache outputs one triangle a cycle.
 A slice alone sustains at most one triangle every two cycles, so a run of more than 64 triangles on one engine lowers the output rate toward one half.

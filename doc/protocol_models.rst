@@ -62,7 +62,7 @@ The configuration block runs the drain, clamp, slice reset and power-up sequence
      - 128
      - 2
    * - runs in flight per engine
-     - 8
+     - 32
      - 1
    * - triangles in a run
      - 1 to 256
@@ -228,7 +228,6 @@ The power manager can read a stale ``tok_drained`` (case 1).
 ``tok_drained[K]`` is high both while engine K is drained and while it is enabling, and an ``ENGINE_ENABLE`` packet can wait in the token queue.
 A power manager that sends the enable and the disable packet back to back after a chip reset reads ``tok_drained[1]`` high, switches VDD_SW off and leaves the enable packet to be decoded with the rail off.
 The models use this rule: after a packet that changes ``ENGINE_ENABLE[K]`` the host sends no further packet that changes bit K until ``tok_drained[K]`` has changed (fallen after an enable, risen after a disable), and VDD_SW may be switched off only once ``tok_drained[K]`` has risen after the last disable packet.
-The Interface, section Engine states, does not yet state it.
 
 The CAM and the slots have size limits that hold in the design but are not written down.
 With two entries, a triangle whose three corners miss overwrites its own first miss, and the bypass of the next triangle then hits an index that the cache no longer holds.

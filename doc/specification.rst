@@ -240,7 +240,8 @@ The setup uncertainty takes 21 ps and the late derate of 5% on a path of about 2
 
 Both budgets count from the mean clock arrival at the port registers, the reference of the port budgets, and the clock takes a share of the 216 ps.
 The flops of both paths share the clock tree with the attribute port registers down to its last two levels, whose latency is held to 60 ps at SS, so the 5% early and late derates on the unshared latency cost at most 6 ps.
-No flop of either path may be clocked more than 30 ps from the mean, the sign-off limit on port register skew.
+No flop of either path may be clocked more than 30 ps from the mean.
+This is the budget's own figure, tighter than the sign-off limit on port register skew, which is 5% of the period (35.7 ps).
 A capture flop clocked early takes its skew from the ready path, and a pointer copy clocked late takes it from the output path, so each path leaves 30 ps for skew.
 Cells and wires, with the setup of the capturing flop, must therefore fit in 180 ps on each path.
 
@@ -350,8 +351,8 @@ The rates fall under the conditions below.
      - the oldest pending write takes the attribute group, and the next beat from that slice is one cycle later
    * - no free slot, or a count at 255
      - the lookup waits for a retire
-   * - eight runs of the next token's engine in flight
-     - the decoder waits, and so do the tokens behind it
+   * - 32 runs of the next token's engine in flight
+     - the decoder waits, and so do the tokens behind it. Runs handed to the engines in turn reach this only when they are short and shading is long: runs of one triangle keep one triangle a cycle up to 115 cycles of shading, since a triangle spends its shading latency plus 13 cycles between the decoder and the merge.
    * - an engine draining, drained or enabling
      - its share of the output is missing, and tokens for an enabling engine wait at the decoder
    * - fewer CAM entries
@@ -477,7 +478,8 @@ VDD feeds the top and slices 0 and 1, VDD_SW feeds slices 2 and 3, and VSS is co
 The two supplies have the same voltage and need no level shifters.
 VDD_SW is switched at the chip's regulator, and the cache has no power switches and no retention.
 
-Every output of slices 2 and 3 into the top passes an AND gate on the always-on side, between the slice pin and the boundary register, which forces the output to zero while its clamp bit is set.
+Every output of slices 2 and 3 into the top except ``attr_rsp_tag`` passes an AND gate on the always-on side, between the slice pin and the boundary register, which forces the output to zero while its clamp bit is set.
+``attr_rsp_tag`` needs no gate, because each entry select decoded from it is gated by the clamped ``attr_rsp_valid``.
 No OR clamp is needed, because the slice has no active-low output.
 The clamp bits are flops in ``vc_config`` and are set by a chip reset.
 The engine-side ports of slices 2 and 3 are not clamped, and engines 2 and 3 must ignore them while the slice is off (see :doc:`integration`).
@@ -915,7 +917,7 @@ The testbench uses the project's own models behind the wrappers instead.
    * - run
      - content
    * - ``+test=workload``
-     - sustained workload. Batches of 4 to 32 triangles go to the engines in turn, with at most one miss per triangle, shading latency of 32 to 64 cycles, retire latency of 64 to 256 cycles and one attribute request per triangle. Setup and the interpolator are always ready in the steady window, over which the run prints ``FIGURE tri_per_cycle`` and ``FIGURE beat_per_cycle``. ``FIGURE attr_latency_cycles`` is the largest latency, from the edge that transfers a request to the edge that transfers its beat, over the run's beats other than zero beats. It leaves out a beat later than eight cycles if its engine returned a vertex between the start of the beat's run of reads, less a margin, and its eighth cycle, or if it was requested no later than the transfer of a beat left out before it. ``attr_rsp_ready`` is high throughout the run, so no beat is excused for a low ready, and the figure must be 8. A closing stream of requests with no vertex write in flight makes sure that there are such beats. It gives the activity for power.
+     - sustained workload. Batches of 4 to 32 triangles go to the engines in turn, with at most one miss per triangle, shading latency of 32 to 64 cycles, retire latency of 64 to 256 cycles and one attribute request per triangle. Setup and the interpolator are always ready in the steady window, over which the run prints ``FIGURE tri_per_cycle`` and ``FIGURE beat_per_cycle``. ``FIGURE attr_latency_cycles`` is the largest latency, from the edge that transfers a request to the edge that transfers its beat, over the run's beats other than zero beats. It leaves out a beat later than eight cycles if its engine returned a vertex between the start of the beat's run of reads, less a margin, and its eighth cycle, or if it was requested no later than the transfer of a beat left out before it. ``attr_rsp_ready`` is high throughout the run, so no beat is excused for a low ready, and the figure must be 8. A closing stream of requests with no vertex write in flight makes sure that there are such beats. It gives the activity for power. The run then ends with runs handed to the engines in turn, one miss a triangle and every engine shading in a fixed latency, each case after a chip reset: runs of one triangle at 24 and at 64 cycles and runs of two at 64 cycles. Each case prints ``FIGURE runs_of_R_shade_L_tri_per_cycle`` and ``..._beat_per_cycle`` over the middle two thirds of about 3,000 triangles, and both must be 1.0. ``+test=turns`` runs these cases alone.
    * - ``+test=latency``
      - requests one a cycle with no vertex write in flight, as a run on one slice, in rounds over the slices and in a random order. Every beat must be accepted eight cycles after its request, and the port must take a request in every cycle. The run prints ``FIGURE directed_attr_latency_cycles``.
    * - ``+test=peak``
@@ -923,7 +925,7 @@ The testbench uses the project's own models behind the wrappers instead.
    * - ``+test=stalls +seed=1``, ``+seed=2``
      - random stalls on all valid and ready signals, including ``tri_ready`` and ``attr_rsp_ready``. Then streams of requests, each for a vertex of its own, against ``attr_rsp_ready`` toggling every cycle in either phase and low at random, with requests one a cycle and at random below the beat rate. Every request must get exactly one beat, in order.
    * - ``+test=order``
-     - triangles before their tokens with a full token queue, all-hit triangles behind misses, strips and meshes for the CAM bypass and masking, ``tri_ready`` low at the window edge, runs of more than 64 triangles on one engine with their rate printed, eight runs of one triangle, which must enter the index port as fast as one run of eight, and twelve all-hit triangles, which must enter as fast with 1,030 triangles granted on engine 1 as with their own run alone
+     - triangles before their tokens with a full token queue behind the 33rd run of a held engine, in which the other engines must take exactly the triangles of the runs decoded ahead of it, all-hit triangles behind misses, strips and meshes for the CAM bypass and masking, ``tri_ready`` low at the window edge, runs of more than 64 triangles on one engine with their rate printed, eight runs of one triangle, which must enter the index port as fast as one run of eight, and the largest grant: twelve all-hit triangles must enter engine 1's index port as fast at the head of 32 runs of 256 granted (8,192 triangles) as with their own run alone, and with engine 2 also holding 8,192 granted, a run of engine 3 behind both must be decoded and come out in order, 16,384 numbers past the output pointer
    * - ``+test=errors``
      - each cause of ``tok_error`` and its clearing. With ``attr_rsp_ready`` low and a request offered in every cycle the port must take exactly ten requests, in ten consecutive cycles, and every beat is checked once the ready returns. With ``attr_rsp_ready`` low it must also take a tenth request after a pause with nine held, and then no more. Ten requests for a drained engine, as many as the port holds, then pass through all eight response buffer entries and both FIFO entries, each of which held a real beat, and must return zeros.
    * - ``+test=config``

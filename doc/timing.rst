@@ -128,7 +128,8 @@ Attribute port
 ~~~~~~~~~~~~~~
 
 The attribute port's 464 ps on each side leave 250 ps of the cycle inside the cache, and 216 ps once the setup uncertainty and the late derate are taken off.
-The skew of the port's flops to the mean clock arrival, up to the sign-off limit of 30 ps, and the derates on their unshared clock latency come out of that, and leave 180 ps for cells and wires.
+The skew of the port's flops to the mean clock arrival and the derates on their unshared clock latency come out of that, and leave 180 ps for cells and wires.
+The budget allows 30 ps of skew, which is its own figure and tighter than the sign-off limit on port register skew, 5% of the period (35.7 ps).
 Every input of the port ends at a flop under the north edge, and every output leaves from one, so each path inside the cache is a single stage.
 The budget is split by path as below, and the specification (Attribute return) derives the figures of the two longest.
 
@@ -236,7 +237,7 @@ A slice input therefore sees the top's input delay plus that buffer plus the bal
      - 4,000 + 45 + 30 + 20
      - 4,095 ps
 
-The slice's ``scan_en`` takes 341 ps in its flow constraints, like the engine inputs.
+The slice's view constraints, which the flow constraints also read, give ``scan_en`` an input delay of 0 and a maximum delay of 5 ns, and leave it free so that repair builds its tree.
 
 Inner edge
 ~~~~~~~~~~
