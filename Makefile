@@ -99,7 +99,7 @@ $(SLICE)/place.odb $(SLICE)/place.def $(SLICE)/place.v &: $(SLICE)/place.stamp
 	$(call run_stage,$(SLICE),place,$(SLICE_ENV) $(call layout,flow/slice/place.tcl))
 
 $(SLICE)/cts.stamp: $(SLICE)/place.odb FORCE
-	@$(STAMP) $@ $(SLICE)/place.stamp flow/slice/cts.tcl flow/slice/scan_reorder.tcl
+	@$(STAMP) $@ $(SLICE)/place.stamp flow/slice/cts.tcl flow/slice/scan_reorder.tcl flow/common/rail_stacks.tcl
 
 $(SLICE)/cts.odb $(SLICE)/cts.def &: $(SLICE)/cts.stamp
 	$(call run_stage,$(SLICE),cts,$(SLICE_ENV) $(call layout,flow/slice/cts.tcl))
