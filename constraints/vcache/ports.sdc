@@ -18,9 +18,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # attribute port
-set_input_delay {*}$outside -max 464 $attr_inputs
+# Before the tree the clock is ideal, and synthesis and placement see the whole budget. Once the tree stands
+# the port's registers lie up to 25 ps from the reference register, and the 5% derates take about 45 ps
+# more at SS on 460 ps of latency (run t39), which left these paths, the top's closest, 30 ps short. Until
+# the reference register exists, the budget carries that loss.
+set attr_tree_loss [expr {[lsearch -exact $outside -reference_pin] < 0 ? 60 : 0}]
+set_input_delay {*}$outside -max [expr {464 + $attr_tree_loss}] $attr_inputs
 set_input_delay {*}$outside -min 0 $attr_inputs
-set_output_delay {*}$outside -max 464 $attr_outputs
+set_output_delay {*}$outside -max [expr {464 + $attr_tree_loss}] $attr_outputs
 set_output_delay {*}$outside -min 0 $attr_outputs
 
 # triangle output

@@ -177,7 +177,37 @@ foreach port [$block getBTerms] {
 }
 puts "engine ports kept as they stand: $engine_nets"
 
+# input port buffers
+# Each input's budget paths start at its port buffer. On run t40 hold repair put a hold buffer ahead of
+# the attr_rsp_ready buffer and sized that buffer down to BUFx2 RVT (41 ps at SS), which slowed all 68 of
+# its registers, where the registers that needed hold were a few. The buffers of the attribute, triangle,
+# retire and token inputs are at least BUFx6f SLVT and are kept, and so are their port nets, so that hold
+# repair pads the loads that need it.
+set port_buffer_floor BUFx6f_ASAP7_75t_SL
+set port_buffer_weak {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L \
+  BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L \
+  BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_R BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L}
+set kept_port_buffers 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || ![regexp {^(attr_|tri_ready|ret_|tok_)} [$port getName]]} continue
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    puts "Error: input [$port getName] has no port buffer of its own"
+    exit 1
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {[[$buffer getMaster] getName] in $port_buffer_weak} {
+    $buffer swapMaster [[ord::get_db] findMaster $port_buffer_floor]
+  }
+  $net setDoNotTouch 1
+  $buffer setDoNotTouch 1
+  incr kept_port_buffers
+}
+puts "input port buffers kept: $kept_port_buffers"
+
 estimate_parasitics -placement
+
 repair_timing -setup
 unset_dont_use $hold_cells
 set_hold_only [get_lib_cells $hold_cells]

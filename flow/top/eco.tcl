@@ -69,17 +69,55 @@ foreach end [find_timing_paths -path_delay min -scenes FF -slack_max 0.0 -group_
 }
 puts "eco: $hold_inserted delay cells ahead of endpoints that hold repair left"
 
+# hold buffers off the long branches
+# Hold repair can put one buffer ahead of several loads of an input's tree where only some of them need
+# it: on run t42 one buffer padded attr_req_valid into u_attr.req_valid, which needed it, and into the
+# four u_attr.requested registers, whose setup it cost 17 ps at SS. On a path from a functional input
+# that still misses setup, a load of such a buffer moves to the buffer's input net if its hold at FF
+# keeps the margin without the buffer, whose delay there is taken as 12 ps.
+set unshare_hold_drop 12.0
+set rewired_nets [dict create]
+foreach end [find_timing_paths -path_delay max -scenes SS -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+  set start [get_full_name [get_property $end startpoint]]
+  if {[llength [get_ports -quiet $start]] == 0 || [string match scan_* $start]} continue
+  set previous ""
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {$previous ne "" && [get_property $previous direction] eq "output"} {
+      set driver [$block findInst [get_full_name [get_cells -of_objects $previous]]]
+      set output_net [[$driver findITerm Y] getNet]
+      if {[string match hold* [$driver getName]] && [llength [$output_net getITerms]] > 2} {
+        set hold [get_property $pin slack_min]
+        if {$hold ne "" && $hold - $unshare_hold_drop >= $hold_margin} {
+          set input_net [[$driver findITerm A] getNet]
+          set load [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+          $load disconnect
+          $load connect $input_net
+          dict set rewired_nets [$input_net getName] $input_net
+          dict set rewired_nets [$output_net getName] $output_net
+          puts [format "eco: %s moves ahead of hold buffer %s (setup %.1f ps, hold %.1f ps)" [get_full_name $pin] \
+            [$driver getName] [get_property $end slack] $hold]
+        }
+      }
+    }
+    set previous $pin
+  }
+}
+puts "eco: [dict size $rewired_nets] nets rewired round hold buffers"
+
 # An input's budget counts from the reference register's clock, so a port register whose clock comes
 # earlier loses that difference from its setup (run t29: u_token.held_count, 62 ps early, -5.4 ps at SS
 # behind three hold buffers). Such a register takes its clock through one pad buffer, if its hold at FF
 # and the setup of the paths that it launches can give up the buffer's delay, which was 17.8 ps at SS
 # and 10.6 ps at FF on run t35's u_token.held_count[3]. The search window is wide because the ECO's
 # estimate reads better than the extraction after routing again: on run t35, u_token.held_count[6]
-# stood at +10.2 ps here and at -5.0 ps in the final report.
+# stood at +10.2 ps here and at -5.0 ps in the final report. So the paths that the register launches
+# must have the buffer's 17.8 ps and those 15.2 ps to spare, and its hold the buffer's 11 ps and 2 ps,
+# since the flow's hold at FF and sign-off's agreed within 1 ps on runs t36 to t38.
 set late_setup_window 20.0
-set late_setup_floor 60.0
+set late_setup_floor 33.0
 set late_clock_delay_ff 11.0
-set late_hold_floor [expr {$hold_margin + $late_clock_delay_ff}]
+set late_hold_floor [expr {2.0 + $late_clock_delay_ff}]
 set late_registers [dict create]
 foreach end [find_timing_paths -path_delay max -scenes SS -slack_max $late_setup_window -group_path_count 200 -endpoint_path_count 1] {
   set start [get_full_name [get_property $end startpoint]]
@@ -90,7 +128,7 @@ foreach end [find_timing_paths -path_delay max -scenes SS -slack_max $late_setup
   }
   set cell [get_cells -of_objects $pin]
   set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-  if {[llength $clock_pin] != 1} {
+  if {[llength $clock_pin] != 1 || ![regexp {^S?DF} [get_property $cell ref_name]]} {
     continue
   }
   set hold 1.0e9
@@ -138,50 +176,7 @@ puts "eco: $late_buffers pad buffers on the clocks of port registers"
 set rail_stack_reach 2.0
 set rail_gain 1.0
 set rail_search 8.0
-proc rail_stacks {block} {
-  # the x of each stack from the M2 rails upwards, by net and rail height
-  set stacks [dict create]
-  foreach name {VDD VSS} {
-    foreach swire [[$block findNet $name] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia]} continue
-        set via [$box getBlockVia]
-        set bottom [expr {$via ne "NULL" ? [[$via getBottomLayer] getName] : [[[$box getTechVia] getBottomLayer] getName]}]
-        if {$bottom ne "M2"} continue
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        dict lappend stacks "$name $y" [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
-    }
-  }
-  return $stacks
-}
-proc stack_distance {stacks net y x} {
-  if {![dict exists $stacks "$net $y"]} {
-    return 1e12
-  }
-  set best 1e12
-  foreach sx [dict get $stacks "$net $y"] {
-    set best [expr {min($best, abs($sx - $x))}]
-  }
-  return $best
-}
-proc rail_reach {stacks inst} {
-  # the farther of the cell's two rails from its nearest stack, from the cell's middle
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set worst 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getName] ni {VDD VSS}} continue
-    foreach y [list [$box yMin] [$box yMax]] {
-      set d [stack_distance $stacks [$net getName] $y $x]
-      if {$d < 1e12} {
-        set worst [expr {max($worst, $d)}]
-      }
-    }
-  }
-  return $worst
-}
+source [file dirname [info script]]/../common/rail_stacks.tcl
 set stacks [rail_stacks $block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -295,6 +290,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $rewired_nets {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -81,7 +81,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 # ECO on the routed database: repair read from the extraction, and the touched nets routed again
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
 	@$(STAMP) $@ --text "threads=$(TOP_ROUTE_THREADS)" $(TOP_DIR)/route.stamp $(TOP_SCRIPTS)/eco.tcl \
-	  $(TOP_SCRIPTS)/settings/cts.tcl
+	  $(TOP_SCRIPTS)/settings/cts.tcl flow/common/rail_stacks.tcl
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	$(call run_stage,$(TOP_DIR),eco,$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
