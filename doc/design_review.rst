@@ -467,7 +467,7 @@ The plan's closure review (R20 to R22) and what the runs of ``runs/top-closure-t
      - minor
      - none in the design; ``make merge-proof`` puts both merges at full size, with the register files' models and the clock gates read as register enables, into one miter under the input protocol (scan enable low, a first reset, no run to a full engine or to one in slice reset, no triangle without a run, a slice reset only with no run left), in two parts: the old merge's run numbering by induction, and the outputs and registers of both merges equal with the old merge's own assertions assumed
      - ``make merge-proof-bad-case`` finds the planted bypass fault as a counterexample 7 cycles after reset (``tri_vertex`` and ``tri_position`` differ, 721 s); the twelve bench runs print the same lines before and after the change
-     - open: no unbounded proof finished. Property-directed reachability on the whole miter stopped at its 1,800 s limit in frame 10; k-induction ran 1,200 s on the whole miter, up to 360 s a run on the numbering part and 900 s on the equivalence part, each without a result, and no bounded depth was run on the good design. The equivalence part assumes the old merge's own assertions, which rest on the numbering part
+     - open: no unbounded proof finished, and the miter holds the merge with the stage register as C18 left it, at eight runs in flight (commit f4ca3eb), since it ties the two merges register by register; the merge with 32 runs in flight is covered by the bench alone. Property-directed reachability on the whole miter stopped at its 1,800 s limit in frame 10; k-induction ran 1,200 s on the whole miter, up to 360 s a run on the numbering part and 900 s on the equivalence part, each without a result, and no bounded depth was run on the good design. The equivalence part assumes the old merge's own assertions, which rest on the numbering part
    * - C24
      - The slice's mutant 18 survived the twelve bench runs on runs s36 and s37, and the mutant check accepted it. It inverts the eviction compare of one slot (165) in one corner of the slot table, so that slot is freed while its vertex is still cached whenever another entry is replaced in that corner. The design hands out the lowest free slot, so slot 165 is used only with about 165 slots busy, and the one directed check of a vertex retired while cached used slot 135 alone. Of 15 such compares inverted by hand, the old bench passed 4.
      - serious

@@ -8,6 +8,9 @@ import time
 from pathlib import Path
 
 OLD_COMMIT = "3c1849c^"
+# The stage register with eight runs in flight, as C18 left it. The miter ties the two merges register by
+# register, so it takes the merge from before the run queue grew to 32 runs.
+NEW_COMMIT = "f4ca3eb"
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 
@@ -61,10 +64,12 @@ def old_version(build):
 
 
 def new_version(build, bad):
-    path = ROOT / "rtl/vc_merge.sv"
+    text = subprocess.run(["git", "-C", str(ROOT), "show", f"{NEW_COMMIT}:rtl/vc_merge.sv"],
+                          check=True, capture_output=True, text=True).stdout
     if not bad:
+        path = build / "vc_merge.sv"
+        path.write_text(text)
         return path
-    text = path.read_text()
     if text.count(FAULT_FROM) != 1:
         fail("the bypass register line of the merge was not found once, so no fault was planted")
     path = build / "bad" / "vc_merge.sv"
