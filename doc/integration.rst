@@ -7,9 +7,9 @@ Its outline is 726.336 x 363.168 um, and it uses every metal layer up to M9, so 
 The port behaviour is specified in :doc:`interface`, and the port budgets in :doc:`timing`.
 
 The figures in these notes name the run that made them.
-The slice is run s37 (commit 4f45068), which has the layout of run s36 with the routing guides dropped from its database, and which is signed off (SIGNOFF PASS).
-The top is run t38 (commit 4788832): run t36's routed layout (run t29's with a new ECO) with the register files' clock buffers moved to their rails' stacks in the ECO and its M8 and M9 mesh laid again after it.
-It is not signed off. The sign-off's IR drop and slack checks pass on it, each in a run of its own, and its one whole run, a release run, passed every check but levels and record, which failed because the slices were counted at 0 W when the slice's own whole run had not yet passed.
+The current build has 32 runs in flight in the merge: the slice is run s40 and the top is run t47 (commit 3e470bd).
+Run t47 misses setup at SS by 29.3 ps on the attribute port's input paths in the flow (-30.0 ps in flat timing), so it is not signed off, and no hand-off view or report below has been written from it.
+Figures that name runs s37 and t38 come from the build before the run queue grew (commit 4788832), whose slice was signed off and whose top passed every sign-off check but the order of its runs. They describe the outline, the pins, the grid and the bumps, which the change left as they were, and are not repeated on runs s40 and t47 unless a sentence says so.
 
 Hand-off views
 --------------
@@ -212,8 +212,9 @@ Port budgets
 The port budgets are those of :doc:`timing` (Port budgets of ``vcache``), with every input driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF.
 Each budget counts from the mean clock arrival at the top's own registers.
 The hand-off SDC writes that point as a reference pin, the register whose clock arrival lay nearest the mean on run t38's SS extraction (``u_attr.g_entry[6].data_n[373]$_DFF_P_/CLK``).
-Flat timing of runs t38 and s37 meets every budget in every mode, and its worst slack anywhere is +0.6 ps of setup at SS and +2.3 ps of hold at FF.
-``make top-port-clocks`` finds 0 of 992 port registers beyond 35.7 ps of the mean clock arrival (454.4 ps at SS), the worst at +18.8 ps.
+Flat timing of runs t38 and s37 met every budget in every mode, with a worst slack of +0.6 ps of setup at SS and +2.3 ps of hold at FF.
+Flat timing of runs t47 and s40 misses setup at SS by 30.0 ps (390.5 ps over all endpoints) in both functional modes, on the attribute port's inputs, and meets hold everywhere (+2.7 ps at FF); across the slice edges it gives +7.8 ps of setup at SS and +6.0 ps of hold at FF.
+``make top-port-clocks`` finds 0 of 1,261 port registers beyond 35.7 ps of the mean clock arrival (450.4 ps at SS) on run t47, the worst at +30.7 ps.
 
 The sign-off's slack check on run t38 gives +1.5 ps of setup at SS (``attr_req_valid``) and +1.4 ps of hold at FF (``attr_req_vertex[9]``) as its worst slack in every mode, port budgets included.
 
@@ -419,7 +420,7 @@ Every output of slices 2 and 3 into the top except ``attr_rsp_tag`` passes an AN
 ``attr_rsp_tag`` needs no gate, because each entry select decoded from it is gated by the clamped ``attr_rsp_valid``.
 The clamp bits are flops in ``vc_config`` on VDD, set by a chip reset and by the end of a drain, and cleared only at the end of power-up.
 The UPF gives these gates as isolation at the parent and declares ``attr_rsp_tag`` without isolation, and the power-cycling simulation of the final netlists checks that no unknown passes them.
-On runs t38 and s37 it passes (``make power-x-netlist``), with the output back at one triangle a cycle 131 to 240 cycles after the enable packet and 6,146 triangles and beats checked.
+On runs t47 and s40 it passes (``make power-x-netlist``), with the output back at one triangle a cycle 131 to 240 cycles after the enable packet and 6,146 triangles and beats checked, as on runs t38 and s37.
 
 The scan outputs of slices 2 and 3 pass no clamp.
 Each is ANDed with ``scan_en`` alone in ``vc_boundary``, and ``scan_en`` is low in every mode in which VDD_SW may be off.
