@@ -96,4 +96,4 @@ t43,vcache,final of run t42 with the ECO's moves round shared hold buffers,726.3
 t44,vcache,final of run t43 with a hold margin of 2 ps,726.34x363.17,-11.0,-0.049,15.7 SS / 1.1 FF,-,0,-,0.928,-,-,05a9822 and uncommitted flow changes,top-closure-t39.rst
 t45,vcache,final of run t43 with the attribute budget 60 ps tighter before the tree,726.34x363.17,-6.2,-0.011,18.6 SS / 2.7 FF,-,0,-,0.928,456534,0.093,05a9822 and uncommitted flow changes,top-closure-t39.rst
 t46,vcache,final of run t45 with 70 ps and a hold margin of 2 ps,726.34x363.17,-12.0,-0.047,9.2 SS / 4.2 FF,-,0,-,0.928,453624,0.093,05a9822 and uncommitted flow changes,top-closure-t39.rst
-t47,vcache,final of run t45 on slice s40 with the ECO's late clock on registers alone (design of record; not signed off),726.34x363.17,-29.3,-0.244,10.9 SS / 3.0 FF,-,0,-,0.928,457562,0.088,see top-closure-t39.rst,top-closure-t39.rst
+t47,vcache,final of run t45 on slice s40 with the ECO's late clock on registers alone (design of record; not signed off),726.34x363.17,-29.3,-0.244,10.9 SS / 3.0 FF,-,0,-,0.928,457562,0.088,3e470bd,top-closure-t39.rst

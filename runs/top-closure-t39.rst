@@ -96,8 +96,9 @@ What was learned
 - The same settings on the slice of run s40 (run t47) gave -31.8 ps at the tree and -29.3 ps in the end. The slice's timing views feed the top's placement, so the top was placed anew, and from run to run the attribute port's result moved by up to 23 ps with no change to its own logic. That spread is larger than the effect of any one change above, so the table does not rank them.
 
 The flow keeps the kept port buffers, the tighter budget before the tree, the ECO's moves round shared hold buffers and its late clock on registers alone.
-The design of record is run t47 (slice s40), which misses setup at SS by 29.3 ps on ``attr_req_valid`` into ``u_attr.requested[1]`` (243.6 ps over all endpoints).
+The design of record is run t47 (slice s40, commit 3e470bd), which misses setup at SS by 29.3 ps on ``attr_req_valid`` into ``u_attr.requested[1]`` (243.6 ps over all endpoints).
 The top's whole sign-off was not run on it.
+On runs t47 and s40 the project's scripts give: flat timing -30.0 ps of setup at SS in both functional modes (390.5 ps over all endpoints) and +2.7 ps of hold at FF, with +7.8 ps and +6.0 ps across the slice edges; 0 of 1,261 port registers beyond 35.7 ps of the mean at SS (worst +30.7 ps); both equivalence jobs EQUIVALENT; the supply and isolation checks, the scan flush of both levels (16 chains of 4,120 bits and 88 chains of 25,144 bits) and the power-cycling and four-state simulations pass.
 
 Left open
 ---------
