@@ -31,16 +31,22 @@ vcache_slice,bench_directed_attr_latency_cycles,8
 vcache_slice,bench_long_run_tri_per_cycle,0.538
 vcache_slice,bench_peak_tri_per_cycle,0.6497
 vcache_slice,bench_power_up_tri_per_cycle,1
+vcache_slice,bench_runs_of_1_shade_24_beat_per_cycle,1
+vcache_slice,bench_runs_of_1_shade_24_tri_per_cycle,1
+vcache_slice,bench_runs_of_1_shade_64_beat_per_cycle,1
+vcache_slice,bench_runs_of_1_shade_64_tri_per_cycle,1
+vcache_slice,bench_runs_of_2_shade_64_beat_per_cycle,1
+vcache_slice,bench_runs_of_2_shade_64_tri_per_cycle,1
 vcache_slice,bench_tri_per_cycle,1
-vcache_slice,cell_area_um2,12812.9
+vcache_slice,cell_area_um2,12830.5
 vcache_slice,core_area_um2,45853.5
 vcache_slice,die_area_um2,45853.5
 vcache_slice,excepted_endpoints,0
 vcache_slice,exceptions,2
-vcache_slice,hold_slack_ns,0.007292
+vcache_slice,hold_slack_ns,0.004203
 vcache_slice,period_ns,0.714
-vcache_slice,power_mw,76.2843
-vcache_slice,setup_slack_ns,0.010978
-vcache_slice,synth_cells,70906
-vcache_slice,timed_endpoints,67012
-vcache_slice,wire_length_um,1.14509e+06
+vcache_slice,power_mw,76.3588
+vcache_slice,setup_slack_ns,0.006418
+vcache_slice,synth_cells,71087
+vcache_slice,timed_endpoints,67024
+vcache_slice,wire_length_um,1.15788e+06

@@ -229,3 +229,56 @@ The release bars leave nothing open, and the run ended in SIGNOFF PASS after 7,4
 Setup +11.0 ps at SS, hold +7.3 ps at FF, power 76.284 mW, 70,906 cells at synthesis, and the bench's figures as before; the mutant check found no survivor with the sharper slot test.
 With the top's audits beside it, the machine's memory in use read at most 42 GB of 47 at two-minute intervals.
 This run is not the release of the block: that needs ``make signoff`` from an empty build folder and the top's release run.
+
+Run s40: 32 runs in flight
+--------------------------
+
+The slice's remaining grant grew from 12 to 14 bits for 32 runs of 256 triangles (commit 05a9822), and the slice was laid out again from synthesis.
+On run s38 the whole run passed every check up to IR drop, which failed on VSS::
+
+   FAIL  ir           1 of 2 items passed, 1458 s
+           fail drop/VSS: 0.62143 % (at most 0.6), 4.35 mV at clkbuf_leaf_173_clk (233.172, 83.7)
+
+The run was stopped there, before its constraint audits.
+The clock tree stage now moves clock buffers along their rows to the rail stacks (commit bd84b90, ``runs/top-closure-t39.rst``), and run s40 is the slice with that move.
+``signoff run signoff/vcache_slice.toml -j 12 --record`` on run s40, at commit 71103c4 with the build of commit bd84b90 and the CI run of a clean clone beside its audits, ended in SIGNOFF PASS after 3,328 s::
+
+   PASS  slack        36 of 36 items passed, 693 s
+   PASS  ir           2 of 2 items passed, 1201 s
+   PASS  exceptions   3 of 3 items passed, 3324 s
+   PASS  constrained  19 of 19 items passed, 3325 s
+   PASS  clocks       10 of 10 items passed, 3325 s
+   PASS  sdc          20 of 20 items passed, 3328 s
+   SIGNOFF PASS vcache_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run s37
+     - run s40
+   * - setup at SS, sign-off
+     - +11.0 ps
+     - +6.4 ps
+   * - hold at FF, sign-off
+     - +7.3 ps
+     - +4.2 ps
+   * - IR drop
+     - 0.344%
+     - VDD 0.377%, VSS 0.515%
+   * - power at the peak run
+     - 76.28 mW
+     - 76.36 mW
+   * - cells at synthesis
+     - 70,906
+     - 71,087
+   * - cell area
+     - 12,812.9 um²
+     - 12,830.5 um²
+   * - mutants
+     - survivor 18 (caught by the later slot test)
+     - 30 of 30 and 20 of 20 caught, one set aside and redrawn
+
+The bench's figures include the three cases of runs handed out in turn, each at 1.0 triangle and 1.0 beat a cycle.
+The DRC deck ran on 96 of 476 windows, as before.
