@@ -241,7 +241,7 @@ On run s38 the whole run passed every check up to IR drop, which failed on VSS::
 
 The run was stopped there, before its constraint audits.
 The clock tree stage now moves clock buffers along their rows to the rail stacks (commit bd84b90, ``runs/top-closure-t39.rst``), and run s40 is the slice with that move.
-``signoff run signoff/vcache_slice.toml -j 12 --record`` on run s40, at commit 71103c4 with the build of commit bd84b90 and the CI run of a clean clone beside its audits, ended in SIGNOFF PASS after 3,328 s::
+``signoff run signoff/vcache_slice.toml -j 12 --record`` on run s40, started at commit bd84b90 with the CI run of a clean clone beside its audits, ended in SIGNOFF PASS after 3,328 s::
 
    PASS  slack        36 of 36 items passed, 693 s
    PASS  ir           2 of 2 items passed, 1201 s
