@@ -458,7 +458,7 @@ The minimum lengths and what each reset clears are given in :doc:`interface` (Re
 
 Scan is full scan with the kit's scan flops, stitched by location, and no chain leaves its power domain.
 The slice has 16 chains of about 940 flops.
-The top has 24 chains of at most 1,000 flops (20,723 flops at synthesis, 8,192 of them in the response buffer and 2,048 in the output FIFO).
+The top has 24 chains of at most 1,000 flops (23,714 flops at synthesis, 8,192 of them in the response buffer and 2,048 in the output FIFO; 988 a chain on run t47).
 On ``scan_in`` and ``scan_out`` bits 16K+15 to 16K belong to slice K and bits 87 to 64 to the top.
 Shift runs at 100 MHz, and loading a chain of 1,000 flops takes 10 us.
 Clock gates (``ICGx1``, with SE tied to ``scan_en``) enable the wide registers: the vertex write register, the return registers, the boundary registers, and the entries of the response buffer and the output FIFO.
