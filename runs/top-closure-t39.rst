@@ -98,6 +98,15 @@ What was learned
 The flow keeps the kept port buffers, the tighter budget before the tree, the ECO's moves round shared hold buffers and its late clock on registers alone.
 The design of record is run t47 (slice s40, commit 3e470bd), which misses setup at SS by 29.3 ps on ``attr_req_valid`` into ``u_attr.requested[1]`` (243.6 ps over all endpoints).
 The top's whole sign-off was not run on it.
+``signoff run signoff/vcache.toml --only slack,clocks,electrical,ir -j 10`` in a folder of its own, with the slice's whole run of run s40 beside it in the build, gave::
+
+   PASS  electrical   19 of 19 items passed, 670 s
+   FAIL  slack        52 of 54 items passed, 672 s
+           fail setup/func/SS: -0.029858 ns (at least 0), attr_req_valid to u_attr.requested[1]$_DFF_P_/D; 29 of 54197 endpoints miss, by 0.2322 ns in all
+           fail setup/func_sw_off/SS: -0.029858 ns (at least 0), attr_req_valid to u_attr.requested[1]$_DFF_P_/D; 29 of 54197 endpoints miss, by 0.2322 ns in all
+   PASS  ir           3 of 3 items passed, 1425 s
+
+Hold is +2.4 ps at FF. IR drop is VDD 1.675% at ``u_slice0``, VDD_SW 1.789% at ``u_slice3`` and VSS 1.677% at ``u_slice0``, as on run t38, and the IR sum script on these reports and run s40's gives the cluster 2.053%, 2.167% and 2.191%, each within 2.4%.
 On runs t47 and s40 the project's scripts give: flat timing -30.0 ps of setup at SS in both functional modes (390.5 ps over all endpoints) and +2.7 ps of hold at FF, with +7.8 ps and +6.0 ps across the slice edges; 0 of 1,261 port registers beyond 35.7 ps of the mean at SS (worst +30.7 ps); both equivalence jobs EQUIVALENT; the supply and isolation checks, the scan flush of both levels (16 chains of 4,120 bits and 88 chains of 25,144 bits) and the power-cycling and four-state simulations pass.
 
 Left open
