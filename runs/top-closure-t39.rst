@@ -1,5 +1,5 @@
 Top closure after 32 runs in flight, runs t39 to t47, and the slice of runs s38 to s40
-=====================================================================================
+======================================================================================
 
 The merge's run queue grew from seven queued runs to 31 for each engine, with a 16-bit sequence number, and the slice's remaining grant from 12 to 14 bits (commit 05a9822).
 The top gained 2,991 registers at synthesis (23,714 in all).
