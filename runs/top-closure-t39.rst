@@ -106,7 +106,7 @@ The top's whole sign-off was not run on it.
            fail setup/func_sw_off/SS: -0.029858 ns (at least 0), attr_req_valid to u_attr.requested[1]$_DFF_P_/D; 29 of 54197 endpoints miss, by 0.2322 ns in all
    PASS  ir           3 of 3 items passed, 1425 s
 
-Hold is +2.4 ps at FF. IR drop is VDD 1.675% at ``u_slice0``, VDD_SW 1.789% at ``u_slice3`` and VSS 1.677% at ``u_slice0``, as on run t38, and the IR sum script on these reports and run s40's gives the cluster 2.053%, 2.167% and 2.191%, each within 2.4%.
+The clocks check of that run waits on the constraint audits, which took about four hours on run t38, and it was stopped after 80 minutes without a result, so the top's port register skew in sign-off is not known on run t47 (``make top-port-clocks`` finds 0 of 1,261 beyond 35.7 ps). Hold is +2.4 ps at FF. IR drop is VDD 1.675% at ``u_slice0``, VDD_SW 1.789% at ``u_slice3`` and VSS 1.677% at ``u_slice0``, as on run t38, and the IR sum script on these reports and run s40's gives the cluster 2.053%, 2.167% and 2.191%, each within 2.4%.
 On runs t47 and s40 the project's scripts give: flat timing -30.0 ps of setup at SS in both functional modes (390.5 ps over all endpoints) and +2.7 ps of hold at FF, with +7.8 ps and +6.0 ps across the slice edges; 0 of 1,261 port registers beyond 35.7 ps of the mean at SS (worst +30.7 ps); both equivalence jobs EQUIVALENT; the supply and isolation checks, the scan flush of both levels (16 chains of 4,120 bits and 88 chains of 25,144 bits) and the power-cycling and four-state simulations pass.
 
 Left open
