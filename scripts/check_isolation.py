@@ -799,14 +799,15 @@ def signal_roots(design, name):
     raise CheckError('%s is no net, port, pin or register of the netlist' % name)
 
 
-def control_tree(design, roots):
-    # every net that carries the signal through buffers and inverters, with its polarity
+def buffer_tree(design, roots, strict):
+    # every net that carries the roots through buffers and inverters, with its polarity; strict refuses a net
+    # that carries them in both polarities
     tree = {}
     pending = list(roots)
     while pending:
         net, polarity = pending.pop()
         if net in tree:
-            if tree[net] != polarity:
+            if strict and tree[net] != polarity:
                 raise CheckError('net %s carries the isolation signal in both polarities' % net)
             continue
         tree[net] = polarity
@@ -877,27 +878,6 @@ def held_nets(design, tree, active):
     return values
 
 
-def followers(design, net):
-    # the nets that carry one net through buffers and inverters, with their polarity
-    found = {}
-    pending = [(design.find(net), 0)]
-    while pending:
-        net, polarity = pending.pop()
-        if net in found:
-            continue
-        found[net] = polarity
-        for instance, pin in design.loads.get(net, []):
-            if not instance:
-                continue
-            master_name, connections = design.instances[instance]
-            master = design.masters.get(master_name)
-            flip = master.follower() if master else None
-            output = connections.get(master.outputs()[0]) if flip is not None else None
-            if output is not None:
-                pending.append((design.find(output), polarity ^ flip))
-    return found
-
-
 def clamp_gates(design, tree, active, clamp, net, source):
     # The gates that take the element, through buffers and inverters, and the
     # isolation signal. While the signal is active each must give what it gives
@@ -905,7 +885,7 @@ def clamp_gates(design, tree, active, clamp, net, source):
     # the other inputs carry.
     gates = []
     faults = []
-    data = followers(design, net)
+    data = buffer_tree(design, [(design.find(net), 0)], strict=False)
     for data_net, parity in data.items():
         for instance, pin in design.loads.get(data_net, []):
             if not instance:
@@ -1105,7 +1085,7 @@ def main():
             if signal is not None:
                 try:
                     roots, source = signal_roots(design, signal)
-                    tree = control_tree(design, roots)
+                    tree = buffer_tree(design, roots, strict=True)
                 except CheckError as error:
                     faults.append('isolation signal %s: %s' % (signal, error))
             gates = Counter()

@@ -295,6 +295,15 @@ module vcache_tb;
                      run_length, latency, tri_rate, beat_rate));
   endtask
 
+  // run length and shading latency of each case
+  localparam int turn_cases[3][2] = '{'{1, 24}, '{1, 64}, '{2, 64}};
+
+  task automatic chip_reset();
+    reset_assert();
+    reset_release();
+    cycles(ACCEPT_CYCLES);
+  endtask
+
   // the three cases, each after a chip reset, or one case from the plusargs
   task automatic test_turns();
     int run_length = 0;
@@ -309,19 +318,13 @@ module vcache_tb;
       return;
     end
 
-    turns(1, 24);
-    if (env.scoreboard.failed)
-      return;
-    reset_assert();
-    reset_release();
-    cycles(ACCEPT_CYCLES);
-    turns(1, 64);
-    if (env.scoreboard.failed)
-      return;
-    reset_assert();
-    reset_release();
-    cycles(ACCEPT_CYCLES);
-    turns(2, 64);
+    foreach (turn_cases[i]) begin
+      if (i > 0)
+        chip_reset();
+      turns(turn_cases[i][0], turn_cases[i][1]);
+      if (env.scoreboard.failed)
+        return;
+    end
   endtask
 
   task automatic test_stalls();
@@ -2301,9 +2304,7 @@ module vcache_tb;
       "workload": begin
         test_workload();
         if (!env.scoreboard.failed) begin
-          reset_assert();
-          reset_release();
-          cycles(ACCEPT_CYCLES);
+          chip_reset();
           test_turns();
         end
       end

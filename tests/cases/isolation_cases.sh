@@ -18,6 +18,7 @@ mkdir -p "$out"
 # fault that the case makes.
 missed=0
 seen=0
+source "$root/tests/cases/verdict.sh"
 bad_case() {
   local name=$1 case_upf=$2 case_netlist=$3 log status
   shift 3
@@ -25,20 +26,7 @@ bad_case() {
   python3 "$root/scripts/check_isolation.py" --upf "$case_upf" --netlist "$case_netlist" "${options[@]}" \
     > "$log" 2>&1
   status=$?
-  sed "s/^/bad case $name | /" "$log"
-  if [ "$status" -eq 0 ] || grep -q '^FAIL setup:' "$log"; then
-    echo "bad case $name: the isolation check did not judge it as a fault"
-    missed=$((missed + 1))
-    return
-  fi
-  for expected in "$@"; do
-    if ! grep -qE "^FAIL $expected" "$log"; then
-      echo "bad case $name: no line matches FAIL $expected"
-      missed=$((missed + 1))
-      return
-    fi
-  done
-  seen=$((seen + 1))
+  judge_bad_case "$name" "isolation check" "$log" "$status" "$@"
 }
 
 # a UPF changed by sed, which must change it

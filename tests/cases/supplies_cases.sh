@@ -22,6 +22,7 @@ fi
 # that the case makes.
 missed=0
 seen=0
+source "$root/tests/cases/verdict.sh"
 bad_case() {
   local name=$1 level=$2 state=$3 input=$4
   shift 4
@@ -42,21 +43,8 @@ bad_case() {
 
   "$root/scripts/check_supplies.sh" "$level" "$state" "$database" > "$log" 2>&1
   status=$?
-  sed "s/^/bad case $name | /" "$log"
   rm -f "$database"
-  if [ "$status" -eq 0 ] || grep -q '^FAIL setup:' "$log"; then
-    echo "bad case $name: the supply check did not judge it as a fault"
-    missed=$((missed + 1))
-    return
-  fi
-  for expected in "$@"; do
-    if ! grep -qE "^FAIL $expected" "$log"; then
-      echo "bad case $name: no line matches FAIL $expected"
-      missed=$((missed + 1))
-      return
-    fi
-  done
-  seen=$((seen + 1))
+  judge_bad_case "$name" "supply check" "$log" "$status" "$@"
 }
 
 bad_case top vcache routed "$build/vcache/final.odb" \
