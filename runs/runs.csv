@@ -87,13 +87,16 @@ s37r2,vcache_slice,release run of the s37 layout rebuilt from a clean clone (SIG
 s38,vcache_slice,final and whole sign-off up to IR drop (stopped; IR on VSS 0.621% against 0.6%),272.16x168.48,14.4,0.0,22.4 SS / 5.0 FF,-,0,12809.9,0.621,86439,0.156,05a9822,top-closure-t39.rst
 s39,vcache_slice,final with clock buffers moved to the rail stacks after repair (not kept),272.16x168.48,-1.9,-0.002,21.6 SS / 6.8 FF,-,0,-,-,-,-,bd84b90 and an earlier place of the move,top-closure-t39.rst
 s40,vcache_slice,final with clock buffers moved to the rail stacks ahead of repair; IR in sign-off VDD 0.377% VSS 0.515%,272.16x168.48,4.2,0.0,17.5 SS / 4.5 FF,-,0,12830.5,0.621,86898,0.152,bd84b90,top-closure-t39.rst
+s40s,vcache_slice,whole sign-off of run s40 (SIGNOFF PASS in 55 minutes),272.16x168.48,6.4 (sign-off),0.0,4.2 FF (sign-off),-,0,12830.5,0.621,71087 at synthesis,0.152,bd84b90,slice-signoff.rst
 b38,vcache,final of commit f4ca3eb rebuilt on this machine (the RTL and flow of run t38),726.34x363.17,1.3,0.0,10.4 SS / 2.4 FF,-,0,-,0.928,446049,0.097,f4ca3eb,top-closure-t39.rst
 t39,vcache,final with 32 runs in flight and the flow unchanged,726.34x363.17,-30.2,-0.421,23.3 SS / 3.9 FF,24 gcell edges at global route,0,-,0.928,457865,0.087,05a9822,top-closure-t39.rst
 t40,vcache,final with a late clock on missing port registers at the tree,726.34x363.17,-21.8,-0.461,14.7 SS / 3.0 FF,-,0,-,0.928,-,-,05a9822 and uncommitted flow changes,top-closure-t39.rst
 t41,vcache,final with kept input port buffers and the late clock at the tree,726.34x363.17,-24.1,-1.122,19.2 SS / 5.5 FF,-,0,-,0.928,-,-,05a9822 and uncommitted flow changes,top-closure-t39.rst
 t42,vcache,final with kept input port buffers alone,726.34x363.17,-14.6,-0.135,20.2 SS / 5.9 FF,-,0,-,0.928,-,-,05a9822 and uncommitted flow changes,top-closure-t39.rst
 t43,vcache,final of run t42 with the ECO's moves round shared hold buffers,726.34x363.17,-14.6,-0.132,20.2 SS / 4.6 FF,-,0,-,0.928,-,-,05a9822 and uncommitted flow changes,top-closure-t39.rst
+t43b,vcache,final of run t43 with the ECO's late clock floors at 35 ps launched and 13 ps hold (3 buffers; not kept),726.34x363.17,-14.6,-0.111,18.5 SS / 3.5 FF,-,0,-,0.928,-,-,05a9822 and uncommitted flow changes,top-closure-t39.rst
 t44,vcache,final of run t43 with a hold margin of 2 ps,726.34x363.17,-11.0,-0.049,15.7 SS / 1.1 FF,-,0,-,0.928,-,-,05a9822 and uncommitted flow changes,top-closure-t39.rst
 t45,vcache,final of run t43 with the attribute budget 60 ps tighter before the tree,726.34x363.17,-6.2,-0.011,18.6 SS / 2.7 FF,-,0,-,0.928,456534,0.093,05a9822 and uncommitted flow changes,top-closure-t39.rst
 t46,vcache,final of run t45 with 70 ps and a hold margin of 2 ps,726.34x363.17,-12.0,-0.047,9.2 SS / 4.2 FF,-,0,-,0.928,453624,0.093,05a9822 and uncommitted flow changes,top-closure-t39.rst
 t47,vcache,final of run t45 on slice s40 with the ECO's late clock on registers alone (design of record; not signed off),726.34x363.17,-29.3,-0.244,10.9 SS / 3.0 FF,-,0,-,0.928,457562,0.088,3e470bd,top-closure-t39.rst
+t47p,vcache,sign-off's slack electrical and IR checks alone on run t47 (slack FAIL on 29 endpoints; electrical and IR pass; clocks stopped without a result),726.34x363.17,-29.9 (sign-off),-0.232,2.4 FF (sign-off),-,-,-,0.928,-,-,71103c4,top-closure-t39.rst

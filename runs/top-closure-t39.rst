@@ -64,8 +64,13 @@ The same flow and RTL as run t38 rebuilt on this machine (run b38) met setup at 
      - -31.4 ps
      - -14.6 ps
      - +4.6 ps
+   * - t43b
+     - the ECO's late clock at floors of 35 ps launched and 13 ps hold, in place of 60 and 16 (3 buffers)
+     - -31.4 ps
+     - -14.6 ps
+     - +3.5 ps
    * - t44
-     - hold margin 2 ps in place of 5 ps, at the tree and in the ECO
+     - run t43 with a hold margin of 2 ps in place of 5 ps, at the tree and in the ECO
      - -31.4 ps
      - -11.0 ps
      - +1.1 ps
