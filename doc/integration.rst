@@ -456,7 +456,7 @@ Token source
 
 Ordering tokens must be sent in API order, and each must name the engine and the length of a run that the geometry distributor hands to that engine in the same order.
 Tokens and triangles may be sent in either order, because a triangle waits at its index port until its token has been decoded.
-Runs of 64 triangles or fewer, handed to the engines in turn, keep the output at one triangle a cycle while misses stay at one a triangle or fewer, at shading latencies up to 64 cycles.
+Runs of one length, 64 triangles or fewer, handed to the engines in turn, keep the output at one triangle a cycle while misses stay at one a triangle or fewer, at shading latencies up to 64 cycles.
 Each engine can have 32 runs in flight, and a triangle takes its shading latency plus 13 cycles from the decoding of its token to the merge, so runs of one triangle keep the rate up to 115 cycles of shading.
 
 Slice abstract

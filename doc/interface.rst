@@ -310,7 +310,7 @@ Each triangle leaves on ``tri_*`` in API order once its three vertices have been
 ``tri_vertex`` names the engine and the three slots, and ``tri_position`` gives the positions of the three vertices as the engine returned them.
 A stall leaves no bubble: while the triangles next in API order have reached the merge, every edge at which ``tri_ready`` is high transfers one.
 The merge holds a triangle of engine K only if it is at most 63 triangles ahead, in API order, of the merge's output pointer, and a slice further ahead waits, so all engines share one 64-triangle window. The output pointer names the next triangle that the merge issues toward ``tri_*``, and it runs at most three triangles ahead of the oldest triangle not yet accepted there, because the output register and two skid registers lie between them.
-At one miss a triangle or fewer, and with runs handed to the engines in turn, the cache outputs one triangle a cycle.
+At one miss a triangle or fewer, and with runs of one length handed to the engines in turn, the cache outputs one triangle a cycle.
 A slice alone sustains at most one triangle every two cycles, so a run of more than 64 triangles on one engine lowers the output rate toward one half.
 
 Retire

@@ -343,6 +343,8 @@ The rates fall under the conditions below.
      - effect
    * - a run of more than 64 triangles on one engine
      - the output falls toward one triangle every two cycles, the rate of one slice, while the run lasts
+   * - runs of mixed lengths, each of 64 triangles or fewer, handed to the engines in turn
+     - the rate can fall for a while where one engine's runs make up more than half of a stretch of API order, toward the rate of one slice, as for a single long run
    * - m misses per triangle, m above one
      - a slice sustains one triangle every 1 + m cycles. The peak run, with every vertex missing, allows at most a quarter per slice and so at most one a cycle for the cluster with perfectly balanced engines.
    * - ``tri_ready`` or ``attr_rsp_ready`` low
