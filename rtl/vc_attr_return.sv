@@ -35,9 +35,10 @@ module vc_attr_return
   logic [COUNT_BITS-1:0]   held_count;
   logic [COUNT_BITS-1:0]   held_next;
   logic [COUNT_BITS-1:0]   taken;
-  logic                    ready_kept;
-  logic                    ready_freed;
-  logic                    ready_next;
+  logic                    ready_next_valid;
+  logic                    ready_next_idle;
+  logic                    valid_n;
+  logic                    attr_req_ready_next;
   logic                    req_valid;
   logic [HANDLE_BITS-1:0]  req_vertex;
   logic [ENGINE_BITS-1:0]  req_engine;
@@ -83,25 +84,41 @@ module vc_attr_return
 
   // Credits count the response buffer entries from acceptance until the
   // beat moves on to the output FIFO. Both ends of the count come from
-  // registers. The late attr_req_valid and the load pass only the last
-  // gates of the next ready.
+  // registers. The next ready is built twice from registers, once for a
+  // cycle with attr_req_valid high and once for one without, and the late
+  // attr_req_valid picks one in an instantiated AND-OR select, the only
+  // gate that it passes (see the output FIFO's flags below).
   assign accept = attr_req_valid && attr_req_ready;
   assign taken = held_count + COUNT_BITS'(req_valid);
   assign held_next = taken - COUNT_BITS'(load);
-  assign ready_kept = taken < COUNT_BITS'(ENTRIES - 1) || (taken == COUNT_BITS'(ENTRIES - 1) && !accept);
-  assign ready_freed = taken < COUNT_BITS'(ENTRIES) || (taken == COUNT_BITS'(ENTRIES) && !accept);
-  assign ready_next = load ? ready_freed : ready_kept;
+  assign ready_next_valid = !reset && (load
+    ? taken < COUNT_BITS'(ENTRIES) || (taken == COUNT_BITS'(ENTRIES) && !attr_req_ready)
+    : taken < COUNT_BITS'(ENTRIES - 1) || (taken == COUNT_BITS'(ENTRIES - 1) && !attr_req_ready));
+  assign ready_next_idle = !reset && (load
+    ? taken <= COUNT_BITS'(ENTRIES)
+    : taken <= COUNT_BITS'(ENTRIES - 1));
+  assign valid_n = ~attr_req_valid;
+
+  vc_ready_select u_ready_select (
+    .select   (attr_req_valid),
+    .select_n (valid_n),
+    .leave    (ready_next_valid),
+    .stay     (ready_next_idle),
+    .next     (attr_req_ready_next)
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
       held_count <= '0;
-      attr_req_ready <= 1'b0;
       req_valid <= 1'b0;
     end else begin
       held_count <= held_next;
-      attr_req_ready <= ready_next;
       req_valid <= accept;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    attr_req_ready <= attr_req_ready_next;
   end
 
   // port register
@@ -416,11 +433,25 @@ module vc_attr_return
                                      : fifo_valid[i] && fifo_engine[i] == ENGINE_BITS'(k);
     end
 
+    // As for the next ready, attr_req_valid passes only the last gate.
+    logic stay;
+    logic leave;
+    logic next;
+
+    assign stay = !reset && (owned_next != '0 || fifo_owned != '0);
+    assign leave = !reset && (owned_next != '0 || fifo_owned != '0
+                              || (attr_req_ready && vertex_engine == ENGINE_BITS'(k)));
+
+    vc_ready_select u_requested_select (
+      .select   (attr_req_valid),
+      .select_n (valid_n),
+      .leave    (leave),
+      .stay     (stay),
+      .next     (next)
+    );
+
     always_ff @(posedge clk) begin
-      if (reset)
-        requested[k] <= 1'b0;
-      else
-        requested[k] <= owned_next != '0 || fifo_owned != '0 || (accept && vertex_engine == ENGINE_BITS'(k));
+      requested[k] <= next;
     end
   end
 
