@@ -927,7 +927,7 @@ The testbench uses the project's own models behind the wrappers instead.
    * - ``+test=stalls +seed=1``, ``+seed=2``
      - random stalls on all valid and ready signals, including ``tri_ready`` and ``attr_rsp_ready``. Then streams of requests, each for a vertex of its own, against ``attr_rsp_ready`` toggling every cycle in either phase and low at random, with requests one a cycle and at random below the beat rate. Every request must get exactly one beat, in order.
    * - ``+test=order``
-     - triangles before their tokens with a full token queue behind the 33rd run of a held engine, in which the other engines must take exactly the triangles of the runs decoded ahead of it, all-hit triangles behind misses, strips and meshes for the CAM bypass and masking, ``tri_ready`` low at the window edge, runs of more than 64 triangles on one engine with their rate printed, eight runs of one triangle, which must enter the index port as fast as one run of eight, and the largest grant: twelve all-hit triangles must enter engine 1's index port as fast at the head of 32 runs of 256 granted (8,192 triangles) as with their own run alone, and with engine 2 also holding 8,192 granted, a run of engine 3 behind both must be decoded and come out in order, 16,384 numbers past the output pointer
+     - triangles before their tokens with a full token queue behind the 33rd run of a held engine, in which the other engines must take exactly the triangles of the runs decoded ahead of it, all-hit triangles behind misses, strips and meshes for the CAM bypass and masking, ``tri_ready`` low at the window edge, runs of more than 64 triangles on one engine with their rate printed, eight runs of one triangle, which must enter the index port as fast as one run of eight, and the largest grant: twelve all-hit triangles must enter engine 1's index port as fast at the head of 32 runs of 256 granted (8,192 triangles), and at the head of 1,035 granted, which they count down to 1,024, as with their own run alone, and with engine 2 also holding 8,192 granted, a run of engine 3 behind both must be decoded and come out in order, 16,384 numbers past the output pointer
    * - ``+test=errors``
      - each cause of ``tok_error`` and its clearing. With ``attr_rsp_ready`` low and a request offered in every cycle the port must take exactly ten requests, in ten consecutive cycles, and every beat is checked once the ready returns. With ``attr_rsp_ready`` low it must also take a tenth request after a pause with nine held, and then no more. Ten requests for a drained engine, as many as the port holds, then pass through all eight response buffer entries and both FIFO entries, each of which held a real beat, and must return zeros.
    * - ``+test=config``

@@ -606,9 +606,10 @@ module vcache_tb;
   endfunction
 
   // The index port takes a triangle a cycle however much grant is left, up
-  // to RUNS_IN_FLIGHT runs of 256. Twelve all-hit triangles enter once with
-  // only their own run granted and once at the head of RUNS_IN_FLIGHT runs
-  // of 256, granted before the engine presents the first. The next engine
+  // to RUNS_IN_FLIGHT runs of 256. Twelve all-hit triangles enter with only
+  // their own run granted, at the head of 1,035 granted, which they count
+  // down to 1,024, and at the head of RUNS_IN_FLIGHT runs of 256, each time
+  // granted before the engine presents the first. The next engine
   // then holds back with as many runs granted, and an all-hit run of a
   // third engine behind them must be decoded while both wait. That run is
   // numbered twice the largest grant past the output pointer and reaches the
@@ -616,8 +617,8 @@ module vcache_tb;
   task automatic grant_depth(int k);
     bit [31:0] corner[3];
     bit [31:0] far[3];
-    longint span[2];
-    int granted[2];
+    longint span[3];
+    int granted[3];
     int first;
     int next = (k + 1) % ENGINES;
     int third = (k + 2) % ENGINES;
@@ -627,8 +628,9 @@ module vcache_tb;
     cached_corners(k, corner, "grant depth setup");
     cached_corners(third, far, "grant depth setup");
     granted[0] = 12;
-    granted[1] = RUNS_IN_FLIGHT * MAX_RUN;
-    for (int trial = 0; trial < 2; trial++) begin
+    granted[1] = 1024 + 11;
+    granted[2] = RUNS_IN_FLIGHT * MAX_RUN;
+    for (int trial = 0; trial < 3; trial++) begin
       first = env.scoreboard.triangles[k].size();
       env.engine[k].hold = 1;
       for (int i = 0; i < 12; i++)
@@ -638,7 +640,7 @@ module vcache_tb;
       for (int sent = 0; sent < granted[trial]; sent += MAX_RUN)
         env.order(k, (granted[trial] - sent < MAX_RUN) ? granted[trial] - sent : MAX_RUN);
 
-      if (trial == 1) begin
+      if (trial == 2) begin
         env.engine[next].hold = 1;
         for (int sent = 0; sent < granted[trial]; sent += MAX_RUN)
           env.batch(next, MAX_RUN, PATTERN_REUSE);
@@ -665,13 +667,14 @@ module vcache_tb;
         return;
       span[trial] = accept_span(k, first, 12);
     end
-    $display("engine %0d index port: twelve triangles in %0d cycles with %0d granted, in %0d with %0d granted",
-             k, span[0] + 1, granted[0], span[1] + 1, granted[1]);
+    $display("engine %0d index port: twelve triangles in %0d cycles with %0d granted, in %0d with %0d, in %0d with %0d",
+             k, span[0] + 1, granted[0], span[1] + 1, granted[1], span[2] + 1, granted[2]);
     $display("%0d triangles of engines %0d and %0d granted before either presented one, then a run of engine %0d, left in order",
-             2 * granted[1], k, next, third);
-    if (span[1] != span[0])
-      fail($sformatf("engine %0d took twelve triangles in %0d cycles with %0d granted, in %0d with %0d granted", k,
-                     span[1] + 1, granted[1], span[0] + 1, granted[0]));
+             2 * granted[2], k, next, third);
+    for (int trial = 1; trial < 3; trial++)
+      if (span[trial] != span[0])
+        fail($sformatf("engine %0d took twelve triangles in %0d cycles with %0d granted, in %0d with %0d granted", k,
+                       span[trial] + 1, granted[trial], span[0] + 1, granted[0]));
   endtask
 
   // Eight runs of one triangle, decoded one a cycle, must enter the index port
