@@ -56,7 +56,7 @@ CASES = {
             "    .wdata_in  (write_data ^ 64'h0000_0100_0000_0000),\n",
             "write data bit 40 inverted, the low bit of the register address that the decoder reads"),
     ),
-    "99": Case(
+    "100": Case(
         survivor="u_config.g_engine[1].u_state.state[2] stuck at 0 at pin A of the hold mux of ENABLED",
         top="vc_engine_state",
         sources=["rtl/vc_pkg.sv", "rtl/vc_engine_state.sv"],
@@ -78,7 +78,7 @@ CASES = {
     # the group. The reset synchronizer does not: its branch flops power up apart, so the RTL's clear can
     # act before the reset arrives where the mutant's does not, and registers without a reset then differ
     # after it. With the synchronizer the checker gave no answer within 2,800 s.
-    "107": Case(
+    "109": Case(
         survivor="u_config.g_engine[0].u_state.slice_rst_n stuck at 1 in the clear of u_merge.g_engine[0]",
         top="vc_order_group",
         sources=["rtl/vc_pkg.sv", "rtl/vc_clock_gate.sv", "rtl/vc_rf_128x64.sv", "rtl/vc_rf_64x64.sv",

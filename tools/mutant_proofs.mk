@@ -7,7 +7,7 @@ MUTANT_MEMORY_GB ?= 8
 MUTANT_THREADS ?= 4
 
 # survivors of the top's mutant check, by their numbers in its mutants.csv
-MUTANT_CASES := 22 99 107
+MUTANT_CASES := 22 100 109
 
 MUTANT_VIEWS := $(BUILD)/flow/views
 MUTANT_VIEW_FILES := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64,$(MUTANT_VIEWS)/$(macro).lib)
