@@ -130,6 +130,7 @@ Attribute port
 The attribute port's 464 ps on each side leave 250 ps of the cycle inside the cache, and 216 ps once the setup uncertainty and the late derate are taken off.
 The skew of the port's flops to the mean clock arrival and the derates on their unshared clock latency come out of that, and leave 180 ps for cells and wires.
 The budget allows 30 ps of skew, which is its own figure and tighter than the sign-off limit on port register skew, 5% of the period (35.7 ps).
+The flops that the port's inputs reach hang on a clock tap of their own, which puts them at the mean clock arrival at SS and before it at FF (specification, Clocks, resets and test).
 Every input of the port ends at a flop under the north edge, and every output leaves from one, so each path inside the cache is a single stage.
 The budget is split by path as below, and the specification (Attribute return) derives the figures of the two longest.
 
@@ -140,7 +141,7 @@ The budget is split by path as below, and the specification (Attribute return) d
    * - ports
      - path inside the cache
    * - ``attr_req_valid``, ``attr_req_vertex``
-     - the port register, the registered ``attr_req_ready`` and the outstanding-request flags, each through a few gates
+     - the port register, the registered ``attr_req_ready`` and the four outstanding-request flags. ``attr_req_valid`` reaches ``attr_req_ready`` and the flags through one kept ``AO22x1`` select, whose two data inputs are the next states for a cycle with and without a request, built from registers and ``attr_req_vertex``, and ``req_valid`` through one gate
    * - ``attr_rsp_ready``
      - 68 flops, namely the output FIFO's two valid flags, its head pointer, the 64 group copies of the head pointer and ``attr_rsp_valid``. The last gate before each is a kept ``AO22x1`` select, which takes the ready on one input and its complement, from one shared inverter by the pin, on another. The ready passes the port's buffer tree, at most 136 select inputs, the select and the flop's setup.
    * - ``attr_req_ready``, ``attr_rsp_valid``

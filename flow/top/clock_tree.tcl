@@ -174,7 +174,32 @@ foreach gate $gates {
     }
   }
 }
+# attribute port registers
+# The attribute port's inputs have 250 ps of the period, counted from the reference register's clock at
+# SS, and hold from the same clock at FF, with the 5% derates on about 460 ps of latency at SS and 310 ps
+# at FF in between, and no common path credited. Spread over the tiles' taps, the registers that these
+# inputs reach were clocked from 22 ps before the reference register to 11 ps after it (run t47), so that
+# hold repair padded the shared stem of an input for its late registers at the setup cost of its early
+# ones. They hang on one tap of their own instead. The tap hangs on the net after the top's delay
+# stages, beside the halves, and its pads (below) are LVT: at SS they bring its registers to the mean of
+# the top's registers, and since LVT buffers slow down more from FF to SS than the SLVT tree does, at FF
+# the registers are clocked about 20 ps before the mean. That is hold margin on the inputs that costs
+# their setup nothing.
+set attr_port_clocks {}
+foreach pin [get_fanout -from [get_ports -filter "direction == input" attr_*] -endpoints_only] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL" || ![regexp {^S?DF} [[$inst getMaster] getName]]} continue
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm ne "NULL" && $clock_iterm in $registers && $clock_iterm ni $attr_port_clocks} {
+    lappend attr_port_clocks $clock_iterm
+  }
+}
+if {[llength $attr_port_clocks] < $attr_port_registers_min} {
+  puts "Error: [llength $attr_port_clocks] ungated registers behind the attribute inputs, expected at least $attr_port_registers_min"
+  exit 1
+}
 foreach iterm $registers {
+  if {$iterm in $attr_port_clocks} continue
   dict lappend tile_sinks [tile_of [iterm_location $iterm]] $iterm
 }
 puts "clock tree: $clones clock gate copies, [llength $gated_nets] gated nets in [dict size $tile_sinks] tiles"
@@ -257,6 +282,14 @@ dict for {tile sinks} $tile_sinks {
   }
   lappend tap_nets $tap_net
 }
+set attr_port_location [mean_location [lmap sink $attr_port_clocks {iterm_location $sink}]]
+set attr_port_tap [tree_buffer clock_tap_attr_port $attr_port_location $top_net]
+foreach sink $attr_port_clocks {
+  $sink disconnect
+  $sink connect $attr_port_tap
+}
+lappend tap_nets $attr_port_tap
+puts "clock tree: [llength $attr_port_clocks] attribute port registers on their own tap"
 detailed_placement
 puts "clock tree: [llength $tap_nets] taps, $trunk trunk stages"
 
@@ -303,6 +336,14 @@ proc leaf_arrivals {} {
 proc average {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
+proc attr_port_leaves {} {
+  global attr_port_clocks
+  return [lsort -unique [lmap iterm $attr_port_clocks {[$iterm getNet] getName}]]
+}
+proc attr_port_mean {} {
+  global attr_port_clocks
+  return [average [lmap iterm $attr_port_clocks {get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise}]]
+}
 proc slice_pin_mean {} {
   global slice_pins
   return [average [lmap iterm $slice_pins {get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise}]]
@@ -318,8 +359,8 @@ while 1 {
     $top_mean $target $clock_slice_lead]
   if {$top_mean > $target - $clock_balance_tolerance || $top_stages >= $clock_top_stages_max} break
   set delay_net [tree_buffer clock_delay_$top_stages [list $spine_xc [expr {$centre_y + ($top_stages + 1) * 2 * $dbu}]] $top_net]
-  foreach half {south north} {
-    set input [[$block findInst clock_half_$half] findITerm A]
+  foreach stage {clock_half_south clock_half_north clock_tap_attr_port} {
+    set input [[$block findInst $stage] findITerm A]
     $input disconnect
     $input connect $delay_net
   }
@@ -338,6 +379,7 @@ set padded 0
 for {set pass 0} {$pass < $clock_pad_passes} {incr pass} {
   set count 0
   dict for {name arrivals} $clock_leaves {
+    if {$name in [attr_port_leaves]} continue
     set deficit [expr {$pad_target - [average $arrivals]}]
     if {$deficit < $clock_balance_tolerance} continue
     set net [$block findNet $name]
@@ -371,3 +413,42 @@ set arrivals [lsort -real [concat {*}[dict values $clock_leaves]]]
 puts [format "clock tree: %d top delay stages, %d leaf pads, registers at %.1f ps mean, %.1f to %.1f ps (5%% to 95%%)" \
   $top_stages $padded [average $arrivals] [lindex $arrivals [expr {[llength $arrivals] / 20}]] \
   [lindex $arrivals [expr {[llength $arrivals] * 19 / 20}]]]
+
+# The attribute port's tap takes LVT pad buffers at its input, one at a time, each halfway between the
+# buffer that drives the tap and the tap, until its registers' mean lies within half a pad of the aim.
+set attr_port_target [expr {[average $arrivals] - $attr_port_clock_lead}]
+set attr_port_pads 0
+set tap [$block findInst clock_tap_attr_port]
+set tap_input [$tap findITerm A]
+set pad_master [[ord::get_db] findMaster $attr_port_pad_master]
+if {$pad_master eq "NULL"} {
+  puts "Error: no master $attr_port_pad_master for the attribute port's pads"
+  exit 1
+}
+while 1 {
+  set attr_port_arrival [attr_port_mean]
+  puts [format "clock tree: attribute port registers at %.1f ps, aim %.1f ps" $attr_port_arrival $attr_port_target]
+  if {$attr_port_target - $attr_port_arrival < $attr_port_pad_delay / 2 || $attr_port_pads >= $attr_port_pads_max} break
+  set driver [[[$tap_input getNet] getFirstOutput] getInst]
+  lassign [centre_of [$driver getBBox]] x0 y0
+  lassign [centre_of [$tap getBBox]] x1 y1
+  set pad [odb::dbInst_create $block $pad_master clock_attr_port_pad_$attr_port_pads]
+  set pad_net [odb::dbNet_create $block clock_attr_port_pad_${attr_port_pads}_net]
+  $pad_net setSigType CLOCK
+  [$pad findITerm A] connect [$tap_input getNet]
+  [$pad findITerm Y] connect $pad_net
+  $tap_input disconnect
+  $tap_input connect $pad_net
+  $pad setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  $pad setPlacementStatus PLACED
+  incr attr_port_pads
+  detailed_placement
+  estimate_parasitics -placement
+}
+set attr_port_arrivals [lsort -real [lmap iterm $attr_port_clocks {get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise}]]
+puts [format "clock tree: %d attribute port pads, its registers from %.1f to %.1f ps, mean %.1f ps against the top's %.1f ps" \
+  $attr_port_pads [lindex $attr_port_arrivals 0] [lindex $attr_port_arrivals end] $attr_port_arrival [average $arrivals]]
+if {abs($attr_port_arrival - $attr_port_target) > $attr_port_pad_delay} {
+  puts "Error: the attribute port's registers lie [format %.1f [expr {$attr_port_arrival - $attr_port_target}]] ps from their aim"
+  exit 1
+}

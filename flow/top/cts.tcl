@@ -143,9 +143,17 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 reread_constraints
 
+# port buffers: the weak ones that buffer_ports leaves are replaced by this floor where a port buffer is kept
+set port_buffer_floor BUFx6f_ASAP7_75t_SL
+set port_buffer_weak {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L \
+  BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L \
+  BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_R BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L}
+
 # Engine ports reach their slice pins through a port buffer alone, and their hold at those pins is the
 # slice's own budget. Padding them in the top took 16,900 hold buffers and cost their setup 250 ps, so
-# their nets are kept as they stand.
+# their nets are kept as they stand. An output's buffer is raised to the floor first: a BUFx2 RVT took
+# 62 ps at SS behind the slice's output on eng1_vtx_ready, which then missed setup by 1.9 ps (run t49),
+# and an output's hold at FF has the slice's clock-to-output to spare.
 set engine_nets 0
 foreach port [$block getBTerms] {
   if {![regexp {^eng[0-3]_} [$port getName]]} continue
@@ -169,6 +177,9 @@ foreach port [$block getBTerms] {
     }
   }
   if {$slice_only} {
+    if {[$port getIoType] eq "OUTPUT" && [[$buffer getMaster] getName] in $port_buffer_weak} {
+      $buffer swapMaster [[ord::get_db] findMaster $port_buffer_floor]
+    }
     $net setDoNotTouch 1
     $inner setDoNotTouch 1
     $buffer setDoNotTouch 1
@@ -183,10 +194,6 @@ puts "engine ports kept as they stand: $engine_nets"
 # its registers, where the registers that needed hold were a few. The buffers of the attribute, triangle,
 # retire and token inputs are at least BUFx6f SLVT and are kept, and so are their port nets, so that hold
 # repair pads the loads that need it.
-set port_buffer_floor BUFx6f_ASAP7_75t_SL
-set port_buffer_weak {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L \
-  BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L \
-  BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_R BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L}
 set kept_port_buffers 0
 foreach port [$block getBTerms] {
   if {[$port getIoType] ne "INPUT" || ![regexp {^(attr_|tri_ready|ret_|tok_)} [$port getName]]} continue

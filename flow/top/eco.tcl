@@ -38,6 +38,83 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# hold buffers that a missing path no longer needs
+# Hold repair reads wires that differ from the routed design's, at the tree from estimates and here from
+# the global routes of what it changes, and it can pad an input's path for more hold than the routed
+# design needs: on run t50 tok_data[2] reached u_token.in_data[2] through four hold buffers, 250 ps at
+# SS, with 57 ps of hold to spare at FF in the final extraction and setup 22 ps short. On each path that
+# misses setup, a hold buffer whose fan-out reaches that endpoint alone comes out, nearest the endpoint
+# first, while the endpoint's hold keeps the margin and 1 ps more without the buffer's delay at FF, which
+# is read from its arrivals there. The proc returns the nets that lost a buffer. It runs before the
+# repairs below, and again on the extraction of the routed result.
+set hold_removed 0
+proc remove_spare_hold_buffers {} {
+  global block eco_setup_margin hold_margin hold_removed
+  # paths first, by name, since a removal deletes pins that other paths hold
+  set found {}
+  foreach end [find_timing_paths -path_delay max -scenes SS -slack_max $eco_setup_margin -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    set endpoint [get_full_name $pin]
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold eq "INF"} continue
+    set candidates {}
+    foreach point [get_property $end points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin direction] ne "output"} continue
+      set cell_name [get_full_name [get_cells -of_objects $point_pin]]
+      set inst [$block findInst $cell_name]
+      if {$inst eq "NULL" || ![string match hold* [$inst getName]]} continue
+      set output_net [[$inst findITerm Y] getNet]
+      if {[llength [$output_net getITerms]] != 2 || [llength [$output_net getBTerms]]} continue
+      set reached [lmap reach [get_fanout -from $point_pin -endpoints_only] {get_full_name $reach}]
+      if {$reached ne [list $endpoint]} continue
+      set input_pin [get_pins $cell_name/A]
+      set delay 0.0
+      foreach edge {rise fall} {
+        set arrival_in [get_property $input_pin arrival_min_$edge]
+        set arrival_out [get_property $point_pin arrival_min_$edge]
+        if {$arrival_in ne "" && $arrival_out ne "" && $arrival_in ne "INF" && $arrival_out ne "INF"} {
+          set delay [expr {max($delay, $arrival_out - $arrival_in)}]
+        }
+      }
+      set candidates [linsert $candidates 0 [list [$inst getName] $delay]]
+    }
+    lappend found [list $endpoint [get_property $end slack] $hold $candidates]
+  }
+  set nets [dict create]
+  set removed 0
+  foreach entry $found {
+    lassign $entry endpoint setup hold candidates
+    set spare [expr {$hold - $hold_margin - 1.0}]
+    foreach candidate $candidates {
+      lassign $candidate name delay
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || $delay > $spare} continue
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm Y] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      dict unset nets [$output_net getName]
+      odb::dbNet_destroy $output_net
+      dict set nets [$input_net getName] $input_net
+      set spare [expr {$spare - $delay}]
+      incr removed
+      incr hold_removed
+      puts [format "eco: hold buffer %s off the path to %s (setup %.1f ps, hold %.1f ps, %.1f ps at FF)" $name \
+        $endpoint $setup $hold $delay]
+    }
+  }
+  puts "eco: $removed hold buffers taken off paths that miss setup"
+  return $nets
+}
+set rewired_nets [remove_spare_hold_buffers]
+
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 set_hold_only [get_lib_cells $hold_cells]
@@ -76,7 +153,6 @@ puts "eco: $hold_inserted delay cells ahead of endpoints that hold repair left"
 # that still misses setup, a load of such a buffer moves to the buffer's input net if its hold at FF
 # keeps the margin without the buffer, whose delay there is taken as 12 ps.
 set unshare_hold_drop 12.0
-set rewired_nets [dict create]
 foreach end [find_timing_paths -path_delay max -scenes SS -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
   set start [get_full_name [get_property $end startpoint]]
   if {[llength [get_ports -quiet $start]] == 0 || [string match scan_* $start]} continue
@@ -317,6 +393,89 @@ foreach line [split [read $report] \n] {
   }
 }
 close $report
+
+# later rounds, on the extraction of the routed result
+# The first round's repairs read the global routes of what they change, and the extraction after routing
+# can disagree both ways: on run t53 a rebuffered path of the merge read -6.2 ps at SS there, and on run
+# t54 hold repair had padded paths of tok_data again that had 50 ps of hold to spare. Each later round
+# reads a new extraction, takes spare hold buffers off, and in the second round also repairs setup and
+# hold again; it moves only what it adds or resizes, and routes the nets that it touches. The third
+# round takes off only what the second round's hold repair padded beyond need.
+proc eco_round {round repair} {
+  global block corners out platform_dir eco_setup_margin hold_margin drc_report violations
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/eco_round_$round.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out/eco_round_$round.spef
+  }
+  reread_constraints
+  set result [slacks "round $round"]
+  set standing [dict create]
+  foreach inst [$block getInsts] {
+    dict set standing [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  set nets [remove_spare_hold_buffers]
+  if {$repair} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $standing $name] && [lindex [dict get $standing $name] 1] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+        }
+      }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    check_placement
+    global_connect
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing $name] && [dict get $standing $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: round $round, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  if {[dict size $nets]} {
+    file delete -force $drc_report
+    detailed_route -output_drc $drc_report -verbose 1
+    if {![file exists $drc_report]} {
+      error "detailed route wrote no violation report"
+    }
+    set violations 0
+    set report [open $drc_report]
+    foreach line [split [read $report] \n] {
+      if {[string match "violation type:*" $line]} {
+        incr violations
+      }
+    }
+    close $report
+  }
+  return $result
+}
+set second [eco_round 2 1]
+set third [eco_round 3 0]
+
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 puts "eco: detailed route: $violations violations, $antennas antenna violations"
 
@@ -324,11 +483,14 @@ set summary [open $reports/eco_summary.txt w]
 puts $summary "changed_cells [llength $changed]"
 puts $summary "rerouted_nets [dict size $touched]"
 puts $summary "hold_delay_cells $hold_inserted"
+puts $summary "hold_buffers_removed $hold_removed"
 puts $summary "late_clock_buffers $late_buffers"
 puts $summary "rail_moved_buffers [llength $ir_moved]"
 puts $summary "drc_violations $violations"
 puts $summary "antenna_violations $antennas"
 puts $summary "before $before"
+puts $summary "second $second"
+puts $summary "third $third"
 close $summary
 
 write_db $out/eco.odb

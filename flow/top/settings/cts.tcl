@@ -22,6 +22,13 @@ set clock_pad_master  BUFx4f_ASAP7_75t_SL
 set clock_pad_delay   25.0
 set clock_pad_chain   2
 set clock_pad_passes  5
+# the attribute port's registers: at least this many behind its inputs, clocked this far before the mean of
+# the top's registers at SS, by up to this many pads of this master, each taken as this delay at SS
+set attr_port_registers_min 80
+set attr_port_clock_lead 0.0
+set attr_port_pad_master BUFx4f_ASAP7_75t_L
+set attr_port_pad_delay 18.0
+set attr_port_pads_max 8
 set clock_buffers     {BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew    30
