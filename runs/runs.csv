@@ -100,3 +100,11 @@ t45,vcache,final of run t43 with the attribute budget 60 ps tighter before the t
 t46,vcache,final of run t45 with 70 ps and a hold margin of 2 ps,726.34x363.17,-12.0,-0.047,9.2 SS / 4.2 FF,-,0,-,0.928,453624,0.093,05a9822 and uncommitted flow changes,top-closure-t39.rst
 t47,vcache,final of run t45 on slice s40 with the ECO's late clock on registers alone (design of record; not signed off),726.34x363.17,-29.3,-0.244,10.9 SS / 3.0 FF,-,0,-,0.928,457562,0.088,3e470bd,top-closure-t39.rst
 t47p,vcache,sign-off's slack electrical and IR checks alone on run t47 (slack FAIL on 29 endpoints; electrical and IR pass; clocks stopped without a result),726.34x363.17,-29.9 (sign-off),-0.232,2.4 FF (sign-off),-,-,-,0.928,-,-,71103c4,top-closure-t39.rst
+t48,vcache,final: RTL select (a00898f) and the attribute port's registers on one tap fed like a tile's,726.34x363.17,-24.8,-0.615,16.5 SS / 1.8 FF,-,0,-,0.928,-,-,a00898f and uncommitted flow changes,top-closure-t48.rst
+t49,vcache,final: the attribute port's tap after the delay stages with LVT pads (five),726.34x363.17,-2.2,-0.007,-0.3 SS / 2.6 FF,-,0,-,0.928,472483,0.110,a00898f and uncommitted flow changes,top-closure-t48.rst
+t50,vcache,final: six LVT pads and engine output port buffers raised,726.34x363.17,-21.9,-0.153,6.9 SS / 4.4 FF,-,0,-,0.928,471534,0.113,a00898f and uncommitted flow changes,top-closure-t48.rst
+t51,vcache,final: the ECO takes spare hold buffers off missing paths before its repairs,726.34x363.17,-22.0,-0.153,6.9 SS / 4.4 FF,-,0,-,0.928,-,-,a00898f and uncommitted flow changes,top-closure-t48.rst
+t52,vcache,final: the same again on the extraction after routing,726.34x363.17,-2.1,-0.002,6.5 SS / 4.4 FF,-,0,-,0.928,-,-,a00898f and uncommitted flow changes,top-closure-t48.rst
+t53,vcache,final: margin plus 1 ps and single-endpoint fan-out,726.34x363.17,-6.2,-0.021,0.2 SS / 5.6 FF,-,0,-,0.928,-,-,a00898f and uncommitted flow changes,top-closure-t48.rst
+t54,vcache,final: the second ECO round also repairs setup and hold,726.34x363.17,-20.9,-0.089,6.9 SS / 5.0 FF,-,0,-,0.928,-,-,a00898f and uncommitted flow changes,top-closure-t48.rst
+t55,vcache,final: a third ECO round that only takes spare hold buffers off (design of record),726.34x363.17,+4.4,0,6.9 SS / 5.0 FF,-,0,-,0.928,470760,0.114,57d464f,top-closure-t48.rst

@@ -1,0 +1,100 @@
+Top closure of the attribute port, runs t48 to t55
+==================================================
+
+Run t47 missed setup at SS by 29.3 ps in the flow and 29.9 ps in the sign-off's slack check, on the attribute port's inputs into ``u_attr`` (see the record of runs t39 to t47).
+These runs change the attribute return's next-state logic, the top's clock tree and the ECO stage, and lay the top out again from synthesis.
+All of them read the slice of run s40, which did not change.
+Figures are the flow's own final report at SS for setup and at FF for hold unless a line names another source.
+
+The cause
+---------
+
+An input of the port counts 464 ps from the reference register's clock at SS, and its hold counts from the same clock at FF.
+Neither check credits the clock path that the reference register and the port's register share, so the 5% derates act on the whole latency of both, about 60 ps at SS (460 ps of latency) and 40 ps at FF (310 ps).
+What is left bounds the sum of a path's setup slack at SS and its hold slack at FF, which no clock shift of one register changes much.
+On run t47 that sum was -20.5 ps on ``u_attr.requested[1]`` and 0 to 16 ps on the ``attr_rsp_ready`` registers, read from the sign-off's reports of its slack check.
+
+Two things took it away.
+Synthesis had merged ``attr_req_valid`` three cells deep into the outstanding-request flags (AND2, two AO331 and an OA21, 148 ps at SS), and ``attr_req_vertex[8]`` entered the same cells, so the longest path at SS and the shortest at FF ran through the same gates.
+And the port's 84 ungated registers sat on the taps of several tiles, from 22 ps before the reference register to 11 ps after it at SS, so hold repair padded an input's shared stem for its late registers at the cost of its early ones.
+
+Changes
+-------
+
+- RTL (commit a00898f): ``attr_req_valid`` picks the next ``attr_req_ready`` and each outstanding-request flag in an instantiated AO22 select, between next states built from registers and ``attr_req_vertex``, as ``attr_rsp_ready`` already does at the output FIFO.
+  A sequential equivalence of the module before and after (Yosys ``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``, registers matched by name) proved all 31,994 points, and the same run with the select's inputs swapped left ``attr_req_ready`` unproven.
+  The twelve bench runs pass unchanged. No input tells the two designs apart, so no bench run fails before the change.
+- Clock tree: the 84 registers hang on one tap of their own (``clock_tap_attr_port``), at the mean of their places, after the top's delay stages and beside the halves.
+  ``BUFx4f`` LVT pads go in at its input, one at a time, until its registers reach the mean of the top's registers at SS.
+  LVT slows down more from FF to SS than the SLVT tree does, so the same registers come before the mean at FF, which is hold margin that costs their setup nothing.
+- Engine output port buffers: kept as they stand, but raised to ``BUFx6f`` SLVT first.
+- ECO: on each path that misses setup (or has less than the ECO's 5 ps), a hold buffer whose fan-out reaches that endpoint alone comes off, nearest the endpoint first, while the endpoint keeps the 5 ps hold margin and 1 ps more without the buffer's delay at FF.
+  This runs before the ECO's repairs, and then in two more rounds, each on the extraction of the routed result: the second round also repairs setup and hold and routes what it touched, the third only takes off what the second padded beyond need.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 12 12 12
+
+   * - run
+     - change from the run before
+     - setup SS
+     - hold FF
+     - hold SS
+   * - t48
+     - the RTL select (a00898f), and the port's registers on one tap fed like a tile's, SLVT pads: none went in, and the registers stood 17 ps before the mean
+     - -24.8 ps
+     - +1.8 ps
+     - +16.5 ps
+   * - t49
+     - the tap after the delay stages with LVT pads, taken as 30 ps each: five went in and left the registers 13 ps before the mean
+     - -2.2 ps
+     - +2.6 ps
+     - -0.3 ps
+   * - t50
+     - LVT pads taken as 18 ps (six, 4 ps after the mean), engine output port buffers raised
+     - -21.9 ps
+     - +4.4 ps
+     - +6.9 ps
+   * - t51
+     - the ECO takes spare hold buffers off missing paths before its repairs (one came off)
+     - -22.0 ps
+     - +4.4 ps
+     - +6.9 ps
+   * - t52
+     - the same again on the extraction after routing (53 came off)
+     - -2.1 ps
+     - +4.4 ps
+     - +6.5 ps
+   * - t53
+     - the hold margin kept plus 1 ps in place of 3 ps, and only buffers whose fan-out reaches the one endpoint
+     - -6.2 ps
+     - +5.6 ps
+     - +0.2 ps
+   * - t54
+     - the second round also repairs setup and hold
+     - -20.9 ps
+     - +5.0 ps
+     - +6.9 ps
+   * - t55
+     - a third round that only takes spare hold buffers off
+     - +4.4 ps
+     - +5.0 ps
+     - +6.9 ps
+
+What each miss was
+------------------
+
+- t48: ``attr_rsp_ready`` into the group copies of the head pointer. With all 84 registers on one tap they came within 3 ps of each other, but the smallest sum of setup and hold slack on the port's inputs was still -7.5 ps, with 10 to 16 ps of hold left beside setups of -18 to -22 ps.
+- t49: the smallest sum rose to 19.5 ps. ``u_attr.group_head[1]`` missed by 2.2 ps with 21.6 ps of hold, and ``eng1_vtx_ready`` by 1.9 ps behind a ``BUFx2`` RVT port buffer (62 ps at SS).
+- t50 and t51: ``tok_data`` into ``u_token.in_data``. The ECO's own hold repair, which reads the global routes of what it changes, had put two more hold buffers on paths that the extraction gave 57 ps of hold at FF, for four in all and 250 ps at SS. Taking spare buffers off ahead of the repairs could not reach them, since the repair added them after.
+- t52: the round on the extraction took 53 buffers off, and ``u_attr.group_head[2]`` alone missed, by 2.1 ps, with a 12.3 ps buffer that the 3 ps safety kept on.
+- t53: the first round's setup repair, which took a different course after five buffers came off ahead of it, had rebuffered ``u_merge.out_ptr[15]`` into ``u_merge.bypass`` with ``BUFx2`` RVT and ``BUFx3`` buffers that the extraction read 6.2 ps short.
+- t54: the second round's setup repair mended the merge, and its hold repair padded ``tok_data`` paths again (-20.9 ps).
+- t55: the third round took 28 of those buffers off and routed 11 nets. The worst setup is +4.4 ps on ``u_attr.group_head[24]``.
+
+On run t55 the ECO took 92 hold buffers off in all, repaired 1,503 cells, routed 2,516 nets and left no routing or antenna violation.
+The attribute port's tap took six LVT pads, and its registers lay from 462.6 to 465.7 ps at SS against the top's mean of 460.1 ps, as the clock tree stage measured them.
+The flow has 470,760 cells with fill and 56,870 um2 of cell area, at 92.8% of the core with the slices and SRAMs.
