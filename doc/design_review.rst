@@ -439,11 +439,11 @@ The plan's closure review (R20 to R22) and what the runs of ``runs/top-closure-t
      - the top's setup in sign-off; the twelve bench runs, which print the same lines as before the change
      - fixed at commit 3c1849c: on run t29 the path meets, and the top's worst setup is -5.4 ps on ``tok_valid`` (see C21)
    * - C19
-     - Three mutants of the top survive the bench: 22 inverts a token bit that the design never reads, 99 forces a state bit on a branch where it already has that value, 106 drops engine 0's run queue clear in the cycle after reset, when nothing can reach it.
+     - Three mutants of the top survive the bench: 22 inverts a token bit that the design never reads, 100 (formerly 99) forces a state bit on a branch where it already has that value, 109 (formerly 106 and 107) drops engine 0's run queue clear in the cycle after reset, when nothing can reach it. The mutant check numbers them anew when the RTL changes.
      - minor
      - none in the design; each proved equal at the ports from reset, or a test that catches it
      - equivalence checker in reset mode, unit by unit (``make mutant-proofs``)
-     - fixed: ``make mutant-proofs`` proves 22 (``vc_token_queue``), 99 (``vc_engine_state``) and 107, formerly 106 (the token queue, engine states and merge with one reset net), equal at their groups' ports from a 32-cycle reset, each after its planted fault is found different; the whole top as the group stayed undecided
+     - fixed: ``make mutant-proofs`` proves 22 (``vc_token_queue``), 100 (``vc_engine_state``) and 109 (the token queue, engine states and merge with one reset net), equal at their groups' ports from a 32-cycle reset, each after its planted fault is found different, on the RTL of commit a00898f; the whole top as the group stayed undecided
    * - C20
      - The slice's bench file list lacked the kept select cell's wrapper and model and the twelfth run, so the slice's checks that build the bench stopped at once in its sign-off on the new RTL.
      - serious
@@ -474,3 +474,9 @@ The plan's closure review (R20 to R22) and what the runs of ``runs/top-closure-t
      - none in the design; ``test=slots`` holds every slot of engine 0 in turn with a vertex retired while cached, through replacements in all three corners, and a one-miss triangle behind them must wait with all 256 slots in use (commit 8131118)
      - ``test=slots`` on a copy of the RTL with the compare inverted fails ("shade request ... names slot 165, which is still in use"); 15 of the 15 inverted compares fail it
      - fixed: the slice's bench, coverage and mutant checks in a run of their own on run s37 with the new bench pass with no survivor (mutants 100%, control mutants 100%); the slice's whole run of s37 had used the bench before the change
+   * - C25
+     - The top's mutant 8 survived the twelve bench runs on the RTL of commit a00898f. It forces bit 10 of slice 1's remaining grant to 0 in the compare that keeps the index port ready after a take, so that ready drops for a cycle where the remaining grant is 1,024 to 1,026. The order is unchanged, and the largest-grant case timed the index port only at the head of 8,192 granted.
+     - minor
+     - none in the design; the largest-grant case of ``test=order`` also times twelve all-hit triangles that count engine 1's grant down from 1,035 to 1,024 (commit 044d681)
+     - ``test=order`` on a copy of the RTL with that bit forced fails ("engine 1 took twelve triangles in 13 cycles with 1035 granted, in 12 with 12 granted"), and the bench before the commit passes it
+     - fixed for bit 10; the same fault on another bit of the remaining grant (256, 512, 2,048 or 4,096), or in the compare against two, slows the port only where the count passes that value, which the bench does in parts that it does not time, so such a mutant would survive if the check drew it
