@@ -440,7 +440,7 @@ The top's tree is laid out by a script of the flow down to one tap a tile, and t
    * - register files
      - a leaf buffer of their own, a copy of the nearest leaf and on its net
    * - attribute port
-     - the ungated registers that the ``attr_*`` inputs reach, on one tap of their own after the top delay stages, with ``BUFx4f`` LVT pads at its input until they reach the mean of the top's registers at SS
+     - the ungated registers that the ``attr_*`` inputs reach, on one tap of their own after the top delay stages, with ``BUFx4f`` LVT pads at its input until they reach the mean of the top's registers at SS by the tree stage's estimate
 
 The slices' registers lie 253 to 302 ps below their clock pins at SS (the slice's timing view, run s35), and the engine ports' budgets count from the top's mean register arrival.
 The top's registers are therefore balanced to 10 ps before the slices' registers, which sit at the slice pin's arrival plus 278 ps at SS. The lead is hold margin on the short paths from the slices' output registers into the boundary registers, and more of it costs the engine inputs their hold, which reach the slices' registers through a port buffer alone (-2.6 ps at FF in flat timing at a 20 ps lead).
@@ -450,7 +450,7 @@ What launch and capture do not share is the part below the quarter nodes, about 
 Clocking a gate 150 ps ahead of its registers, as a gate behind three levels of tree did, took that time from its enable, so the gates are cloned close to their registers.
 
 The attribute port's inputs count 464 ps from the reference register's clock, and their hold counts from the same clock at FF. The 5% derates on the latency of both clocks, with no common path credited, take about 60 ps at SS and 40 ps at FF, and the port's registers keep what is left only if they are clocked together.
-On one tap they arrive within a few ps of each other. LVT buffers slow down more from FF to SS than the SLVT tree, so pads of LVT that bring the tap to the mean at SS leave it about 20 ps before the mean at FF, which is hold margin on the port's inputs at no cost to their setup.
+On one tap they arrive close together. LVT buffers slow down more from FF to SS than the SLVT tree, so against the mean the tap comes about 20 ps earlier at FF than at SS, which is hold margin on the port's inputs at no cost to their setup. On run t55 the sign-off's timing puts the 84 registers 19.4 ps after the mean at SS (17 to 34 ps, the latest behind the ECO's late clock) and 3.1 ps before it at FF; the tree stage's estimate had them 4 ps after it at SS.
 
 Below each slice's clock pin nothing is shared.
 Slice-to-top paths leave the slice's register, cross its output path and about 10 um of wire into a boundary register clocked with the slice's registers, and top-to-slice paths do the same the other way.

@@ -130,7 +130,7 @@ Attribute port
 The attribute port's 464 ps on each side leave 250 ps of the cycle inside the cache, and 216 ps once the setup uncertainty and the late derate are taken off.
 The skew of the port's flops to the mean clock arrival and the derates on their unshared clock latency come out of that, and leave 180 ps for cells and wires.
 The budget allows 30 ps of skew, which is its own figure and tighter than the sign-off limit on port register skew, 5% of the period (35.7 ps).
-The flops that the port's inputs reach hang on a clock tap of their own, which puts them at the mean clock arrival at SS and before it at FF (specification, Clocks, resets and test).
+The flops that the port's inputs reach hang on a clock tap of their own, whose pads put them about 20 ps earlier against the mean clock arrival at FF than at SS (specification, Clocks, resets and test).
 Every input of the port ends at a flop under the north edge, and every output leaves from one, so each path inside the cache is a single stage.
 The budget is split by path as below, and the specification (Attribute return) derives the figures of the two longest.
 

@@ -182,9 +182,9 @@ foreach gate $gates {
 # hold repair padded the shared stem of an input for its late registers at the setup cost of its early
 # ones. They hang on one tap of their own instead. The tap hangs on the net after the top's delay
 # stages, beside the halves, and its pads (below) are LVT: at SS they bring its registers to the mean of
-# the top's registers, and since LVT buffers slow down more from FF to SS than the SLVT tree does, at FF
-# the registers are clocked about 20 ps before the mean. That is hold margin on the inputs that costs
-# their setup nothing.
+# the top's registers, and since LVT buffers slow down more from FF to SS than the SLVT tree does, the
+# registers come about 20 ps earlier against the mean at FF than at SS. That is hold margin on the inputs
+# that costs their setup nothing.
 set attr_port_clocks {}
 foreach pin [get_fanout -from [get_ports -filter "direction == input" attr_*] -endpoints_only] {
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
