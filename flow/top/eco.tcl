@@ -476,6 +476,142 @@ proc eco_round {round repair} {
 set second [eco_round 2 1]
 set third [eco_round 3 0]
 
+# register file clock buffers on a nearer row
+# A buffer whose row has no free place nearer a stack stays where it is above, and on run t55
+# regfile_clock_buffer_2 kept 4.4 um of rail to its VSS stack and dropped 12.8 mV in sign-off, 1.83%
+# against 1.8%. After the last round, such a buffer moves to the free place on its own row or on one of
+# the three rows either side, within the same reach along the row, whose farther rail lies nearest a
+# stack, if that gains at least 1 um. It takes the row's orientation, the fill and decaps in the way
+# are taken out, and its nets are routed again.
+set rows_at [dict create]
+foreach row [$block getRows] {
+  dict set rows_at [[$row getBBox] yMin] $row
+}
+set row_height [[[lindex [$block getRows] 0] getBBox] getDY]
+set row_moved {}
+foreach inst $regfile_buffers {
+  set box [$inst getBBox]
+  set width [$box getDX]
+  set reach [rail_reach $stacks $inst]
+  if {$reach <= $rail_stack_reach * $dbu} continue
+  set target ""
+  set target_reach $reach
+  foreach offset {0 -1 1 -2 2 -3 3} {
+    set y0 [expr {[$box yMin] + $offset * $row_height}]
+    set y1 [expr {$y0 + $row_height}]
+    if {![dict exists $rows_at $y0]} continue
+    # the VSS rail is the edge on which VSS has stacks, and VDD's the other
+    if {[dict exists $stacks "VSS $y0"]} {
+      set vss_y $y0
+      set vdd_y $y1
+    } elseif {[dict exists $stacks "VSS $y1"]} {
+      set vss_y $y1
+      set vdd_y $y0
+    } else {
+      continue
+    }
+    set fixed {}
+    foreach other [$block getInsts] {
+      if {$other eq $inst} continue
+      set ob [$other getBBox]
+      if {[$ob yMin] >= $y1 || [$ob yMax] <= $y0} continue
+      if {abs([$ob xMin] - [$box xMin]) > ($rail_search + 5.0) * $dbu} continue
+      set master [[$other getMaster] getName]
+      if {[string match DECAP* $master] || [string match FILLER* $master]} continue
+      lappend fixed [list [$ob xMin] [$ob xMax]]
+    }
+    for {set step 0} {$step * $site_width <= $rail_search * $dbu} {incr step} {
+      foreach sign {-1 1} {
+        if {$offset == 0 && $step == 0} continue
+        set left [expr {[$box xMin] + $sign * $step * $site_width}]
+        set free 1
+        foreach span $fixed {
+          if {[lindex $span 0] < $left + $width && [lindex $span 1] > $left} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        set middle [expr {$left + $width / 2}]
+        set cost [expr {max([stack_distance $stacks VSS $vss_y $middle], [stack_distance $stacks VDD $vdd_y $middle])}]
+        if {$cost < $target_reach} {
+          set target [list $left $y0]
+          set target_reach $cost
+        }
+      }
+    }
+  }
+  if {$target eq "" || $target_reach > $reach - $rail_gain * $dbu} {
+    puts [format "eco: %s: its rails %.1f um from a stack, and no free place on the seven rows round it gains %.1f um" \
+      [$inst getName] [expr {$reach / double($dbu)}] $rail_gain]
+    continue
+  }
+  lassign $target left y0
+  set cleared 0
+  foreach other [$block getInsts] {
+    set master [[$other getMaster] getName]
+    if {![string match DECAP* $master] && ![string match FILLER* $master]} continue
+    set ob [$other getBBox]
+    if {[$ob yMin] >= $y0 + $row_height || [$ob yMax] <= $y0} continue
+    if {[$ob xMax] <= $left - $site_width || [$ob xMin] >= $left + $width + $site_width} continue
+    odb::dbInst_destroy $other
+    incr cleared
+  }
+  puts [format "eco: %s moves %.3f um along and %.3f um across the rows, its rails %.1f um from a stack before, %d fill cells cleared" \
+    [$inst getName] [expr {($left - [$box xMin]) / double($dbu)}] [expr {($y0 - [$box yMin]) / double($dbu)}] \
+    [expr {$reach / double($dbu)}] $cleared]
+  $inst setOrient [[dict get $rows_at $y0] getOrient]
+  $inst setLocation $left $y0
+  lappend row_moved $inst
+}
+if {[llength $row_moved]} {
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {$inst ni $row_moved && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
+  global_connect
+  set row_nets [dict create]
+  foreach inst $row_moved {
+    puts [format "eco: %s placed with its rails %.1f um from a stack" [$inst getName] \
+      [expr {[rail_reach $stacks $inst] / double($dbu)}]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set row_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $row_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  if {![file exists $drc_report]} {
+    error "detailed route wrote no violation report"
+  }
+  set violations 0
+  set report [open $drc_report]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+}
+
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 puts "eco: detailed route: $violations violations, $antennas antenna violations"
 
@@ -486,6 +622,7 @@ puts $summary "hold_delay_cells $hold_inserted"
 puts $summary "hold_buffers_removed $hold_removed"
 puts $summary "late_clock_buffers $late_buffers"
 puts $summary "rail_moved_buffers [llength $ir_moved]"
+puts $summary "rail_row_moved_buffers [llength $row_moved]"
 puts $summary "drc_violations $violations"
 puts $summary "antenna_violations $antennas"
 puts $summary "before $before"
