@@ -107,4 +107,6 @@ t51,vcache,final: the ECO takes spare hold buffers off missing paths before its 
 t52,vcache,final: the same again on the extraction after routing,726.34x363.17,-2.1,-0.002,6.5 SS / 4.4 FF,-,0,-,0.928,-,-,a00898f and uncommitted flow changes,top-closure-t48.rst
 t53,vcache,final: margin plus 1 ps and single-endpoint fan-out,726.34x363.17,-6.2,-0.021,0.2 SS / 5.6 FF,-,0,-,0.928,-,-,a00898f and uncommitted flow changes,top-closure-t48.rst
 t54,vcache,final: the second ECO round also repairs setup and hold,726.34x363.17,-20.9,-0.089,6.9 SS / 5.0 FF,-,0,-,0.928,-,-,a00898f and uncommitted flow changes,top-closure-t48.rst
-t55,vcache,final: a third ECO round that only takes spare hold buffers off (design of record),726.34x363.17,+4.4,0,6.9 SS / 5.0 FF,-,0,-,0.928,470760,0.114,57d464f,top-closure-t48.rst
+t55,vcache,final: a third ECO round that only takes spare hold buffers off (sign-off: IR drop on VSS 1.825% at a register file clock buffer),726.34x363.17,+4.4,0,6.9 SS / 5.0 FF,-,0,-,0.928,470760,0.114,57d464f,top-closure-t48.rst
+t55p,vcache,whole sign-off on run t55 stopped after its IR check failed (21 checks passed; slack 54 of 54),726.34x363.17,+5.5 (sign-off),0,4.8 FF (sign-off),-,-,-,0.928,-,-,947de17,top-closure-t48.rst
+t56,vcache,final of run t55 with the register file clock buffers moved across rows after the last ECO round (design of record),726.34x363.17,+4.4,0,6.9 SS / 5.0 FF,-,0,-,0.928,-,-,6bd7749,top-closure-t48.rst

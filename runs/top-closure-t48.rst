@@ -98,3 +98,23 @@ What each miss was
 On run t55 the ECO took 92 hold buffers off in all, repaired 1,503 cells, routed 2,516 nets and left no routing or antenna violation.
 The attribute port's tap took six LVT pads, and its registers lay from 462.6 to 465.7 ps at SS against the top's mean of 460.1 ps, as the clock tree stage measured them.
 The flow has 470,760 cells with fill and 56,870 um2 of cell area, at 92.8% of the core with the slices and SRAMs.
+
+Sign-off of run t55, and run t56
+--------------------------------
+
+The whole sign-off of the top on run t55 (commit 947de17, a comment and the documents after commit 57d464f; the slice's whole run of run s40 beside it in the build) passed 21 checks, among them slack (54 of 54), electrical, LVS, gate-level simulation, mutants and power, and failed IR drop::
+
+   PASS  slack        54 of 54 items passed, 946 s
+   PASS  mutants      2 of 2 items passed, 1147 s
+   PASS  lvs          7 of 7 items passed, 1385 s
+   PASS  power        3 of 3 items passed, 1487 s
+   FAIL  ir           2 of 3 items passed, 2061 s
+           fail drop/VSS: 1.8253 % (at most 1.8), 12.8 mV at regfile_clock_buffer_2 (368.226, 193.32)
+
+Its timing put setup at +5.5 ps at SS and hold at +4.8 ps at FF in both functional modes.
+The mutant check left survivors 22, 100 and 109, which ``make mutant-proofs`` proves equal from reset, and no longer mutant 8, which the order test's new trial catches.
+The run was stopped during its DRC windows, about 50 minutes in, since the layout had to change.
+
+``regfile_clock_buffer_2`` had found no free place nearer a stack on its own row in the ECO's rail step, and kept 4.4 um of rail to its VSS stack, as on run t37.
+After the last round the ECO now tries the three rows either side too (run t56): the buffer moved 0.27 um across and 6.5 um along to 2.1 um from its stack, and buffers 1 and 3 to 1.0 um.
+The rounds before are unchanged, and the flow's final report is the same as run t55's, setup +4.4 ps at SS and hold +5.0 ps at FF, with no routing violation.
