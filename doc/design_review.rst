@@ -455,7 +455,7 @@ The plan's closure review (R20 to R22) and what the runs of ``runs/top-closure-t
      - minor
      - the ECO gives a port register whose setup its early clock costs a late clock through one pad buffer, where its hold at FF and the paths that it launches allow (commit 4f45068); setup repair after hold repair and taking a hold buffer off the path had each made it worse (runs t30 to t34)
      - the top's setup in the flow, in flat timing and in sign-off
-     - fixed on run t36: setup +2.4 ps at SS in the flow and +1.7 ps in flat timing, hold +2.3 ps and +2.4 ps at FF (``runs/top-closure-t36.rst``); open again with 32 runs in flight: run t47 misses by 29.9 ps in sign-off on ``attr_req_valid`` into ``u_attr.requested[1]``, a register about 30 ps before the mean clock arrival whose hold leaves no room for the pad buffer (``runs/top-closure-t39.rst``)
+     - fixed on run t36: setup +2.4 ps at SS in the flow and +1.7 ps in flat timing, hold +2.3 ps and +2.4 ps at FF (``runs/top-closure-t36.rst``); open again with 32 runs in flight, when run t47 missed by 29.9 ps in sign-off on ``attr_req_valid`` into ``u_attr.requested[1]`` (``runs/top-closure-t39.rst``); fixed again on run t56 (commits a00898f and 57d464f to 6bd7749): ``attr_req_valid`` passes one kept select, the port's registers hang on a clock tap of their own with LVT pads, and the ECO takes hold buffers that the extraction shows spare off missing paths; setup +5.4 ps at SS and hold +4.8 ps at FF in sign-off's slack check, +4.4 ps and +5.0 ps in the flow, +4.0 ps and +2.0 ps in flat timing (``runs/top-closure-t48.rst``)
    * - C22
      - The project's own equivalence job of the top ends INCONCLUSIVE on run t29 ("no relation between the registers was found") in 1,099 s, in 1,298 s with a 3,000 s budget, and again with copies of clock gates allowed and with clock gates read as enables. The routed top holds 22,007 storage elements against the reference's 21,166, the difference being the clock tree's 841 copies of the clock gates (26 clock gates at synthesis, 867 routed), and the job reads both with registers free. The sign-off command's own equivalence check of the same netlist passes (6 of 6).
      - serious

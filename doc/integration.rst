@@ -7,9 +7,8 @@ Its outline is 726.336 x 363.168 um, and it uses every metal layer up to M9, so 
 The port behaviour is specified in :doc:`interface`, and the port budgets in :doc:`timing`.
 
 The figures in these notes name the run that made them.
-The current build has 32 runs in flight in the merge: the slice is run s40 and the top is run t47 (commit 3e470bd).
-Run t47 misses setup at SS by 29.3 ps on the attribute port's input paths in the flow (-30.0 ps in flat timing), so it is not signed off, and no hand-off view or report below has been written from it.
-Figures that name runs s37 and t38 come from the build before the run queue grew (commit 4788832), whose slice was signed off and whose top passed every sign-off check but the order of its runs. They describe the outline, the pins, the grid and the bumps, which the change left as they were, and are not repeated on runs s40 and t47 unless a sentence says so.
+The current build has 32 runs in flight in the merge: the slice is run s40 and the top is run t56 (commit 6bd7749).
+Figures that name runs s37 and t38 come from the build before the run queue grew (commit 4788832). They describe the outline, the pins, the grid and the bumps, which the change left as they were, and are not repeated on runs s40 and t56 unless a sentence says so.
 
 Hand-off views
 --------------
@@ -171,7 +170,7 @@ The slice's ``clk`` pin lies at the middle of its inner edge on M4 (84.252 um fr
 
 The insertion delay at each level's clock pin is given by the clock tree paths of its timing models, as ``reports/clock/clock_tree_paths.tsv`` lists them.
 The figures below are for a rising edge with no slew at the pin, with the derates of the constraints.
-The slice's are run s37's views, and the top's are the views that ``make handoff`` wrote from run t38's database.
+They are the views that ``make handoff`` wrote from the final databases of runs s40 and t56.
 
 .. list-table::
    :header-rows: 1
@@ -181,42 +180,42 @@ The slice's are run s37's views, and the top's are the views that ``make handoff
      - corner
      - min_clock_tree_path (ps)
      - max_clock_tree_path (ps)
-   * - ``vcache_slice``, s37
+   * - ``vcache_slice``, s40
      - SS
-     - 245.64
-     - 293.47
+     - 250.46
+     - 307.47
    * -
      - TT
-     - 186.02
-     - 223.42
+     - 188.11
+     - 237.71
    * -
      - FF
-     - 152.46
-     - 186.15
-   * - ``vcache``, t38
+     - 153.36
+     - 199.84
+   * - ``vcache``, t56
      - SS
-     - 414.54
-     - 490.89
+     - 405.72
+     - 496.99
    * -
      - TT
-     - 328.83
-     - 388.69
+     - 322.43
+     - 394.29
    * -
      - FF
-     - 282.43
-     - 335.82
+     - 279.68
+     - 339.09
 
 Port budgets
 ------------
 
 The port budgets are those of :doc:`timing` (Port budgets of ``vcache``), with every input driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF.
 Each budget counts from the mean clock arrival at the top's own registers.
-The hand-off SDC writes that point as a reference pin, the register whose clock arrival lay nearest the mean on run t38's SS extraction (``u_attr.g_entry[6].data_n[373]$_DFF_P_/CLK``).
+The hand-off SDC writes that point as a reference pin, the register whose clock arrival lay nearest the mean on run t56's SS extraction (``g_boundary[1].u_boundary.skid[388]$_DFF_P_/CLK``).
 Flat timing of runs t38 and s37 met every budget in every mode, with a worst slack of +0.6 ps of setup at SS and +2.3 ps of hold at FF.
-Flat timing of runs t47 and s40 misses setup at SS by 30.0 ps (390.5 ps over all endpoints) in both functional modes, on the attribute port's inputs, and meets hold everywhere (+2.7 ps at FF); across the slice edges it gives +7.8 ps of setup at SS and +6.0 ps of hold at FF.
-``make top-port-clocks`` finds 0 of 1,261 port registers beyond 35.7 ps of the mean clock arrival (450.4 ps at SS) on run t47, the worst at +30.7 ps.
+Flat timing of runs t56 and s40 meets every budget in every mode, with a worst slack of +4.0 ps of setup at SS and +2.0 ps of hold at FF; across the slice edges it gives +20.6 ps of setup at SS and +2.0 ps of hold at FF.
+``make top-port-clocks`` finds 0 of 833 port registers beyond 35.7 ps of the mean clock arrival (450.2 ps at SS) on run t56, the worst at +34.2 ps (``u_attr.req_vertex[4]``, behind the ECO's late clock).
 
-The sign-off's slack check on run t38 gives +1.5 ps of setup at SS (``attr_req_valid``) and +1.4 ps of hold at FF (``attr_req_vertex[9]``) as its worst slack in every mode, port budgets included.
+The sign-off's slack check on run t55 gives +5.5 ps of setup at SS and +4.8 ps of hold at FF as its worst slack in every mode, port budgets included; run t56 differs from it only in the place of three register file clock buffers.
 
 Reset
 -----
