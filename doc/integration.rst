@@ -72,8 +72,8 @@ The views leave out the following:
 * No file gives the order of the flops in a chain. The chains are traced from the netlists, and ``reports/scan`` gives each chain's length and its first, middle and last flop.
 * The UPF describes the cache's own domains. It has no power switch, retention or level shifter, because the rail is switched at the regulator and both rails have the same voltage.
 
-On the build of runs s37 and t38 every view, the flat timing and the figures under ``reports/pins``, ``reports/clock``, ``reports/scan`` and ``reports/bumps`` are written.
-The timing, IR drop, DRC and LVS reports and ``MANIFEST.tsv`` are not, because the one whole sign-off run on run t38's layout counted the slices at 0 W in its power and IR drop.
+On the build of runs s40 and t56 every view, the flat timing and the figures under ``reports/pins``, ``reports/clock``, ``reports/scan`` and ``reports/bumps`` are written.
+The timing, IR drop, DRC and LVS reports and ``MANIFEST.tsv`` wait for the top's whole sign-off run on run t56.
 The target copies timing, IR drop, DRC and LVS reports only from a sign-off run that read the build's final DEF and GDS of the level, and fails otherwise.
 
 Pins
