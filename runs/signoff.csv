@@ -8,20 +8,26 @@ vcache,bench_directed_attr_latency_cycles,8
 vcache,bench_long_run_tri_per_cycle,0.538
 vcache,bench_peak_tri_per_cycle,0.6497
 vcache,bench_power_up_tri_per_cycle,1
+vcache,bench_runs_of_1_shade_24_beat_per_cycle,1
+vcache,bench_runs_of_1_shade_24_tri_per_cycle,1
+vcache,bench_runs_of_1_shade_64_beat_per_cycle,1
+vcache,bench_runs_of_1_shade_64_tri_per_cycle,1
+vcache,bench_runs_of_2_shade_64_beat_per_cycle,1
+vcache,bench_runs_of_2_shade_64_tri_per_cycle,1
 vcache,bench_tri_per_cycle,1
-vcache,cell_area_um2,15562.1
+vcache,cell_area_um2,17271.8
 vcache,core_area_um2,261407
 vcache,die_area_um2,263782
-vcache,excepted_endpoints,3874
+vcache,excepted_endpoints,3882
 vcache,exceptions,6
-vcache,hold_slack_ns,0.001826
+vcache,hold_slack_ns,0.004842
 vcache,max_delays_ns,0.714
 vcache,period_ns,0.714
-vcache,power_mw,356.655
-vcache,setup_slack_ns,0.001135
-vcache,synth_cells,59050
-vcache,timed_endpoints,152023
-vcache,wire_length_um,1.8342e+06
+vcache,power_mw,365.642
+vcache,setup_slack_ns,0.005363
+vcache,synth_cells,68367
+vcache,timed_endpoints,167533
+vcache,wire_length_um,1.90621e+06
 vcache_slice,bench_attr_beats_behind_earlier,0
 vcache_slice,bench_attr_latency_cycles,8
 vcache_slice,bench_attr_latency_max_cycles,8
