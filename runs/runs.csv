@@ -109,4 +109,4 @@ t53,vcache,final: margin plus 1 ps and single-endpoint fan-out,726.34x363.17,-6.
 t54,vcache,final: the second ECO round also repairs setup and hold,726.34x363.17,-20.9,-0.089,6.9 SS / 5.0 FF,-,0,-,0.928,-,-,a00898f and uncommitted flow changes,top-closure-t48.rst
 t55,vcache,final: a third ECO round that only takes spare hold buffers off (sign-off: IR drop on VSS 1.825% at a register file clock buffer),726.34x363.17,+4.4,0,6.9 SS / 5.0 FF,-,0,-,0.928,470760,0.114,57d464f,top-closure-t48.rst
 t55p,vcache,whole sign-off on run t55 stopped after its IR check failed (21 checks passed; slack 54 of 54),726.34x363.17,+5.5 (sign-off),0,4.8 FF (sign-off),-,-,-,0.928,-,-,947de17,top-closure-t48.rst
-t56,vcache,final of run t55 with the register file clock buffers moved across rows after the last ECO round (design of record),726.34x363.17,+4.4,0,6.9 SS / 5.0 FF,-,0,-,0.928,-,-,6bd7749,top-closure-t48.rst
+t56,vcache,final of run t55 with the register file clock buffers moved across rows after the last ECO round (design of record; whole sign-off FAIL on levels alone),726.34x363.17,+4.4,0,6.9 SS / 5.0 FF,-,0,-,0.928,-,-,6bd7749,top-closure-t48.rst

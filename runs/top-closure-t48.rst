@@ -118,3 +118,24 @@ The run was stopped during its DRC windows, about 50 minutes in, since the layou
 ``regfile_clock_buffer_2`` had found no free place nearer a stack on its own row in the ECO's rail step, and kept 4.4 um of rail to its VSS stack, as on run t37.
 After the last round the ECO now tries the three rows either side too (run t56): the buffer moved 0.27 um across and 6.5 um along to 2.1 um from its stack, and buffers 1 and 3 to 1.0 um.
 The rounds before are unchanged, and the flow's final report is the same as run t55's, setup +4.4 ps at SS and hold +5.0 ps at FF, with no routing violation.
+
+Sign-off of run t56
+-------------------
+
+``signoff run signoff/vcache.toml -j 10 --record`` on run t56 (commit 6bd7749), with the slice's whole run of run s40 in the build, took 3 hours 27 minutes and ended::
+
+   PASS  slack        54 of 54 items passed, 1019 s
+   PASS  ir           3 of 3 items passed, 1967 s
+   PASS  drc          3 of 3 items passed, 3525 s
+   PASS  clocks       15 of 15 items passed, 12115 s
+   PASS  constrained  26 of 26 items passed, 12117 s
+   PASS  sdc          29 of 29 items passed, 12128 s
+   PASS  routing      6 of 6 items passed, 12427 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail vcache_slice: build/signoff/vcache_slice/report.json says PASS, but changed since: rtl/vc_attr_return.sv
+   SIGNOFF FAIL vcache (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, faults, record
+
+Setup is +5.4 ps at SS and hold +4.8 ps at FF in every mode, IR drop 1.676% on VDD, 1.789% on VDD_SW and 1.678% on VSS, DRC clean on 541 of 2,701 windows, LVS 7 of 7, power 365.64 mW, and the mutant check leaves survivors 22, 100 and 109 alone.
+The slice's design list names ``rtl/vc_attr_return.sv`` too, so the slice's whole run of run s40, made before commit a00898f, no longer counts for the top.
+The slice's whole run on the current sources was started after this one, and the top's whole run has to be made again after it.
+
