@@ -137,6 +137,6 @@ Sign-off of run t56
 
 Setup is +5.4 ps at SS and hold +4.8 ps at FF in every mode, IR drop 1.676% on VDD, 1.789% on VDD_SW and 1.678% on VSS, DRC clean on 541 of 2,701 windows, LVS 7 of 7, power 365.64 mW, and the mutant check leaves survivors 22, 100 and 109 alone.
 The slice's design list names ``rtl/vc_attr_return.sv`` too, so the slice's whole run of run s40, made before commit a00898f, no longer counts for the top.
-The slice's whole run on the current sources (commit 985069c, 71 minutes at -j 12) then ended in ``SIGNOFF PASS vcache_slice: 28 passed``, with the same figures as run s40's first run.
+The slice's whole run on the current sources (commit bf67aa8, 71 minutes at -j 12) then ended in ``SIGNOFF PASS vcache_slice: 28 passed``, with the same figures as run s40's first run.
 The top's levels check alone, ``signoff run signoff/vcache.toml --only levels`` in a folder of its own, then passes (``PASS levels 1 of 1 items passed``).
 The top's whole run has not been made again, so the top is not signed off.
