@@ -73,7 +73,7 @@ The views leave out the following:
 * The UPF describes the cache's own domains. It has no power switch, retention or level shifter, because the rail is switched at the regulator and both rails have the same voltage.
 
 On the build of runs s40 and t56 every view, the flat timing and the figures under ``reports/pins``, ``reports/clock``, ``reports/scan`` and ``reports/bumps`` are written.
-The timing, IR drop, DRC and LVS reports and ``MANIFEST.tsv`` wait for the top's whole sign-off run on run t56.
+The timing, IR drop, DRC and LVS reports and ``MANIFEST.tsv`` are not: the top's whole sign-off run on run t56 failed its levels check, since the slice's run then predated the top's last RTL change, and they wait for a whole run that passes.
 The target copies timing, IR drop, DRC and LVS reports only from a sign-off run that read the build's final DEF and GDS of the level, and fails otherwise.
 
 Pins
