@@ -353,46 +353,52 @@ foreach inst [$block getInsts] {
 check_placement
 global_connect
 
-# Nets on a new, resized or moved cell lose their wires and are routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $standing $name] && [dict get $standing $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
+# Nets on a new, resized or moved cell, against the cells as they stood, lose their wires and are routed
+# again; route_again returns the router's violations.
+proc changed_nets {standing nets} {
+  global block
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing $name] && [dict get $standing $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
     }
   }
+  return $nets
 }
-dict for {name net} $rewired_nets {
-  dict set touched $name $net
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+set touched [changed_nets $standing $rewired_nets]
+set drc_report $reports/eco_drc.rpt
+proc route_again {nets} {
+  global drc_report
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  global_route -end_incremental
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  if {![file exists $drc_report]} {
+    error "detailed route wrote no violation report"
+  }
+  set violations 0
+  set report [open $drc_report]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+  return $violations
 }
 puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
-global_route -end_incremental
-
-set drc_report $reports/eco_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-if {![file exists $drc_report]} {
-  error "detailed route wrote no violation report"
-}
-set violations 0
-set report [open $drc_report]
-foreach line [split [read $report] \n] {
-  if {[string match "violation type:*" $line]} {
-    incr violations
-  }
-}
-close $report
+set violations [route_again $touched]
 
 # later rounds, on the extraction of the routed result
 # The first round's repairs read the global routes of what they change, and the extraction after routing
@@ -402,7 +408,7 @@ close $report
 # hold again; it moves only what it adds or resizes, and routes the nets that it touches. The third
 # round takes off only what the second round's hold repair padded beyond need.
 proc eco_round {round repair} {
-  global block corners out platform_dir eco_setup_margin hold_margin drc_report violations
+  global block corners out platform_dir eco_setup_margin hold_margin violations
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out/eco_round_$round.spef
   foreach corner $corners {
@@ -436,40 +442,12 @@ proc eco_round {round repair} {
     check_placement
     global_connect
   }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $standing $name] && [dict get $standing $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  set nets [changed_nets $standing $nets]
   puts "eco: round $round, [dict size $nets] nets routed again"
-  global_route -end_incremental
   if {[dict size $nets]} {
-    file delete -force $drc_report
-    detailed_route -output_drc $drc_report -verbose 1
-    if {![file exists $drc_report]} {
-      error "detailed route wrote no violation report"
-    }
-    set violations 0
-    set report [open $drc_report]
-    foreach line [split [read $report] \n] {
-      if {[string match "violation type:*" $line]} {
-        incr violations
-      }
-    }
-    close $report
+    set violations [route_again $nets]
+  } else {
+    global_route -end_incremental
   }
   return $result
 }
@@ -590,26 +568,7 @@ if {[llength $row_moved]} {
       }
     }
   }
-  dict for {name net} $row_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  file delete -force $drc_report
-  detailed_route -output_drc $drc_report -verbose 1
-  if {![file exists $drc_report]} {
-    error "detailed route wrote no violation report"
-  }
-  set violations 0
-  set report [open $drc_report]
-  foreach line [split [read $report] \n] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $report
+  set violations [route_again $row_nets]
 }
 
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
