@@ -482,8 +482,9 @@ proc is_buffer {inst} {
   return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]
 }
 
-# A two-input AND whose other input comes from the scan_en port through buffers alone: the top holds its
-# scan outputs low in functional operation with one at each chain's end.
+# A two-input AND whose other input comes from the scan_en port through non-inverting buffers alone
+# (plain buffers, and the delay cells that hold repair puts on the port's net): the top holds its scan
+# outputs low in functional operation with one at each chain's end.
 proc is_scan_en_gate {inst chain_iterm} {
   if {![string match AND2* [[$inst getMaster] getName]]} {
     return 0
@@ -504,7 +505,7 @@ proc is_scan_en_gate {inst chain_iterm} {
           set driver [$driving getInst]
         }
       }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
         return 0
       }
       set net ""
