@@ -318,7 +318,7 @@ ci: $(CI_TARGETS)
 # the slice's run had passed by the top's end. So the slice's whole run comes first, then the scripts (about 8 minutes, kept out of the top's first two hours, which hold up to
 # 38 GB), then the top's run, and the IR sum after both.
 # Each run's output is in build/signoff/LEVEL.log.
-SIGNOFF_SCRIPTS := ci-supplies ci-isolation equivalence slice-scan-flush top-scan-flush four-state-netlist power-x-netlist flat-timing \
+SIGNOFF_SCRIPTS := ci-floorplan ci-supplies ci-isolation equivalence slice-scan-flush top-scan-flush four-state-netlist power-x-netlist flat-timing \
   top-port-clocks
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD := $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
