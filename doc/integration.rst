@@ -72,8 +72,7 @@ The views leave out the following:
 * No file gives the order of the flops in a chain. The chains are traced from the netlists, and ``reports/scan`` gives each chain's length and its first, middle and last flop.
 * The UPF describes the cache's own domains. It has no power switch, retention or level shifter, because the rail is switched at the regulator and both rails have the same voltage.
 
-On the build of runs s40 and t56 every view, the flat timing and the figures under ``reports/pins``, ``reports/clock``, ``reports/scan`` and ``reports/bumps`` are written.
-The timing, IR drop, DRC and LVS reports and ``MANIFEST.tsv`` are not: the top's whole sign-off run on run t56 failed its levels check, since the slice's run then predated the top's last RTL change, and they wait for a whole run that passes.
+On the build of runs s40 and t56, with the slice's whole sign-off run at commit bf67aa8 and the top's at commit f82b2d2, both SIGNOFF PASS, the target wrote every view, the timing, IR drop, DRC and LVS reports, the flat timing, the figures and ``MANIFEST.tsv``: 107 files, 1.9 GB.
 The target copies timing, IR drop, DRC and LVS reports only from a sign-off run that read the build's final DEF and GDS of the level, and fails otherwise.
 
 Pins

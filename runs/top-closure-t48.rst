@@ -140,3 +140,30 @@ The slice's design list names ``rtl/vc_attr_return.sv`` too, so the slice's whol
 The slice's whole run on the current sources (commit bf67aa8, 71 minutes at -j 12) then ended in ``SIGNOFF PASS vcache_slice: 28 passed``, with the same figures as run s40's first run.
 The top's levels check alone, ``signoff run signoff/vcache.toml --only levels`` in a folder of its own, then passes (``PASS levels 1 of 1 items passed``).
 The top's whole run has not been made again, so the top is not signed off.
+
+Second whole sign-off of run t56
+--------------------------------
+
+``signoff run signoff/vcache.toml -j 10 --record`` on run t56 again, at commit f82b2d2, with the slice's whole run of commit bf67aa8 (run s40r) in the build, took 4 hours 6 minutes (14,771 s; ``.ci/run`` on a clean clone ran beside its last 70 minutes) and ended::
+
+   PASS  slack        54 of 54 items passed, 1351 s
+   PASS  lvs          7 of 7 items passed, 1625 s
+   PASS  power        3 of 3 items passed, 1647 s
+   PASS  ir           3 of 3 items passed, 2214 s
+   PASS  drc          3 of 3 items passed, 4017 s
+   PASS  clocks       15 of 15 items passed, 14101 s
+   PASS  sdc          29 of 29 items passed, 14121 s
+   PASS  routing      6 of 6 items passed, 14771 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, faults, record
+
+The figures are those of the first run on run t56: setup +5.4 ps at SS and hold +4.8 ps at FF in every mode, IR drop 1.676% on VDD, 1.789% on VDD_SW and 1.678% on VSS, DRC clean on the same 541 of 2,701 windows, LVS 7 of 7, power 365.64 mW, and mutant survivors 22, 100 and 109 alone; ``runs/signoff.csv`` took the same 29 figures, so the record is unchanged.
+The layout's database, DEF and netlist are those that the first run read; only the GDS was streamed again by the rebuild with the ECO script of commit e5aa2dd, and the run read that GDS.
+
+The project's scripts on the same build, in the order of ``make signoff``: the floorplan and scan chain check (12 of 12 at the top, 9 of 10 at the slice with utilization pending), the supply check, the UPF isolation check (11 of 11), the equivalence jobs, the scan flush of both levels, the four-state and power-cycling netlist benches, flat timing (+4.0 ps setup and +2.0 ps hold in both functional modes) and the port clock check (0 of 833 port registers beyond 35.7 ps at SS) pass, in 11 minutes.
+``make ir-total`` passes 18 of 18 (the worst sum 2.193% on VSS at ``u_slice0``, at most 2.4%), and ``make handoff`` wrote every view and report and ``MANIFEST.tsv``: 107 files, 1.9 GB.
+
+The floorplan check had failed in CI at commit 2dd03f5 (exit 2 after 3,424 s): it traced each top chain to its last flop and then stopped, since hold repair had put a delay cell (``HB1xp67``) on the ``scan_en`` port's net, and the check took only cells named as buffers between the port and the chain ends' AND gates.
+The check now passes non-inverting delay cells as well, and a new bad case, a chain end gated by ``scan_en`` through an inverter, still fails it (commit 69d6fd5); the same check now runs with ``make signoff``'s scripts, which had left it out (commit f82b2d2).
+``.ci/run`` then passed on a clean clone with an empty home folder at commit 445b3f4, in 70 minutes.
