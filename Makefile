@@ -315,7 +315,7 @@ ci: $(CI_TARGETS)
 # The top counts each slice with the power of the slice's own whole run, and its levels check wants that
 # run's PASS on the same GDS. On run t38, started after a slice run of the power check alone and beside the
 # slice's whole run, the top took the slices at 0 W in its power and IR drop and failed levels, although
-# the slice's run had passed by the top's end. So the slice's whole run comes first, then the scripts (about 8 minutes, kept out of the top's first two hours, which hold up to
+# the slice's run had passed by the top's end. So the slice's whole run comes first, then the scripts (about 11 minutes, kept out of the top's first two hours, which hold up to
 # 38 GB), then the top's run, and the IR sum after both.
 # Each run's output is in build/signoff/LEVEL.log.
 SIGNOFF_SCRIPTS := ci-floorplan ci-supplies ci-isolation equivalence slice-scan-flush top-scan-flush four-state-netlist power-x-netlist flat-timing \
