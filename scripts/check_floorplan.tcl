@@ -478,13 +478,17 @@ proc is_scan_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
 
-proc is_buffer {inst} {
-  return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]
+# plain buffers, clock buffers and the delay cells that hold repair inserts
+proc is_noninverting_buffer {inst} {
+  return [regexp {^(BUF|HB|CKBUF)} [[$inst getMaster] getName]]
 }
 
-# A two-input AND whose other input comes from the scan_en port through non-inverting buffers alone
-# (plain buffers, and the delay cells that hold repair puts on the port's net): the top holds its scan
-# outputs low in functional operation with one at each chain's end.
+proc is_buffer {inst} {
+  return [expr {[is_noninverting_buffer $inst] || [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]}]
+}
+
+# A two-input AND whose other input comes from the scan_en port through non-inverting buffers alone:
+# the top holds its scan outputs low in functional operation with one at each chain's end.
 proc is_scan_en_gate {inst chain_iterm} {
   if {![string match AND2* [[$inst getMaster] getName]]} {
     return 0
@@ -505,7 +509,7 @@ proc is_scan_en_gate {inst chain_iterm} {
           set driver [$driving getInst]
         }
       }
-      if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      if {$driver eq "" || ![is_noninverting_buffer $driver]} {
         return 0
       }
       set net ""
