@@ -112,5 +112,6 @@ t55p,vcache,whole sign-off on run t55 stopped after its IR check failed (21 chec
 t56,vcache,final of run t55 with the register file clock buffers moved across rows after the last ECO round (design of record; whole sign-off FAIL on levels alone),726.34x363.17,+4.4,0,6.9 SS / 5.0 FF,-,0,-,0.928,-,-,6bd7749,top-closure-t48.rst
 s40r,vcache_slice,whole sign-off of run s40 again on the sources of commit bf67aa8 (SIGNOFF PASS; 28 checks; the same figures),272.16x168.48,+6.4 (sign-off),0,4.2 FF (sign-off),-,-,-,-,-,-,bf67aa8,top-closure-t48.rst
 t56l,vcache,sign-off's levels check alone on run t56 against the slice's run s40r (PASS),726.34x363.17,-,-,-,-,-,-,0.928,-,-,9a371f5,top-closure-t48.rst
+t56f,vcache,runs s40 and t56 rebuilt by CI at commit 2dd03f5 (CI FAIL: the floorplan check's scan trace stopped at a delay cell on scan_en; every other target passed),726.34x363.17,+4.4,0,5.0 FF,-,0,-,0.928,-,-,2dd03f5,top-closure-t48.rst
 t56s,vcache,second whole sign-off of run t56 against the slice's run s40r (SIGNOFF PASS; 30 checks; the same figures),726.34x363.17,+5.4 (sign-off),0,4.8 FF (sign-off),-,-,-,0.928,-,-,f82b2d2,top-closure-t48.rst
 t56c,vcache,runs s40 and t56 rebuilt by .ci/run on a clean clone with an empty home folder (CI pass; 70 minutes; the flow check's figures equal run t56's),726.34x363.17,+4.4,0,5.0 FF,-,0,-,0.928,-,-,445b3f4,top-closure-t48.rst
