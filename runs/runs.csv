@@ -115,3 +115,4 @@ t56l,vcache,sign-off's levels check alone on run t56 against the slice's run s40
 t56f,vcache,runs s40 and t56 rebuilt by CI at commit 2dd03f5 (CI FAIL: the floorplan check's scan trace stopped at a delay cell on scan_en; every other target passed),726.34x363.17,+4.4,0,5.0 FF,-,0,-,0.928,-,-,2dd03f5,top-closure-t48.rst
 t56s,vcache,second whole sign-off of run t56 against the slice's run s40r (SIGNOFF PASS; 30 checks; the same figures),726.34x363.17,+5.4 (sign-off),0,4.8 FF (sign-off),-,-,-,0.928,-,-,f82b2d2,top-closure-t48.rst
 t56c,vcache,runs s40 and t56 rebuilt by .ci/run on a clean clone with an empty home folder (CI pass; 70 minutes; the flow check's figures equal run t56's),726.34x363.17,+4.4,0,5.0 FF,-,0,-,0.928,-,-,445b3f4,top-closure-t48.rst
+t56c2,vcache,runs s40 and t56 rebuilt by .ci/run on a clean clone with an empty home folder after the floorplan check's buffer procs were merged (CI pass; 4171 s),726.34x363.17,+4.4,0,5.0 FF,-,0,-,0.928,-,-,137c4e0,top-closure-t48.rst

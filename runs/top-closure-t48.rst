@@ -168,3 +168,4 @@ The floorplan check had failed in CI at commit 2dd03f5 (exit 2 after 3,424 s): i
 The check now passes non-inverting delay cells as well, and a new bad case, a chain end gated by ``scan_en`` through an inverter, still fails it (commit 69d6fd5); the same check now runs with ``make signoff``'s scripts, which had left it out (commit f82b2d2).
 ``.ci/run`` then passed on a clean clone with an empty home folder at commit 445b3f4, in 70 minutes (run t56c).
 Its flow stages each ended within seconds to two minutes (slice synthesis 17 s, the top's routing 72 s and ECO 116 s), far below their times on run t56, so the time went to the checks; the flow check read the slack of runs s40 and t56 (slice +4.2 ps and +4.5 ps, top +4.4 ps and +5.0 ps, no router violation), and the floorplan check passed 12 of 12 at the top.
+``.ci/run`` passed again on a clean clone with an empty home folder at commit 137c4e0, after the floorplan check's list of non-inverting buffers became one proc, in 4,171 s (run t56c2), with the floorplan check at 12 of 12 at the top.
